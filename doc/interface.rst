@@ -1,0 +1,390 @@
+DEUTZIA-PCC interface
+=====================
+
+This document specifies what is seen at the ports and registers of
+``deutzia_pcc``, fully enough to verify the block from. The arithmetic and the
+schedule behind it are in :doc:`plan`.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 8 12 56
+
+   * - Port
+     - Dir
+     - Bits
+     - Clock
+     - Function
+   * - clk_a
+     - in
+     - 1
+     -
+     - Mode A clock, 85 MHz
+   * - clk_b
+     - in
+     - 1
+     -
+     - Mode B clock, 38.4 MHz, always running
+   * - hclk
+     - in
+     - 1
+     -
+     - AHB clock, 50 MHz
+   * - scan_clk
+     - in
+     - 1
+     -
+     - Shift clock, 25 MHz
+   * - core_rst_n
+     - in
+     - 1
+     - async
+     - Core reset, active low
+   * - hresetn
+     - in
+     - 1
+     - async
+     - AHB reset, active low
+   * - core_clk_out
+     - out
+     - 1
+     -
+     - Forwarded core clock for the West and North neighbours
+   * - rx_i, rx_q
+     - in
+     - 12, 12
+     - core_clk
+     - Received sample, signed
+   * - rx_valid
+     - in
+     - 1
+     - core_clk
+     - Received sample strobe, one cycle
+   * - cancel_i, cancel_q
+     - out
+     - 12, 12
+     - core_clk
+     - Cancelled sample, signed, held between strobes
+   * - cancel_valid
+     - out
+     - 1
+     - core_clk
+     - Cancelled sample strobe, one cycle
+   * - tx_symbol
+     - in
+     - 4
+     - core_clk
+     - Transmitted symbol value
+   * - tx_sof
+     - in
+     - 1
+     - core_clk
+     - First symbol of a frame
+   * - tx_modcod
+     - in
+     - 5
+     - core_clk
+     - MODCOD of the frame, read with tx_sof
+   * - tx_valid
+     - in
+     - 1
+     - core_clk
+     - Symbol strobe, one cycle
+   * - hsel, haddr, htrans, hwrite, hsize, hwdata, hready
+     - in
+     - 1, 12, 2, 1, 3, 32, 1
+     - hclk
+     - AHB-Lite slave inputs
+   * - hrdata, hreadyout, hresp
+     - out
+     - 32, 1, 1
+     - hclk
+     - AHB-Lite slave outputs
+   * - irq
+     - out
+     - 1
+     - hclk
+     - Interrupt, a registered level
+   * - scan_mode
+     - in
+     - 1
+     - static
+     - 1 in shift and capture, 0 in function
+   * - scan_en
+     - in
+     - 1
+     - scan_clk
+     - Shift enable
+   * - scan_in
+     - in
+     - 8
+     - scan_clk
+     - Chain inputs
+   * - scan_out
+     - out
+     - 8
+     - scan_clk
+     - Chain outputs
+
+Port timing
+~~~~~~~~~~~
+
+Budgets count from the mean clock arrival at the block's registers. Inputs are
+driven by sg13g2_buf_2 and outputs carry 20 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode A
+     - Mode B
+   * - rx_i, rx_q, rx_valid (input delay)
+     - 4.7 ns
+     - 10.4 ns
+   * - cancel_i, cancel_q, cancel_valid (output delay)
+     - 5.3 ns
+     - 11.7 ns
+   * - tx_symbol, tx_sof, tx_modcod, tx_valid (input delay)
+     - 6.5 ns
+     - 14.3 ns
+   * - AHB inputs (input delay)
+     - 9.0 ns
+     - 9.0 ns
+   * - hrdata, hreadyout, hresp, irq (output delay)
+     - 10.0 ns
+     - 10.0 ns
+
+``core_clk_out`` leaves the block through one buffer after the root of the
+core tree, so it leads the mean arrival at the registers by the insertion
+below the root. The neighbours launch ``rx`` and ``tx`` and capture
+``cancel`` on ``core_clk_out`` and close their side of the budgets with that
+lead.
+
+Sample ports
+------------
+
+A received sample is offered by holding ``rx_i`` and ``rx_q`` with
+``rx_valid`` high for one rising edge of core_clk. Samples may come at any
+spacing. A sample whose spacing from the last accepted sample is at least the
+slot (34 cycles with two lanes, 66 with one) is accepted. A closer one is an
+overrun: it is still cancelled, with the estimate register as it stands, and
+counted (see :doc:`plan`, Overrun).
+
+Each sample offered while the core is out of reset gives exactly one
+cancelled sample. ``cancel_valid`` is high for one cycle, three rising edges
+after the edge that sampled ``rx_valid``, and ``cancel_i`` and ``cancel_q``
+hold their value until the next strobe. Samples keep their order.
+
+A symbol is offered by holding ``tx_symbol``, ``tx_sof``, ``tx_modcod`` with
+``tx_valid`` high for one rising edge. Symbols must be at least 94 core cycles
+apart in mode A and 100 in mode B; the writer itself accepts one on every
+edge. ``tx_modcod`` is read only with ``tx_sof``.
+
+While the core is in reset, and on the first two rising edges after
+core_rst_n rises, ``rx_valid`` and ``tx_valid`` are ignored and
+``cancel_valid`` is low. A sample or symbol sampled on the third rising edge
+after core_rst_n rises is accepted.
+
+AHB-Lite slave
+--------------
+
+The slave accepts 32-bit transfers (``hsize`` = 2) to word addresses. Writes
+complete with no wait state. Reads complete with no wait state and return the
+register's value at the address phase's end. Every other access gets the
+two-cycle ERROR response and has no effect:
+
+- an address with no register, or ``haddr[1:0]`` not zero;
+- ``hsize`` other than 2;
+- a write to a read-only register;
+- an access to a core-state register (marked core in the table) while the
+  core is in reset, or before the core has acknowledged the first
+  configuration bank after either reset;
+- a write to ``CLOCK_SELECT`` while ``BUSY`` is set;
+- a write to ``TAP_COMMAND`` while ``PENDING`` is set.
+
+IDLE and BUSY transfers get a zero-wait OKAY. While hresetn is low, and on
+the first two rising edges of hclk after it rises, transfers are ignored:
+``hreadyout`` is high, ``hresp`` OKAY and ``hrdata`` zero. The slave never
+inserts wait states, so ``hreadyout`` is low only in the first cycle of an
+ERROR response.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 8 8 14 46
+
+   * - Offset
+     - Name
+     - Access
+     - Side
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - hclk
+     - 0x5043_0001
+     - Block identifier
+   * - 0x004
+     - CONTROL
+     - RW
+     - hclk
+     - 0
+     - [0] ADAPT, taps update. [1] TRACK, tracker loop closed
+   * - 0x008
+     - DELAY
+     - RW
+     - hclk
+     - 2048
+     - [17:0] round-trip delay in symbols; a write below 64 stores 64 and one
+       above 262,080 stores 262,080
+   * - 0x00C
+     - STEP
+     - RW
+     - hclk
+     - 0x80_0000
+     - [23:0] phase step per sample, in 2\ :sup:`-24` symbol
+   * - 0x010
+     - NCO_FREQ
+     - RW
+     - hclk
+     - 0
+     - [15:0] NCO step per sample, signed, in 2\ :sup:`-16` turn
+   * - 0x014
+     - GAINS
+     - RW
+     - hclk
+     - 0x001C_144C
+     - [3:0] MU_SHIFT, [6:4] ERR_SHIFT, [12:8] KP_SHIFT, [20:16] KI_SHIFT
+       (reset 12, 4, 20, 28)
+   * - 0x018
+     - CLOCK_SELECT
+     - RW
+     - hclk
+     - 0x2 (core_rst_n)
+     - [0] SELECT, 1 for clk_a. [1] BUSY, read-only
+   * - 0x01C
+     - STATUS
+     - RO, W1C
+     - core
+     - 0
+     - [0] OVERRUN, sticky. [1] FRAME_OVERFLOW, sticky. [2] ACTIVE. [3]
+       TAPS_CLEARED. A one written to bit 0 or 1 clears it
+   * - 0x020
+     - IRQ_ENABLE
+     - RW
+     - hclk
+     - 0
+     - [0] OVERRUN, [1] FRAME_OVERFLOW
+   * - 0x024
+     - OVERRUNS
+     - RO
+     - core
+     - 0
+     - [15:0] overrun samples since the core reset, saturating
+   * - 0x028
+     - TAP_COMMAND
+     - RW
+     - core
+     - 0
+     - [9:0] tap index ``b * 32 + k``. [16] WRITE. [31] PENDING, read-only
+   * - 0x02C
+     - TAP_WRITE_DATA
+     - RW
+     - hclk
+     - 0
+     - [15:0] I, [31:16] Q
+   * - 0x030
+     - TAP_READ_DATA
+     - RO
+     - core
+     - 0
+     - [15:0] I, [31:16] Q of the last tap read
+
+The fields of GAINS are unsigned shift counts. Unused bits read as zero and
+ignore writes.
+
+``irq`` is ``|(STATUS[1:0] & IRQ_ENABLE[1:0])`` registered in hclk, with
+STATUS as last transferred to hclk.
+
+Configuration bank
+~~~~~~~~~~~~~~~~~~
+
+CONTROL, DELAY, STEP, NCO_FREQ and GAINS form the configuration bank. Reads
+return the hclk copy at once. The core uses a new bank for every slot that
+starts more than 8 hclk cycles plus 8 core cycles after the write's data
+phase, and for none that starts before it. Two writes closer than one
+transfer are sent together, so the core may never see the first alone. A
+bank whose DELAY differs from the one in use restarts the sample pipeline.
+
+Status bank
+~~~~~~~~~~~
+
+STATUS and OVERRUNS are read from an hclk copy of the core's status, which is
+sent whenever it changes and lags it by at most 8 hclk plus 8 core cycles. A
+W1C write is sent to the core with the next transfer and clears the sticky
+bit there; a status event in the same core cycle wins over the clear. A read
+that follows a W1C write within the transfer time may still show the bit.
+
+Clock select
+~~~~~~~~~~~~
+
+A write of SELECT equal to its current value does nothing. A different value
+while BUSY is clear starts a switch and sets BUSY. BUSY clears when the new
+side of the clock mux is running, at most four clk_b cycles plus three hclk
+cycles after the write. A write while BUSY is set is an error and leaves
+SELECT unchanged.
+
+Tap access
+~~~~~~~~~~
+
+A write to TAP_COMMAND sets PENDING and sends a tap request with the index,
+the WRITE bit and TAP_WRITE_DATA. The core performs it in a free cycle of the
+tap macro's port, held while the filter or the updater reads the same word or
+its write-back is pending, so it lands wholly before or wholly after an update
+of that word. Whether it lands before or after the update in progress is free.
+PENDING clears when the result has come back, and a read then has its data in
+TAP_READ_DATA. Requests wait while the taps are being cleared after a core
+reset. A core reset drops a pending request: PENDING clears and
+TAP_READ_DATA is not changed.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Queue write and read of one bank in one cycle
+     - The write is done, the read repeats in the next cycle
+   * - Host tap access and filter or update access to one word
+     - The host access waits, and lands wholly before or after the update;
+       which one is free
+   * - Host tap write and read of one word by port A and port B
+     - Never in one cycle
+   * - Configuration write in mid-slot
+     - The slot finishes with the old bank; the bank applies from a later
+       slot as stated above
+   * - CLOCK_SELECT write while BUSY
+     - ERROR response, select unchanged
+   * - TAP_COMMAND write while PENDING
+     - ERROR response, request unchanged
+   * - Core-state access during core reset or before the first bank is
+       acknowledged
+     - ERROR response, no effect
+   * - AHB access during hresetn or on the first two hclk edges after it
+     - Ignored, OKAY
+   * - rx_valid or tx_valid during core reset or on the first two core edges
+       after it
+     - Ignored
+   * - rx_valid closer than one slot to the last accepted sample
+     - Overrun: cancelled with the current estimate register, counted
+   * - Start of frame with 64 table entries in use
+     - Frame overflow: not stored, newest entry marked lost, status and
+       interrupt set

@@ -1,0 +1,715 @@
+DEUTZIA-PCC specification
+=========================
+
+DEUTZIA-PCC removes the terminal's own carrier from the received signal. The
+terminal transmits and receives on one transponder frequency, so the received
+samples carry an echo of the transmitted symbols after the satellite round
+trip. The block keeps the transmitted symbols in a queue for the round-trip
+delay, maps them to constellation points, interpolates them to the receive
+sample instants with an adaptive 32-branch polyphase filter, rotates the result
+by the transponder frequency offset and subtracts it from each received sample.
+An LMS updater adapts the filter taps from the residual, and a timing tracker
+keeps the filter branch and the symbol pointer aligned with the echo.
+
+The block is one flat level, ``deutzia_pcc``, in the IHP SG13G2 process. It
+holds ten SRAM macros and about 31,000 placed instances, and runs at 85 MHz
+(mode A) or 38.4 MHz (mode B) on one layout, with full scan.
+
+The interface as seen at the ports and registers is specified in
+:doc:`interface`. This document is the design: units, schedule, number formats,
+memories, clocks, floorplan, clock tree, power grid and scan.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Module
+     - Clock
+     - Function
+   * - ``deutzia_pcc``
+     - all
+     - Top level: ports, clock and reset structure, unit wiring
+   * - ``pcc_clock_mux``
+     - clk_a, clk_b
+     - Glitch-free select of clk_a or clk_b, then the scan clock muxes that
+       give core_clk and the AHB clock
+   * - ``pcc_reset_sync``
+     - each
+     - Asynchronous assertion, synchronous release, scan bypass
+   * - ``pcc_ahb_slave``
+     - hclk
+     - AHB-Lite slave, register file, interrupt
+   * - ``pcc_config_cdc``
+     - hclk, core_clk
+     - Request and acknowledge transfer of the configuration bank, the status
+       bank and host tap requests
+   * - ``pcc_writer``
+     - core_clk
+     - Packs 16 symbols to a 64-bit word, writes the frame table
+   * - ``pcc_frame_table``
+     - core_clk
+     - 64 entries in flip-flops: start symbol index (18 bits), MODCOD (5 bits)
+       and a lost flag
+   * - ``pcc_queue``
+     - core_clk
+     - Eight 2048x64 single-port macros, write priority, read capture
+       register, 8:1 word select
+   * - ``pcc_reader``
+     - core_clk
+     - Symbol pointer, prefetch, frame tracking, symbol window
+   * - ``pcc_mapper``
+     - core_clk
+     - Constellation tables
+   * - ``pcc_tracker``
+     - core_clk
+     - Timing detector, PI loop filter, phase accumulator, NCO phase
+   * - ``pcc_estimator``
+     - core_clk
+     - Filter sequencer, MAC lanes, lane sum, rotator, estimate register
+   * - ``pcc_mac_lane``
+     - core_clk
+     - One complex multiply-accumulate, tap 16+16 bits by symbol 10+10 bits
+   * - ``pcc_canceller``
+     - core_clk
+     - Received-sample register, subtraction, saturation, cancelled-sample
+       register, overrun detection
+   * - ``pcc_updater``
+     - core_clk
+     - Residual back-rotation, 6-bit error, LMS lanes, tap clear
+   * - ``pcc_tap_memory``
+     - core_clk
+     - Tap macros and the arbitration of their ports
+   * - ``pcc_sram_*``, ``pcc_clock_gate``, ``pcc_sync``
+     -
+     - Wrappers for the macros, the clock-gate cell and two-flop synchronizers
+
+``LANES`` in ``pcc_pkg`` sets the number of MAC lanes in the estimator and the
+updater, 2 as planned or 1. Both values synthesize and pass the testbench at
+their own sample spacing. The layout is built at one value, chosen at the first
+synthesis (see `Size`_).
+
+Number formats
+--------------
+
+All values are two's complement. A complex value has an I and a Q part of the
+same width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Bits
+     - Scale
+   * - Received sample ``rx``, cancelled sample ``out``
+     - 12 + 12
+     - full scale 2047
+   * - Mapped symbol ``s``
+     - 10 + 10
+     - unit radius 256
+   * - Tap ``w``
+     - 16 + 16
+     - a gain of one is 8192
+   * - Filter sum ``F``
+     - 14 + 14
+     -
+   * - Estimate ``est``
+     - 12 + 12
+     - as ``rx``
+   * - Cosine and sine ``C``, ``S``
+     - 12 each
+     - 2047
+   * - Error ``e6``
+     - 6 + 6
+     -
+   * - Phase fraction, step
+     - 24
+     - one symbol is 2\ :sup:`24`
+   * - NCO phase, frequency
+     - 16
+     - one turn is 2\ :sup:`16`
+
+The following operators are used below. ``x >>> k`` is an arithmetic shift
+right, which rounds toward minus infinity. ``rnd(x, k)`` is ``(x + 2^(k-1)) >>>
+k`` for k > 0 and ``x`` for k = 0, which rounds to nearest with ties up.
+``satN(x)`` limits x to the range of an N-bit signed value.
+
+Sample processing
+-----------------
+
+Samples are numbered n = 0, 1, 2 ... from the last restart of the sample
+pipeline (see `Restart and activation`_). Each accepted sample n has a phase,
+made of an 18-bit symbol pointer ``p(n)`` and a 24-bit fraction ``f(n)``, and
+an NCO phase ``theta(n)``. Its branch is ``b(n) = f(n)[23:19]``.
+
+Estimate
+~~~~~~~~
+
+The estimate of sample n is computed before the sample arrives::
+
+    A     = sum over k = 0..31 of  w[b(n)][k] * s[p(n) - k]        (complex)
+    F     = sat14(A >>> 13)
+    C, S  = COS[theta(n)[15:7]], SIN[theta(n)[15:7]]
+    est_i = sat12((F_i*C - F_q*S) >>> 11)
+    est_q = sat12((F_i*S + F_q*C) >>> 11)
+
+``s[i]`` is the mapped symbol with queue index i, and ``w[b][k]`` is tap k of
+branch b. ``COS[j] = round(2047 cos(2 pi j / 512))`` and ``SIN[j] = round(2047
+sin(2 pi j / 512))`` for j = 0 to 511, rounded half away from zero. The table
+is ``rtl/pcc_sine_table.sv``, which ``scripts/gen_sine_table.tcl`` writes. The
+estimate is zero while the pipeline is not active.
+
+Cancellation
+~~~~~~~~~~~~
+
+::
+
+    out(n) = sat12(rx(n) - est(n))
+
+The residual ``r(n)`` is ``out(n)``.
+
+Update
+~~~~~~
+
+When the pipeline is active, ``ADAPT`` is set and none of the symbols
+``s[p(n) - 31]`` to ``s[p(n)]`` carries a freeze flag, sample n updates the 32
+taps of branch ``b(n)``::
+
+    C, S   = COS[theta(n)[15:7]], SIN[theta(n)[15:7]]
+    u_i    = (r_i*C + r_q*S) >>> 11
+    u_q    = (r_q*C - r_i*S) >>> 11
+    e6     = sat6(rnd(u, ERR_SHIFT))                   (each part)
+    for k = 0..31, with x = s[p(n) - k]:
+        g_i = x_i*e6_i + x_q*e6_q
+        g_q = x_i*e6_q - x_q*e6_i
+        w[b(n)][k] = sat16(w[b(n)][k] + rnd(g, MU_SHIFT))   (each part)
+
+The step is a rounding shift, because a truncating shift biases every tap by
+half an LSB per update and stops deep cancellation.
+
+Order of estimate and update
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The estimate of sample n+1 is computed after the update of sample n-1 and
+before the update of sample n. As a sequential model, each accepted sample n
+does in order: output ``out(n)``; compute ``est(n+1)``; update with sample n;
+advance the tracker to ``p(n+2)``, ``f(n+2)``, ``theta(n+2)``.
+
+Tracker
+~~~~~~~
+
+The detector is the Gardner form applied to the echo::
+
+    d        = est(n+1) - est(n-1)                    (13 + 13 bits)
+    e(n+1)   = r_i(n)*d_i + r_q(n)*d_q                (26 bits)
+    I(n+1)   = sat32(I(n) + (e(n+1) >>> KI_SHIFT))
+    c(n+1)   = (e(n+1) >>> KP_SHIFT) + (I(n+1) >>> 8)
+    inc(n+1) = min(max(STEP + c(n+1), 0), 2^24 - 1)
+    {carry, f(n+2)} = f(n+1) + inc(n+1)
+    p(n+2)   = p(n+1) + carry
+    theta(n+2) = theta(n+1) + NCO_FREQ                (mod 2^16)
+
+The detector output of sample n+1 first moves the phase of sample n+2, one
+sample later than it could in a sequential design, so that the phase of sample
+n+1 is known when sample n arrives. ``e(n+1)`` is zero, and ``I`` holds, while
+``TRACK`` is clear and unless sample n-1 is active (``est(n-1)`` is then a real
+estimate). The increment is clamped so that the pointer advances by at most
+one symbol for each sample.
+
+Restart and activation
+~~~~~~~~~~~~~~~~~~~~~~
+
+The sample pipeline restarts when the first configuration bank after a core
+reset arrives, and whenever a bank arrives whose ``DELAY`` differs from the one
+in use. At a restart:
+
+- ``p(0) = W - DELAY`` (mod 2\ :sup:`18`), where W is the number of symbols
+  accepted since the core reset (mod 2\ :sup:`18`), counted over the rising
+  edges before the edge of the restart;
+- ``f(0) = 0``, ``theta(0) = 0``, ``I = 0``, and the estimate history is zero;
+- ``p(1) = p(0)``, ``f(1) = STEP``, ``theta(1) = NCO_FREQ``;
+- the symbol window is reloaded, which takes at most 68 core cycles.
+
+The restart happens at the first rising edge at which no slot is in progress,
+after the bank has arrived. The sample accepted first after the restart is
+sample 0.
+
+Sample n is active when all of the following hold, and every later sample is
+active until the next restart:
+
+- n is at least 3, so the window reload has finished before the slot of
+  sample n-1 starts;
+- the tap clear after the core reset has finished before the slot of sample
+  n-1 starts (it ends at most 520 core cycles after the reset's release);
+- every symbol ``s[p(n) - 33]`` to ``s[p(n)]`` was written since the core
+  reset. This holds once 2\ :sup:`18` symbols have been written since the
+  reset, and before that when ``p(n) - 33`` is not below zero, with p counted
+  without wrapping from the first symbol after the reset.
+
+The estimate of sample n is computed in the slot of sample n-1, so these
+conditions are judged when that slot starts. The first active sample is
+called a. Samples before it give ``out(n) = rx(n)``, update nothing, and
+advance the phase by ``STEP`` and the NCO by ``NCO_FREQ``. This keeps queue
+words that were never written out of the filter, the taps and the tracker.
+Samples offered before the first restart after a core reset are cancelled
+with a zero estimate and are not numbered.
+
+Overrun
+~~~~~~~
+
+The pipeline takes one sample for each slot of ``SLOT`` core cycles (34 with
+two lanes, 66 with one). A sample whose ``rx_valid`` is sampled fewer than
+``SLOT`` rising edges after that of the last accepted sample is an overrun. It
+is cancelled with the estimate register as it stands at that edge (``est(n)``
+or ``est(n+1)`` of the slot in progress), it updates nothing, it is not
+numbered, and it sets the sticky ``OVERRUN`` status and counts in
+``OVERRUNS``.
+
+Symbols and frames
+------------------
+
+Writer and queue
+~~~~~~~~~~~~~~~~
+
+Each symbol accepted at the North port gets the next 18-bit queue index i,
+starting from 0 at the core reset. The writer packs 16 symbols into a 64-bit
+word, symbol ``i[3:0]`` in bits ``4*i[3:0] + 3`` down to ``4*i[3:0]``, and
+writes the word to bank ``i[17:15]`` at address ``i[14:4]`` when its sixteenth
+symbol arrives. The queue holds 262,144 symbols, which is 291 ms at 900 ksym/s.
+A write has priority over a read of the same bank in the same cycle, and the
+read is repeated in the next cycle.
+
+A symbol index i is read as the symbol last written at that position. The
+pointer must stay at least 48 symbols behind the writer, which ``DELAY`` of 64
+or more gives when the symbol and sample rates match the step.
+
+Frame table
+~~~~~~~~~~~
+
+A symbol with ``tx_sof`` set starts a frame. The writer stores the frame's
+start index and MODCOD in the next entry of a 64-entry table. The reader maps
+each symbol with the newest stored entry whose start is at or before it in
+writer order. Entries from the frame of the newest symbol in the window up to
+the newest stored entry are in use. The table covers at most 63 frames beyond
+the one being read, so at the full delay frames must be at least 4,161
+symbols long.
+
+A start of frame that finds 64 entries in use is an overflow. The new entry is
+not stored, the newest stored entry is marked lost, and the sticky
+``FRAME_OVERFLOW`` status and its interrupt are set. Every symbol from the start
+of the lost-marked entry up to the next stored start then maps to zero with
+its freeze flag set. This keeps a frame from being mapped with another frame's
+constellation. The lost frame freezes the updater for each update whose window
+holds one of its symbols, and contributes nothing to the estimates.
+
+At a restart the reader searches the table backwards from the newest entry for
+the frame of ``p(0) - 33``. Symbols older than every stored entry that is still
+in order map to zero with the freeze flag set.
+
+Mapping
+~~~~~~~
+
+Symbols before the first start of frame after a core reset, symbols of frames
+with a reserved MODCOD (0 and 24 to 31) and symbols of lost frames map to zero
+and carry the freeze flag. Otherwise, with pos the symbol's position in its
+frame (from 0) and v its 4-bit value:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Symbols
+     - Constellation
+     - Point
+   * - pos < 90
+     - pi/2-BPSK header
+     - ``(1 - 2 v[0]) * (181, 181)`` for even pos, ``(1 - 2 v[0]) * (-181,
+       181)`` for odd pos
+   * - MODCOD 1 to 11
+     - QPSK
+     - ``(181 (1 - 2 v[1]), 181 (1 - 2 v[0]))``
+   * - MODCOD 12 to 17
+     - 8PSK
+     - ``(R8[m], R8[(m + 6) mod 8])`` with m the angle index below
+   * - MODCOD 18 to 23
+     - 16APSK
+     - outer ring or inner ring, below
+
+8PSK: v[2:0] is the Gray code of the angle index m, so m is the value whose
+``m ^ (m >> 1)`` equals v[2:0]. The point is at angle ``m * 45`` degrees with
+radius 256: I and Q take the values of ``R8 = (256, 181, 0, -181, -256, -181,
+0, 181)``.
+
+16APSK: labels with ``v[3:2] = 3`` are on the inner ring at ``(+-a, +-a)``, with
+the sign of I set by v[1] and of Q by v[0] (1 is negative), and a from the
+MODCOD:
+
+.. list-table::
+   :header-rows: 1
+
+   * - MODCOD
+     - 18
+     - 19
+     - 20
+     - 21
+     - 22
+     - 23
+   * - Ring ratio
+     - 3.15
+     - 2.85
+     - 2.75
+     - 2.70
+     - 2.60
+     - 2.57
+   * - a
+     - 57
+     - 64
+     - 66
+     - 67
+     - 70
+     - 70
+
+a is ``round(256 / ratio * 0.7071)``. Labels 0 to 11 are on the outer ring of
+radius 256, at angle ``(2 j + 1) * 15`` degrees for ring position j, with the
+labels in ring order 0, 1, 3, 2, 6, 7, 5, 4, 8, 9, 11, 10 (label 0 at j = 0,
+label 1 at j = 1, label 3 at j = 2 and so on), so that most neighbours differ
+in one bit. I and Q are ``round(256 cos)`` and ``round(256 sin)`` of the angle,
+which gives the magnitudes 247, 181 and 66.
+
+Schedule
+--------
+
+Slot
+~~~~
+
+A slot starts at the rising edge that samples an accepted ``rx_valid``, cycle
+0. With two lanes each tap macro holds the taps k with ``k mod 2`` equal to its
+lane number, at address ``b * 16 + k / 2``. With one lane one 1024x32 macro
+holds tap k at ``b * 32 + k``. Port A carries all tap reads and port B all tap
+writes. A tap word is I in bits 15:0 and Q in bits 31:16.
+
+.. list-table:: Slot with two lanes (one lane in brackets)
+   :header-rows: 1
+
+   * - Cycles
+     - Port A
+     - Port B
+     - Other work
+   * - 0 to 15 (0 to 31)
+     - filter reads of branch b(n+1), word j in cycle j
+     -
+     - sample n register, subtract, output register (cycles 0 to 2)
+   * - 16 to 31 (32 to 63)
+     - update reads of branch b(n), word j in cycle 16 + j
+     -
+     - back-rotation and 6-bit error from cycle 3
+   * - 20 to 35 (36 to 67)
+     -
+     - update write-back of word j in cycle 20 + j
+     -
+   * - 32, 33 (64, 65)
+     - free
+     -
+     - estimate of n+1 registered, detector, loop filter, phase of n+2
+
+Throughput
+~~~~~~~~~~
+
+With two lanes port A is busy for 32 cycles of each slot, and two cycles are
+left for turnaround and host reads, so the slot is 34 cycles and the block takes
+one sample every 34 core cycles (2.5 Msample/s, 1.25 Msym/s at 2 samples per
+symbol, against the 900 ksym/s of mode A). With one lane the slot is 66 cycles,
+which gives 640 ksym/s at 85 MHz and 290 ksym/s at 38.4 MHz.
+
+Sample latency
+~~~~~~~~~~~~~~
+
+The estimate of sample n is in its register before sample n arrives, so the
+sample path is the port register, the subtract-and-saturate register and the
+output register. ``cancel_valid`` rises three core cycles after the edge that
+samples ``rx_valid``, against a budget of five.
+
+Tap read after write
+~~~~~~~~~~~~~~~~~~~~
+
+At full rate the filter of sample n+2 reads branch b(n+2) in the next slot,
+and b(n+2) can equal b(n). Word j of the update of sample n is written back in
+cycle ``20 + j`` and read again by that filter in cycle ``34 + j``, so the write
+is 14 cycles behind it. The update reads word j in cycle 16 + j, so the
+read-modify-write may take at most 34 + j - (16 + j) - 1 = 17 cycles from read
+to write (33 with one lane, where the next read comes in cycle 66 + j and the
+update read in cycle 32 + j). The planned write-back is four cycles after the
+read, which leaves 13 cycles of margin. The tap memory holds an assertion that no port A read addresses
+a word whose write-back is pending.
+
+Tracker look-ahead
+~~~~~~~~~~~~~~~~~~
+
+``est(n+1)`` is registered in cycle 24 of slot n, and the phase of sample n+2
+is needed at cycle 0 of slot n+1, when the filter starts reading branch b(n+2).
+This leaves about 10 cycles for the detector product, the loop filter and the
+accumulator, which are pipelined over five.
+
+Host tap access
+~~~~~~~~~~~~~~~
+
+Host tap reads use free port A cycles and host tap writes free port B cycles.
+A host access is held while the filter or the updater is reading the same
+word or its write-back is pending, so a host write lands wholly before or
+after an update. The tap memory asserts that ports A and B never address one
+word in the same cycle.
+
+After every core reset the updater writes zero to every tap word through port
+B, which takes 512 cycles (1,024 with one lane). Host tap accesses wait until
+the clear has finished.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Use
+   * - ``u_queue.u_bank[0..7]``
+     - RM_IHPSG13_1P_2048x64_c2_bm_bist
+     - Symbol queue, 16 symbols a word
+   * - ``u_taps.u_lane[0..1]``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - Taps, two lanes
+   * - ``u_taps.u_lane[0]``
+     - RM_IHPSG13_2P_1024x32_c2_bm_bist
+     - Taps, one lane
+
+BIST inputs are tied inactive, ``A_DLY`` and ``B_DLY`` are tied to 1 as the
+macro documentation requires, and write masks are all ones. Every macro output
+is captured in a register at the macro's pin edge before any logic, because
+the 2048x64 read takes 9.0 ns of the 11.76 ns period at the slow corner and
+the 512x32 reads take 6.6 ns on either port. Data inputs need about 1.05 ns of
+hold at the slow corner, which hold buffers provide.
+
+Clocks and resets
+-----------------
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period (ns)
+     - Use
+   * - clk_a
+     - port
+     - 11.764
+     - mode A core clock, 85 MHz
+   * - clk_b
+     - port
+     - 26.041
+     - mode B core clock, 38.4 MHz from the TCXO
+   * - core_clk
+     - clock mux output
+     - as the selected clock
+     - datapath, SRAMs
+   * - hclk
+     - port
+     - 20.0
+     - AHB slave and register file
+   * - scan_clk
+     - port
+     - 40.0
+     - shift, onto both trees
+
+clk_a, clk_b and hclk are asynchronous to each other.
+
+Clock mux
+~~~~~~~~~
+
+The select is ``CLOCK_SELECT.SELECT`` in the hclk domain. Each side of the mux
+has two flip-flops on the falling edge of its own clock. The A side enables
+when the select asks for clk_a and the B side's second flip-flop is clear, and
+the B side likewise, so one side is disabled before the other is enabled. Each
+side's clock is then gated by its enable in a clock-gate cell, and the two
+gated clocks are joined in an OR cell. A switch takes two falling edges of the
+old clock and then two of the new one: at most 2 x 26.04 + 2 x 11.76 = 75.6 ns,
+within the 104 ns of four clk_b cycles. Only whole phases of either clock reach
+core_clk. The low phase of clk_a is 5.882 ns, so the mux cells have matched
+rise and fall delays, and their duty-cycle distortion is held below 2 ps by
+the clock switch test on the final netlist.
+
+``BUSY`` is set by a select write that changes the select, and cleared when
+the new side's second flip-flop has been synchronized to hclk. A select write
+while ``BUSY`` is set gets an error response, because a reversal during a
+switch could enable both sides. ``SELECT`` and ``BUSY`` are reset by
+core_rst_n only, synchronized to hclk: ``SELECT`` to clk_b, because the TCXO
+always runs, and ``BUSY`` to 1, cleared when the B side's second flip-flop
+has been synchronized, so a select write just after a core reset cannot meet a
+B side that is still starting. A reset of hclk alone leaves the select, busy
+and core_clk untouched. The old clock must run until the switch has
+completed.
+
+In shift mode ``scan_mode`` selects scan_clk in two muxes after the
+glitch-free mux, one for core_clk and one for the AHB clock. The flip-flops of
+the glitch-free mux are left out of the scan chains: they are clocked by the
+falling edges of clk_a and clk_b, which are not scan clocks, and they only
+select a clock that shift does not use.
+
+``core_clk_out`` forwards core_clk, taken at the root of the core tree
+through one buffer, so that the West and North neighbours launch and capture
+the sample and symbol ports with the clock that the block uses, also across a
+clock switch or a core reset.
+
+Resets
+~~~~~~
+
+core_rst_n resets the core_clk domain and both sides of the clock mux, each
+through its own synchronizer. hresetn resets the hclk domain. Both are active
+low, asserted asynchronously and released synchronously after two rising edges
+of their clock. In scan mode the synchronizers are bypassed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - core_rst_n alone
+     - Writer, queue index, frame table, reader, tracker, estimator, updater,
+       canceller and status cleared; taps cleared through port B; clock select
+       to clk_b, busy set; the configuration bank is sent again from the
+       registers, which keep their values
+   * - hresetn alone
+     - Register file to its reset values, AHB slave idle, and the reset values
+       sent to the core as a new bank (a restart if ``DELAY`` changes); the
+       clock select and core_clk are untouched
+   * - both
+     - as both rows
+
+While a domain is in reset its ports accept nothing: ``rx_valid`` and
+``tx_valid`` are ignored, ``cancel_valid`` is low, and AHB transfers are
+ignored with ``hreadyout`` high and an OKAY response. Core-state registers
+answer with an error response while the core is in reset and until the core
+has acknowledged the first bank after either reset (see :doc:`interface`).
+
+Configuration transfer
+~~~~~~~~~~~~~~~~~~~~~~
+
+``CONTROL``, ``DELAY``, ``STEP``, ``NCO_FREQ`` and ``GAINS`` form one bank. A
+write to any of them marks the bank for sending. The bank crosses to core_clk
+by a four-phase request and acknowledge handshake with two-flop synchronizers,
+holding the data stable while the request is up. The core applies a bank at
+the first rising edge at which no slot is in progress, so a slot never mixes
+two banks. After either reset the hclk side sends the bank again once both
+domains are out of reset. The status bank crosses the other way in the same
+manner, sent whenever it changes.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline comes from the instance area at a starting utilization of 56%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (mm\ :sup:`2`)
+   * - Eight 2048x64 macros, 784.48 x 626.7 um
+     - 3.933
+   * - Two 512x32 two-port macros, 685.49 x 219.77 um
+     - 0.301
+   * - Standard cells, estimate: 5,500 scan flip-flops at 63.5 um\ :sup:`2`
+       and 25,500 other cells at 12 um\ :sup:`2`
+     - 0.655
+   * - Total instance area
+     - 4.889
+   * - Core at 56%
+     - 8.73
+
+The core is 3,300 x 2,660 um (8.78 mm\ :sup:`2`, aspect 1.24), and the die
+adds a margin of 20 um on each side for the power ring. The outline is fixed
+at RTL freeze, from the first synthesis with scan.
+
+Placement
+~~~~~~~~~
+
+The queue forms two strips of four macros along the north and south edges.
+All pins of a 2048x64 macro are on one long edge (Metal2), so the north strip
+is placed R0 with its pins facing down and the south strip MX with its pins
+facing up, and both pin edges face the channel of about 1,400 um between
+them. Each strip keeps a band of at least 100 um along its pin edge for the
+capture and drive registers, and a gap of about 80 um near its middle for the
+North symbol ports and the South ports. The tap macros sit at the west end of
+the channel with their pin edges facing the lane band between them. The
+estimator, updater and canceller are placed in that band, next to the West
+ports. The reader and the queue select lie at the centre of the channel, the
+writer and frame table below the north gap, and the AHB slave and clock mux
+above the south gap.
+
+Signals route on Metal2 to Metal5. Over the macros only Metal5 is free.
+
+Clock tree
+----------
+
+One tree is rooted at the core_clk root pin, the output of the scan clock mux.
+The mux sits at the south of the channel centre, so that clk_a and clk_b reach
+it over equal wires from adjacent South pins. Insertion from either clock port
+through the mux to every register and macro clock pin is at most 3.0 ns and
+skew at most 0.6 ns, in both functional modes. Macro clock pins are balanced
+with the registers, with no planned lead. Leaf clusters hold at most 8 sinks
+because of the library's fanout limit.
+
+The farthest sinks, the capture registers of the corner north macros, lie
+about 3.6 mm of Manhattan distance from the clock pins, which a stock tree
+covers in about 3.5 ns. The clock-tree script therefore builds a trunk: strong
+buffers about 700 um apart on Metal4 up through the south gap and on Metal5
+along the channel, ending at tap points, and the tree builder works only below
+the taps.
+
+.. list-table:: Insertion budget, slow corner
+   :header-rows: 1
+
+   * - Segment
+     - Delay (ns)
+   * - Clock pin to mux input, about 100 um
+     - 0.15
+   * - Glitch-free mux and scan mux
+     - 0.35
+   * - Trunk, four segments of about 700 um
+     - 0.90
+   * - Tree below a tap, three levels
+     - 0.80
+   * - Margin
+     - 0.80
+   * - Total
+     - 3.00
+
+Power grid
+----------
+
+The grid has Metal1 rails along the rows, horizontal Metal5 stripes that cross
+the macros' Metal4 supply pins (VDD!, VDDARRAY! and VSS!), and vertical
+TopMetal1 straps, which are the block's supply pins. TopMetal2 stays empty for
+the chip. Static IR drop is at most 3% on each rail.
+
+Scan
+----
+
+Full scan with eight chains: chains 0 to 6 hold core_clk registers and chain 7
+the hclk registers, so no chain mixes trees and no lockup latch is needed.
+Flip-flops are replaced by scan flip-flops after the floorplan and stitched by
+location after global placement. No chain ends on a synchronizer's first
+stage. Clock gates are sg13g2_slgcp_1 behind ``pcc_clock_gate``, with
+``scan_en`` on the test enable. ``scan_en`` gets a buffer tree.
+
+Size
+----
+
+The instance count at the first synthesis, with scan flip-flops and clock
+gates, sets ``LANES``: the value within 1 to 2 that comes nearest about 31,000
+placed instances. The runs record both counts.
