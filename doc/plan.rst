@@ -396,22 +396,42 @@ writes. A tap word is I in bits 15:0 and Q in bits 31:16.
      - Port A
      - Port B
      - Other work
-   * - 0 to 15 (0 to 31)
-     - filter reads of branch b(n+1), word j in cycle j
+   * - 0
+     - free
      -
-     - sample n register, subtract, output register (cycles 0 to 2)
-   * - 16 to 31 (32 to 63)
-     - update reads of branch b(n), word j in cycle 16 + j
+     - sample n accepted or counted as an overrun
+   * - 1 to 16 (1 to 32)
+     - filter reads of branch b(n+1), word j in cycle j + 1
      -
-     - back-rotation and 6-bit error from cycle 3
+     - subtract, saturate and output register in cycles 1 to 3
+   * - 17 to 32 (33 to 64)
+     - update reads of branch b(n), word j in cycle 17 + j
+     -
+     - back-rotation from cycle 3, 6-bit error from cycle 5
    * - 20 to 35 (36 to 67)
      -
      - update write-back of word j in cycle 20 + j
      -
-   * - 32, 33 (64, 65)
+   * - 23 (39)
+     -
+     -
+     - estimate of sample n+1 registered
+   * - 24 to 27
+     -
+     -
+     - detector difference, product, integrator, increment
+   * - 32 (64)
+     -
+     -
+     - phase of sample n+2 committed, pointer advance
+   * - 33 (65)
      - free
      -
-     - estimate of n+1 registered, detector, loop filter, phase of n+2
+     - slot idle, a configuration bank may be applied
+
+Port B is free outside the write-back cycles, and port A in cycles 0 and 33
+(0 and 65). An overrun sample sampled in cycle k of a slot is cancelled with
+``est(n)`` for k below 23 (39) and with ``est(n+1)`` from cycle 23 (39) on.
 
 Throughput
 ~~~~~~~~~~
@@ -426,30 +446,31 @@ Sample latency
 ~~~~~~~~~~~~~~
 
 The estimate of sample n is in its register before sample n arrives, so the
-sample path is the port register, the subtract-and-saturate register and the
-output register. ``cancel_valid`` rises three core cycles after the edge that
+sample path is the port register, the difference register, the saturation
+register and the output register. ``cancel_valid`` rises three core cycles after the edge that
 samples ``rx_valid``, against a budget of five.
 
 Tap read after write
 ~~~~~~~~~~~~~~~~~~~~
 
 At full rate the filter of sample n+2 reads branch b(n+2) in the next slot,
-and b(n+2) can equal b(n). Word j of the update of sample n is written back in
-cycle ``20 + j`` and read again by that filter in cycle ``34 + j``, so the write
-is 14 cycles behind it. The update reads word j in cycle 16 + j, so the
-read-modify-write may take at most 34 + j - (16 + j) - 1 = 17 cycles from read
-to write (33 with one lane, where the next read comes in cycle 66 + j and the
-update read in cycle 32 + j). The planned write-back is four cycles after the
-read, which leaves 13 cycles of margin. The tap memory holds an assertion that no port A read addresses
-a word whose write-back is pending.
+and b(n+2) can equal b(n). The update reads word j in cycle 17 + j and the next
+filter reads it in cycle 34 + 1 + j, so the read-modify-write may take at most
+35 + j - (17 + j) - 1 = 17 cycles from read to write (33 with one lane, where
+the update reads in cycle 33 + j and the next filter in cycle 67 + j). The
+write-back comes three cycles after the read, which leaves 14 cycles of
+margin. The tap memory holds an assertion that no port A read addresses a
+word whose write-back is pending, and one that write-backs keep their order.
 
 Tracker look-ahead
 ~~~~~~~~~~~~~~~~~~
 
-``est(n+1)`` is registered in cycle 24 of slot n, and the phase of sample n+2
-is needed at cycle 0 of slot n+1, when the filter starts reading branch b(n+2).
-This leaves about 10 cycles for the detector product, the loop filter and the
-accumulator, which are pipelined over five.
+``est(n+1)`` is registered in cycle 23 of slot n, and the phase of sample n+2
+must be committed by cycle 32, before the filter of slot n+1 starts reading
+branch b(n+2). That leaves nine cycles for the detector difference and
+product, the integrator, the increment and the accumulator, which take four
+pipeline stages (cycles 24 to 27). The look-ahead margin is therefore five
+cycles.
 
 Host tap access
 ~~~~~~~~~~~~~~~
