@@ -1,0 +1,15 @@
+module pcc_clock_select (
+  input  logic clock_0,
+  input  logic clock_1,
+  input  logic select,
+  output logic clock_out
+);
+
+  sg13g2_mux2_2 u_cell (
+    .X(clock_out),
+    .A0(clock_0),
+    .A1(clock_1),
+    .S(select)
+  );
+
+endmodule
