@@ -1,0 +1,146 @@
+module pcc_canceller
+  import pcc_pkg::*;
+(
+  input  logic                          core_clk,
+  input  logic                          rst_n,
+
+  input  logic [SAMPLE_BITS-1:0]        rx_i,
+  input  logic [SAMPLE_BITS-1:0]        rx_q,
+  input  logic                          rx_valid,
+
+  input  logic signed [SAMPLE_BITS-1:0] estimate_i,
+  input  logic signed [SAMPLE_BITS-1:0] estimate_q,
+  input  logic                          restart,
+  input  logic                          pipeline_running,
+  input  logic                          slot_ready,
+
+  output logic                          sample_accept,
+  output logic                          overrun_event,
+  output logic signed [SAMPLE_BITS-1:0] residual_i,
+  output logic signed [SAMPLE_BITS-1:0] residual_q,
+
+  output logic [SAMPLE_BITS-1:0]        cancel_i,
+  output logic [SAMPLE_BITS-1:0]        cancel_q,
+  output logic                          cancel_valid
+);
+
+  localparam int DIFFERENCE_BITS = SAMPLE_BITS + 1;
+  localparam logic signed [DIFFERENCE_BITS-1:0] SAMPLE_MAX = 2 ** (SAMPLE_BITS - 1) - 1;
+  localparam logic signed [DIFFERENCE_BITS-1:0] SAMPLE_MIN = -(2 ** (SAMPLE_BITS - 1));
+
+  function automatic logic signed [SAMPLE_BITS-1:0] saturate(input logic signed [DIFFERENCE_BITS-1:0] value);
+    if (value > SAMPLE_MAX) begin
+      saturate = SAMPLE_MAX[SAMPLE_BITS-1:0];
+    end else if (value < SAMPLE_MIN) begin
+      saturate = SAMPLE_MIN[SAMPLE_BITS-1:0];
+    end else begin
+      saturate = value[SAMPLE_BITS-1:0];
+    end
+  endfunction
+
+  // port registers
+  logic signed [SAMPLE_BITS-1:0] sample_i;
+  logic signed [SAMPLE_BITS-1:0] sample_q;
+  logic                          sample_valid;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_i <= '0;
+      sample_q <= '0;
+      sample_valid <= 1'b0;
+    end else begin
+      sample_i <= rx_i;
+      sample_q <= rx_q;
+      sample_valid <= rx_valid;
+    end
+  end
+
+  // slot acceptance
+  assign sample_accept = sample_valid & slot_ready & (pipeline_running | restart);
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overrun_event <= 1'b0;
+    end else begin
+      overrun_event <= sample_valid & ~slot_ready;
+    end
+  end
+
+  // subtract
+  logic signed [SAMPLE_BITS-1:0]     subtrahend_i;
+  logic signed [SAMPLE_BITS-1:0]     subtrahend_q;
+  logic signed [DIFFERENCE_BITS-1:0] difference_i;
+  logic signed [DIFFERENCE_BITS-1:0] difference_q;
+  logic                              difference_valid;
+  logic                              difference_accepted;
+
+  // The estimate register still holds the old pipeline's value in the restart
+  // cycle, so sample 0 arriving at the restart edge is cancelled with zero here.
+  assign subtrahend_i = restart ? '0 : estimate_i;
+  assign subtrahend_q = restart ? '0 : estimate_q;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      difference_i <= '0;
+      difference_q <= '0;
+      difference_valid <= 1'b0;
+      difference_accepted <= 1'b0;
+    end else begin
+      difference_valid <= sample_valid;
+      difference_accepted <= sample_accept;
+      if (sample_valid) begin
+        difference_i <= DIFFERENCE_BITS'(sample_i) - DIFFERENCE_BITS'(subtrahend_i);
+        difference_q <= DIFFERENCE_BITS'(sample_q) - DIFFERENCE_BITS'(subtrahend_q);
+      end
+    end
+  end
+
+  // saturate
+  logic signed [SAMPLE_BITS-1:0] saturated_i;
+  logic signed [SAMPLE_BITS-1:0] saturated_q;
+  logic                          saturated_valid;
+  logic                          saturated_accepted;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      saturated_i <= '0;
+      saturated_q <= '0;
+      saturated_valid <= 1'b0;
+      saturated_accepted <= 1'b0;
+    end else begin
+      saturated_valid <= difference_valid;
+      saturated_accepted <= difference_accepted;
+      if (difference_valid) begin
+        saturated_i <= saturate(difference_i);
+        saturated_q <= saturate(difference_q);
+      end
+    end
+  end
+
+  // output registers
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cancel_i <= '0;
+      cancel_q <= '0;
+      cancel_valid <= 1'b0;
+    end else begin
+      cancel_valid <= saturated_valid;
+      if (saturated_valid) begin
+        cancel_i <= saturated_i;
+        cancel_q <= saturated_q;
+      end
+    end
+  end
+
+  // residual of the accepted sample, kept for the updater and the tracker
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      residual_i <= '0;
+      residual_q <= '0;
+    end else if (saturated_accepted) begin
+      residual_i <= saturated_i;
+      residual_q <= saturated_q;
+    end
+  end
+
+endmodule
