@@ -1,0 +1,51 @@
+{
+  "top": "deutzia_pcc",
+  "files": [
+    "rtl/pcc_pkg.sv",
+    "rtl/pcc_sine_table.sv",
+    "rtl/pcc_sync.sv",
+    "rtl/pcc_reset_sync.sv",
+    "rtl/pcc_clock_gate.sv",
+    "rtl/pcc_clock_mux.sv",
+    "rtl/pcc_ahb_slave.sv",
+    "rtl/pcc_config_cdc.sv",
+    "rtl/pcc_sram_queue.sv",
+    "rtl/pcc_queue.sv",
+    "rtl/pcc_writer.sv",
+    "rtl/pcc_frame_table.sv",
+    "rtl/pcc_mapper.sv",
+    "rtl/pcc_reader.sv",
+    "rtl/pcc_tracker.sv",
+    "rtl/pcc_mac_lane.sv",
+    "rtl/pcc_estimator.sv",
+    "rtl/pcc_canceller.sv",
+    "rtl/pcc_sram_tap.sv",
+    "rtl/pcc_tap_memory.sv",
+    "rtl/pcc_updater.sv",
+    "rtl/deutzia_pcc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_a", "period_ns": 11.764, "target_ns": 11.764},
+    {"port": "clk_b", "period_ns": 26.041, "target_ns": 26.041},
+    {"port": "hclk", "period_ns": 20.0, "target_ns": 20.0},
+    {"port": "scan_clk", "period_ns": 40.0, "target_ns": 40.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "deutzia_pcc_tb",
+    "files": ["model/pcc_model_pkg.sv", "tb/deutzia_pcc_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 30,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/pcc_model_pkg.sv",
+  "macros": ["RM_IHPSG13_1P_2048x64_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func_A.sdc"]},
+  "goal": {"figure": "bench_cycles_per_sample", "claimed": 34},
+  "lineage": {"kind": "own", "documents": []}
+}
