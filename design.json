@@ -6,6 +6,10 @@
     "rtl/pcc_sync.sv",
     "rtl/pcc_reset_sync.sv",
     "rtl/pcc_clock_gate.sv",
+    "rtl/pcc_clock_latch.sv",
+    "rtl/pcc_clock_nand.sv",
+    "rtl/pcc_clock_select.sv",
+    "rtl/pcc_clock_buffer.sv",
     "rtl/pcc_clock_mux.sv",
     "rtl/pcc_ahb_slave.sv",
     "rtl/pcc_config_cdc.sv",
@@ -26,26 +30,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_a", "period_ns": 11.764, "target_ns": 11.764},
-    {"port": "clk_b", "period_ns": 26.041, "target_ns": 26.041},
-    {"port": "hclk", "period_ns": 20.0, "target_ns": 20.0},
-    {"port": "scan_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk_a",
+      "period_ns": 11.764,
+      "target_ns": 11.764
+    },
+    {
+      "port": "clk_b",
+      "period_ns": 26.041,
+      "target_ns": 26.041
+    },
+    {
+      "port": "hclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "deutzia_pcc_tb",
-    "files": ["model/pcc_model_pkg.sv", "tb/deutzia_pcc_tb.sv"],
+    "files": [
+      "model/pcc_model_pkg.sv",
+      "tb/deutzia_pcc_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 30,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/pcc_model_pkg.sv",
-  "macros": ["RM_IHPSG13_1P_2048x64_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_2048x64_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func_A.sdc"]},
-  "goal": {"figure": "bench_cycles_per_sample", "claimed": 34},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func_A.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_sample",
+    "claimed": 34
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -554,13 +554,18 @@ The select is ``CLOCK_SELECT.SELECT`` in the hclk domain. Each side of the mux
 has two flip-flops on the falling edge of its own clock. The A side enables
 when the select asks for clk_a and the B side's second flip-flop is clear, and
 the B side likewise, so one side is disabled before the other is enabled. Each
-side's clock is then gated by its enable in a clock-gate cell, and the two
-gated clocks are joined in an OR cell. A switch takes two falling edges of the
+side's clock is gated by its enable in a NAND2 cell, the two gated clocks are
+joined in a third, and the scan select is two more NAND2 stages, so core_clk
+leaves the mux through four NAND2 cells of one kind. The enables change only
+while their clock is low, so the gating is glitch-free without a latch. A
+switch takes two falling edges of the
 old clock and then two of the new one: at most 2 x 26.04 + 2 x 11.76 = 75.6 ns,
 within the 104 ns of four clk_b cycles. Only whole phases of either clock reach
-core_clk. The low phase of clk_a is 5.882 ns, so the mux cells have matched
-rise and fall delays, and their duty-cycle distortion is held below 2 ps by
-the clock switch test on the final netlist.
+core_clk. The phases of clk_a are 5.882 ns, which leaves 2 ps for the duty-cycle
+distortion of the mux against the 5.88 ns rule. Every edge therefore passes
+each cell pair once rising and once falling, so the rise and fall delays of
+like cells cancel. The clock switch test measures the phases at the mux
+output on the final netlist with back-annotated delays at each corner.
 
 ``BUSY`` is set by a select write that changes the select, and cleared when
 the new side's second flip-flop has been synchronized to hclk. A select write

@@ -18,9 +18,14 @@ module pcc_clock_mux (
   logic request_b;
   logic enable_a;
   logic enable_b;
-  logic gated_a;
-  logic gated_b;
+  logic held_a;
+  logic held_b;
+  logic gated_a_n;
+  logic gated_b_n;
   logic selected_clock;
+  logic function_mode;
+  logic function_clock_n;
+  logic scan_clock_n;
 
   // side resets
   pcc_reset_sync u_reset_a (
@@ -58,36 +63,63 @@ module pcc_clock_mux (
     end
   end
 
+  assign function_mode = ~scan_mode;
   assign running_a = enable_a;
   assign running_b = enable_b;
 
-  // gate and join
-  pcc_clock_gate u_gate_a (
+  // hold each enable while its clock is high, so an asynchronous reset
+  // cannot cut a clock pulse short
+  pcc_clock_latch u_hold_a (
     .clock(clk_a),
     .enable(enable_a),
-    .test_enable(1'b0),
-    .gated_clock(gated_a)
+    .latched_enable(held_a)
   );
 
-  pcc_clock_gate u_gate_b (
+  pcc_clock_latch u_hold_b (
     .clock(clk_b),
     .enable(enable_b),
-    .test_enable(1'b0),
-    .gated_clock(gated_b)
+    .latched_enable(held_b)
   );
 
-  pcc_clock_or u_join (
-    .clock_a(gated_a),
-    .clock_b(gated_b),
-    .clock_out(selected_clock)
+  // gate and join
+  // every edge passes two nand2 stages of one kind, once rising and once
+  // falling, so rise and fall delays cancel and the 5.882 ns phases of clk_a
+  // survive the mux
+  pcc_clock_nand u_gate_a (
+    .clock_a(clk_a),
+    .clock_b(held_a),
+    .clock_out_n(gated_a_n)
+  );
+
+  pcc_clock_nand u_gate_b (
+    .clock_a(clk_b),
+    .clock_b(held_b),
+    .clock_out_n(gated_b_n)
+  );
+
+  pcc_clock_nand u_join (
+    .clock_a(gated_a_n),
+    .clock_b(gated_b_n),
+    .clock_out_n(selected_clock)
   );
 
   // scan clock muxes
-  pcc_clock_select u_core_select (
-    .clock_0(selected_clock),
-    .clock_1(scan_clk),
-    .select(scan_mode),
-    .clock_out(core_clk)
+  pcc_clock_nand u_core_function (
+    .clock_a(selected_clock),
+    .clock_b(function_mode),
+    .clock_out_n(function_clock_n)
+  );
+
+  pcc_clock_nand u_core_scan (
+    .clock_a(scan_clk),
+    .clock_b(scan_mode),
+    .clock_out_n(scan_clock_n)
+  );
+
+  pcc_clock_nand u_core_select (
+    .clock_a(function_clock_n),
+    .clock_b(scan_clock_n),
+    .clock_out_n(core_clk)
   );
 
   pcc_clock_select u_ahb_select (
