@@ -204,6 +204,11 @@ two-cycle ERROR response and has no effect:
 - a write to ``CLOCK_SELECT`` while ``BUSY`` is set;
 - a write to ``TAP_COMMAND`` while ``PENDING`` is set.
 
+A write to CLOCK_SELECT or TAP_COMMAND counts as made while BUSY or PENDING
+when the flag was set in its address phase, or is being set by a write still
+in its data phase. Core-state registers stay in error after a reset until the
+core has acknowledged the first bank and its first status has arrived.
+
 IDLE and BUSY transfers get a zero-wait OKAY. While hresetn is low, and on
 the first two rising edges of hclk after it rises, transfers are ignored:
 ``hreadyout`` is high, ``hresp`` OKAY and ``hrdata`` zero. The slave never
@@ -326,8 +331,9 @@ Status bank
 
 STATUS and OVERRUNS are read from an hclk copy of the core's status, which is
 sent whenever it changes and lags it by at most 8 hclk plus 8 core cycles. A
-W1C write is sent to the core with the next transfer and clears the sticky
-bit there; a status event in the same core cycle wins over the clear. A read
+W1C write is sent to the core with the next bank transfer and clears the
+sticky bit when the core takes that bank; a status event in the same core
+cycle wins over the clear. A read
 that follows a W1C write within the transfer time may still show the bit.
 
 Clock select

@@ -304,9 +304,14 @@ its freeze flag set. This keeps a frame from being mapped with another frame's
 constellation. The lost frame freezes the updater for each update whose window
 holds one of its symbols, and contributes nothing to the estimates.
 
-At a restart the reader searches the table backwards from the newest entry for
-the frame of ``p(0) - 33``. Symbols older than every stored entry that is still
-in order map to zero with the freeze flag set.
+At a restart the reader searches the table backwards from the newest entry,
+four entries a cycle, for the frame of ``p(0) - 33``. An entry is in order
+while it is valid and its age (W minus its start, modulo 2\ :sup:`18`) grows
+along the search. Symbols older than every entry in order map to zero with
+the freeze flag set. The search takes at most 20 cycles, and the reload then
+maps one symbol a cycle, so the whole reload takes 43 to 57 cycles at the
+normal sample spacing, within the 68 that activation allows. During a reload
+the entries in use count from the frame of the oldest reloaded symbol.
 
 Mapping
 ~~~~~~~
@@ -576,7 +581,9 @@ always runs, and ``BUSY`` to 1, cleared when the B side's second flip-flop
 has been synchronized, so a select write just after a core reset cannot meet a
 B side that is still starting. A reset of hclk alone leaves the select, busy
 and core_clk untouched. The old clock must run until the switch has
-completed.
+completed. While core_rst_n is low both sides are disabled, so core_clk stops,
+and it starts again on clk_b two falling edges after the B side's reset
+synchronizer releases.
 
 In shift mode ``scan_mode`` selects scan_clk in two muxes after the
 glitch-free mux, one for core_clk and one for the AHB clock. The flip-flops of

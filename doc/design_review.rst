@@ -1,0 +1,148 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+readers who had no part in it. Each finding came with a failing case. The
+table keeps the result: the case, its severity, the fix now in the
+specification (or the reason for none), and the test or run that covers it.
+A second reading of the plan added the findings R2-1 to R2-4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - The clock select was reset by hresetn, so an AHB reset alone in mode B
+       with clk_a stopped moved the core onto a dead clock, and in mode A
+       moved it to 38.4 MHz in mid-traffic.
+     - high
+     - The select is reset by the core reset only, to clk_b. An AHB reset
+       leaves core_clk alone.
+     - Testbench run ``ahb_reset``, in mode A and in mode B with clk_a held
+       low.
+   * - DR-02
+     - A select written back 20 to 60 ns after a switch request enabled both
+       sides of the mux, giving phases down to 0.95 ns.
+     - high
+     - A select write starts a switch only when idle and sets BUSY; a write
+       while BUSY gets an error response.
+     - Clock switch test, reversal cases; testbench run ``registers``.
+   * - DR-03
+     - At the full delay with 4,140-symbol frames, 64 or 65 frames are in
+       flight and a start of frame overwrote an entry still in use, so a
+       frame was mapped with the wrong constellation.
+     - high
+     - 63 frames beyond the one being read; an overflow drops the new entry,
+       marks the newest stored one lost, sets a sticky status and interrupt,
+       and the lost frame maps to zero and freezes the updater.
+     - Testbench run ``overflow``, at a reduced delay with short frames and
+       the same frames-in-flight count.
+   * - DR-04
+     - After reset the reader fetched queue words never written, and unknown
+       symbols entered the taps and the tracker for good.
+     - medium
+     - Estimate held at zero and updater and tracker idle until the window
+       holds only symbols written since the reset; taps cleared after every
+       core reset.
+     - Four-state reset simulation; testbench runs ``delay`` and
+       ``core_reset``.
+   * - DR-05
+     - Host tap accesses in free slots could meet a filter read or an update
+       write-back of the same word.
+     - medium
+     - A host access waits while the word is being read or has a write-back
+       pending.
+     - Testbench run ``host_taps`` with the tap memory's collision
+       assertions.
+   * - DR-06
+     - A planned 0.4 ns macro clock lead left 0.2 ns of the 0.6 ns skew for
+       all registers.
+     - high
+     - No planned lead. Hold into the macros is met by hold buffers.
+     - Insertion and skew script on the clock-tree and routed databases (not
+       yet run).
+   * - DR-07
+     - A stock tree to the farthest sinks, 3.6 mm from the clock pins, gave
+       about 3.5 ns of insertion against 3.0 ns.
+     - medium
+     - A designed trunk with the tree builder below its taps, budgeted in
+       the specification.
+     - Insertion from clk_a and clk_b to the corner capture registers after
+       the clock tree (not yet run).
+   * - DR-08
+     - The size ceiling of 62,000 cells lets synthesis hold three times the
+       estimate.
+     - low
+     - None. The ceiling is twice the estimate on purpose, and the count is
+       held by the outline and reported in the runs.
+     - Cell count at each synthesis in the runs table.
+   * - DR-09
+     - The mux and tree cells delay falling edges up to 96 ps more than
+       rising ones at the slow corner, so the 5.88 ns rule fails on real
+       cells while a zero-delay test passes.
+     - medium
+     - Matched mux cells and a duty-cycle budget, and the switch test on the
+       final netlist's mux cells with back-annotated delays.
+     - Clock switch test on the netlist (not yet run).
+   * - DR-10
+     - irq had no port budget, and clk_a in mode B had mode A's setup
+       uncertainty.
+     - low
+     - irq joins the AHB outputs at 10 ns; clk_a takes 0.6 ns in mode B.
+     - Early sign-off on the placed design in CI.
+   * - DR-11
+     - A truncating step shift biases every tap by half an LSB per update;
+       residual echo rose from -35 dB to +8.7 dB at the largest shift.
+     - high
+     - The step shift rounds to nearest.
+     - Model run over 100,000 symbols at the largest shift, with rounding
+       against truncation.
+   * - DR-12
+     - The throughput figure could not fail, because the sample path is
+       three registers whatever the estimator does.
+     - medium
+     - Overrun status and count, with a goal of zero, and every cancelled
+       sample compared with the model.
+     - Testbench runs ``workload`` and ``overrun``.
+   * - DR-13
+     - A tap update lands 14 cycles, not 68, before its branch is read
+       again at full rate.
+     - low
+     - The 17-cycle write-back limit and the tracker look-ahead are derived
+       in the specification and held by an assertion.
+     - Tap memory assertion in every testbench run at full rate.
+   * - R2-1
+     - The neighbours had no core clock, so after a clock switch or a core
+       reset a strobe timed to clk_a was sampled on clk_b and symbols were
+       lost.
+     - high
+     - core_clk_out forwards the core clock from the tree root, and the
+       neighbours time the sample and symbol ports to it.
+     - Testbench drives and samples the ports on core_clk_out across a
+       switch.
+   * - R2-2
+     - BUSY was clear after a core reset while the clk_b side was still
+       starting, so an early select write enabled both sides.
+     - high
+     - BUSY resets to 1 with the core reset and clears once the clk_b side
+       has been synchronized.
+     - Testbench run ``registers``; clock switch test after reset.
+   * - R2-3
+     - After a reset of one domain alone, the registers and the core held
+       different configurations.
+     - medium
+     - The bank is sent again after either reset, and core-state registers
+       answer with an error until the core has acknowledged it.
+     - Testbench runs ``core_reset`` and ``ahb_reset``.
+   * - R2-4
+     - A lost frame-table entry left the reader unable to find the frame to
+       freeze, and mapped it with the previous frame's constellation.
+     - medium
+     - The newest stored entry is marked lost, and its symbols up to the next
+       stored start map to zero and freeze the updater.
+     - Testbench run ``overflow``.
