@@ -67,13 +67,25 @@
     "top": "deutzia_pcc_tb",
     "files": [
       "model/pcc_model_pkg.sv",
+      "tb/pcc_tb_pkg.sv",
       "tb/deutzia_pcc_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
-    "seconds": 30,
+    "seconds": 15,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=mode_b",
+      "+test=core_reset",
+      "+test=ahb_reset",
+      "+test=mapping",
+      "+test=delay",
+      "+test=overflow",
+      "+test=host_taps",
+      "+test=registers",
+      "+test=overrun"
     ]
   },
   "spec": "doc/plan.rst",
