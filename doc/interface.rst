@@ -173,7 +173,9 @@ overrun: it is still cancelled, with the estimate register as it stands, and
 counted (see :doc:`plan`, Overrun).
 
 Each sample offered while the core is out of reset gives exactly one
-cancelled sample. ``cancel_valid`` is high for one cycle, three rising edges
+cancelled sample. Samples offered before the first configuration bank after a
+core reset are cancelled with a zero estimate, start no slot and count no
+overrun. ``cancel_valid`` is high for one cycle, three rising edges
 after the edge that sampled ``rx_valid``, and ``cancel_i`` and ``cancel_q``
 hold their value until the next strobe. Samples keep their order.
 
@@ -192,7 +194,8 @@ AHB-Lite slave
 
 The slave accepts 32-bit transfers (``hsize`` = 2) to word addresses. Writes
 complete with no wait state. Reads complete with no wait state and return the
-register's value at the address phase's end. Every other access gets the
+register's value after the clock edge that ends the address phase, so a read
+right after a write to the same register returns the written value. Every other access gets the
 two-cycle ERROR response and has no effect:
 
 - an address with no register, or ``haddr[1:0]`` not zero;
@@ -245,8 +248,8 @@ Registers
      - RW
      - hclk
      - 2048
-     - [17:0] round-trip delay in symbols; a write below 64 stores 64 and one
-       above 262,080 stores 262,080
+     - [17:0] round-trip delay in symbols. A write whose 32-bit value is
+       below 64 stores 64, and one above 262,080 stores 262,080
    * - 0x00C
      - STEP
      - RW
@@ -323,7 +326,9 @@ CONTROL, DELAY, STEP, NCO_FREQ and GAINS form the configuration bank. Reads
 return the hclk copy at once. The core uses a new bank for every slot that
 starts more than 8 hclk cycles plus 8 core cycles after the write's data
 phase, and for none that starts before it. Two writes closer than one
-transfer are sent together, so the core may never see the first alone. A
+transfer are sent together, so the core may never see the first alone. After
+either reset the bank reaches the core within 24 hclk plus 24 core cycles of
+the later release, and the slot in progress finishes first. A
 bank whose DELAY differs from the one in use restarts the sample pipeline.
 
 Status bank
@@ -356,7 +361,8 @@ of that word. Whether it lands before or after the update in progress is free.
 PENDING clears when the result has come back, and a read then has its data in
 TAP_READ_DATA. Requests wait while the taps are being cleared after a core
 reset. A core reset drops a pending request: PENDING clears and
-TAP_READ_DATA is not changed.
+TAP_READ_DATA is not changed. An AHB reset clears PENDING and TAP_READ_DATA,
+and a request that the core has already taken is still performed.
 
 Requests that meet
 ------------------

@@ -1,0 +1,10 @@
+DEUTZIA-PCC
+===========
+
+.. toctree::
+   :maxdepth: 1
+
+   plan
+   interface
+   integration
+   design_review
