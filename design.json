@@ -85,7 +85,9 @@
       "+test=overflow",
       "+test=host_taps",
       "+test=registers",
-      "+test=overrun"
+      "+test=overrun",
+      "+test=queue_wrap",
+      "+test=handshakes"
     ]
   },
   "spec": "doc/plan.rst",
