@@ -31,7 +31,9 @@ A second reading of the plan added the findings R2-1 to R2-4.
      - high
      - A select write starts a switch only when idle and sets BUSY; a write
        while BUSY gets an error response.
-     - Clock switch test, reversal cases; testbench run ``registers``.
+     - Clock switch test: 2,000 reversals each of A-B-A and B-A-B at random
+       phase, no overlap of the enables and no phase under 5.88 ns; testbench
+       run ``registers``.
    * - DR-03
      - At the full delay with 4,140-symbol frames, 64 or 65 frames are in
        flight and a start of frame overwrote an entry still in use, so a
@@ -40,8 +42,9 @@ A second reading of the plan added the findings R2-1 to R2-4.
      - 63 frames beyond the one being read; an overflow drops the new entry,
        marks the newest stored one lost, sets a sticky status and interrupt,
        and the lost frame maps to zero and freezes the updater.
-     - Testbench run ``overflow``, at a reduced delay with short frames and
-       the same frames-in-flight count.
+     - Testbench run ``overflow``, with 20-symbol frames at a short delay and
+       the same number of frames in flight. The full-size case (delay 262,000,
+       4,140-symbol frames) does not fit the bench's time and is not run.
    * - DR-04
      - After reset the reader fetched queue words never written, and unknown
        symbols entered the taps and the tracker for good.
@@ -49,16 +52,17 @@ A second reading of the plan added the findings R2-1 to R2-4.
      - Estimate held at zero and updater and tracker idle until the window
        holds only symbols written since the reset; taps cleared after every
        core reset.
-     - Four-state reset simulation; testbench runs ``delay`` and
-       ``core_reset``.
+     - Four-state reset simulation from unknown SRAM contents at a delay of
+       2,000 (active after 2,033 symbols, every sample and the sampled taps
+       known); testbench runs ``delay``, ``core_reset`` and ``queue_wrap``.
    * - DR-05
      - Host tap accesses in free slots could meet a filter read or an update
        write-back of the same word.
      - medium
      - A host access waits while the word is being read or has a write-back
        pending.
-     - Testbench run ``host_taps`` with the tap memory's collision
-       assertions.
+     - Testbench runs ``host_taps`` and ``handshakes``, with the tap memory's
+       collision and ordering assertions.
    * - DR-06
      - A planned 0.4 ns macro clock lead left 0.2 ns of the 0.6 ns skew for
        all registers.
@@ -86,9 +90,11 @@ A second reading of the plan added the findings R2-1 to R2-4.
        rising ones at the slow corner, so the 5.88 ns rule fails on real
        cells while a zero-delay test passes.
      - medium
-     - Matched mux cells and a duty-cycle budget, and the switch test on the
-       final netlist's mux cells with back-annotated delays.
-     - Clock switch test on the netlist (not yet run).
+     - Confirmed on the first mux (clock-gate and OR cells): the clk_a low
+       phase fell to 5.825 ns at the slow corner. The mux now passes each
+       edge through pairs of like NAND2 cells, once rising and once falling.
+     - Clock switch test on the placed netlist with the mux cells annotated
+       at each corner; on the routed netlist still open.
    * - DR-10
      - irq had no port budget, and clk_a in mode B had mode A's setup
        uncertainty.
@@ -100,15 +106,19 @@ A second reading of the plan added the findings R2-1 to R2-4.
        residual echo rose from -35 dB to +8.7 dB at the largest shift.
      - high
      - The step shift rounds to nearest.
-     - Model run over 100,000 symbols at the largest shift, with rounding
-       against truncation.
+     - Model run over 120,000 symbols (``tests/lms_rounding_tb.sv``): -41.6 dB
+       with rounding against +13.8 dB with truncation at a shift of 12. At the
+       largest shift, 15, a rounded step never moves a tap, so both give 0 dB
+       and +14.9 dB.
    * - DR-12
      - The throughput figure could not fail, because the sample path is
        three registers whatever the estimator does.
      - medium
      - Overrun status and count, with a goal of zero, and every cancelled
        sample compared with the model.
-     - Testbench runs ``workload`` and ``overrun``.
+     - Testbench runs ``workload`` (34 cycles, no overrun) and ``overrun``;
+       ``tests/lanes1_throughput.sh`` shows a one-lane build overrunning at the
+       34-cycle spacing (769 overruns).
    * - DR-13
      - A tap update lands 14 cycles, not 68, before its branch is read
        again at full rate.
@@ -123,22 +133,25 @@ A second reading of the plan added the findings R2-1 to R2-4.
      - high
      - core_clk_out forwards the core clock from the tree root, and the
        neighbours time the sample and symbol ports to it.
-     - Testbench drives and samples the ports on core_clk_out across a
-       switch.
+     - The testbench drives and samples the ports on core_clk_out across
+       switches and core resets, and checks in every run that core_clk_out
+       follows the selected clock.
    * - R2-2
      - BUSY was clear after a core reset while the clk_b side was still
        starting, so an early select write enabled both sides.
      - high
      - BUSY resets to 1 with the core reset and clears once the clk_b side
        has been synchronized.
-     - Testbench run ``registers``; clock switch test after reset.
+     - Clock switch test: 20 core resets with a select write right after
+       each, all refused while BUSY; testbench run ``registers``.
    * - R2-3
      - After a reset of one domain alone, the registers and the core held
        different configurations.
      - medium
      - The bank is sent again after either reset, and core-state registers
        answer with an error until the core has acknowledged it.
-     - Testbench runs ``core_reset`` and ``ahb_reset``.
+     - Testbench runs ``core_reset`` and ``ahb_reset``, with an access in the
+       first accepted cycle after each reset.
    * - R2-4
      - A lost frame-table entry left the reader unable to find the frame to
        freeze, and mapped it with the previous frame's constellation.
