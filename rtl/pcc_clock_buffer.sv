@@ -3,7 +3,7 @@ module pcc_clock_buffer (
   output logic buffered_clock
 );
 
-  sg13g2_buf_8 u_cell (
+  sg13g2_buf_2 u_cell (
     .X(buffered_clock),
     .A(clock)
   );
