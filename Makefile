@@ -24,7 +24,7 @@ endif
 NETLIST = $(SYNTH_DIR)/$(TOP).v
 CONSTRAINTS = $(filter-out constraints/func_B.sdc constraints/shift.sdc,$(wildcard constraints/*.sdc constraints/*.tcl))
 
-.PHONY: all synth floorplan place cts route final equivalence early check-floorplan timing clean
+.PHONY: all synth floorplan place cts grt route final equivalence early check-floorplan timing clean
 all: place
 
 # synthesis
@@ -70,26 +70,42 @@ $(RESULTS)/1_synth.odb: $(NETLIST) $(CONSTRAINTS) $(FLOW_SETTINGS)
 	cp constraints/flow.sdc $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl \
+  flow/make_tracks.tcl
 	$(ORFS) do-floorplan
 
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/pin_edge_registers.tcl flow/pin_edge_release.tcl flow/pins.tcl
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/pin_edge_registers.tcl flow/pin_edge_release.tcl flow/pins.tcl \
+  flow/control_trees.tcl
 	$(ORFS) do-place
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/clock_tree_post.tcl
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/clock_trunk.tcl flow/clock_balance.tcl flow/clock_tree_post.tcl
 	$(ORFS) do-cts
 
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
-	$(ORFS) do-route
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/global_route.tcl
+	$(ORFS) do-5_1_grt
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 	$(ORFS) do-final
+	$(ORFS) do-gds
+
+# the files that sign-off reads
+SIGNOFF_RESULTS = $(BUILD)/results
+$(SIGNOFF_RESULTS)/final.def: $(RESULTS)/6_final.odb
+	mkdir -p $(@D)
+	cp $(RESULTS)/6_final.def $@
+	cp $(RESULTS)/6_final.v $(SIGNOFF_RESULTS)/final.v
+	cp $(RESULTS)/6_final.gds $(SIGNOFF_RESULTS)/final.gds
+	cp $(NETLIST) $(SIGNOFF_RESULTS)/synth.v
 
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
+grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
-final: $(RESULTS)/6_final.odb
+final: $(SIGNOFF_RESULTS)/final.def
 
 # checks on the placed design
 PLACED_DEF = $(BUILD)/$(TOP).$(VARIANT).placed.def
@@ -97,7 +113,7 @@ PLACED_NETLIST = $(BUILD)/$(TOP).$(VARIANT).placed.v
 export PLACED_DEF RESULTS
 
 $(PLACED_DEF) $(PLACED_NETLIST): $(RESULTS)/3_place.odb
-	$(PNR_EXE) -exit -no_splash flow/write_def.tcl
+	STAGE=3_place STAGE_DEF=$(PLACED_DEF) $(PNR_EXE) -exit -no_splash flow/write_def.tcl
 
 check-floorplan: $(PLACED_DEF)
 	openroad -exit -no_splash scripts/check_floorplan.tcl
@@ -108,6 +124,44 @@ early: $(PLACED_DEF)
 equivalence: $(PLACED_NETLIST)
 	$(EQUIVALENCE_RUN) $(BUILD)/equivalence_$(VARIANT) $(PLACED_NETLIST)
 
+# a stage's database as DEF, for the checks that run in OpenROAD
+STAGE_DIR = $(BUILD)/stages/$(VARIANT)
+$(STAGE_DIR)/%.def: $(RESULTS)/%.odb
+	mkdir -p $(@D)
+	STAGE=$* STAGE_DEF=$@ $(PNR_EXE) -exit -no_splash flow/write_def.tcl
+
+# clock tree insertion and skew in both functional modes at both corners
+CLOCK_STAGE ?= 4_cts
+CLOCK_DEF = $(STAGE_DIR)/$(CLOCK_STAGE).def
+CLOCK_SPEF = $(wildcard $(RESULTS)/$(CLOCK_STAGE).spef)
+export CLOCK_DEF CLOCK_SPEF
+.PHONY: clock-report
+clock-report: $(CLOCK_DEF)
+	@status=0; \
+	for mode in func_A func_B; do \
+	  for corner in slow fast; do \
+	    report=$(STAGE_DIR)/clock_report.$(CLOCK_STAGE).$$mode.$$corner.rpt; \
+	    PLATFORM_DIR=$(PLATFORM_DIR) MODE=$$mode CORNER=$$corner $(PNR_EXE) -exit -no_splash scripts/clock_report.tcl \
+	      > $$report 2>&1 || status=1; \
+	    sed -n '/^clock report/,$$p' $$report; \
+	  done; \
+	done; \
+	exit $$status
+
+# a picture of the final layout
+.PHONY: layout-image
+layout-image: $(STAGE_DIR)/6_final.def
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE=$(BUILD)/layout.png openroad -exit -no_splash scripts/layout_image.tcl
+
+# a stage's timing in one mode and corner, on the router's own database
+STAGE ?= 5_1_grt
+CORNER ?= slow
+.PHONY: stage-timing
+stage-timing:
+	PLATFORM_DIR=$(PLATFORM_DIR) STAGE=$(STAGE) CORNER=$(CORNER) $(PNR_EXE) -exit -no_splash scripts/stage_timing.tcl \
+	  > $(BUILD)/stage_timing.$(VARIANT).$(STAGE).$(MODE).$(CORNER).rpt 2>&1
+	sed -n '/^stage timing/,/^Startpoint/p' $(BUILD)/stage_timing.$(VARIANT).$(STAGE).$(MODE).$(CORNER).rpt
+
 # placed timing at the slow corner
 MODE ?= func_A
 export MODE
@@ -116,3 +170,81 @@ timing: $(PLACED_DEF)
 
 clean:
 	rm -rf $(BUILD)
+
+# project tests of the RTL
+VERIF = $(PROJECT_ROOT)/build/verif
+VERIF_RTL = $(VERIF)/rtl.list
+DESIGN_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+.PHONY: clock-switch reset-x bench-signoff ci
+
+$(VERIF_RTL): design.json $(DESIGN_FILES)
+	mkdir -p $(@D)
+	printf '%s\n' $(abspath $(DESIGN_FILES)) > $@
+
+clock-switch: $(VERIF_RTL)
+	tests/clock_switch/run.sh --sources $(VERIF_RTL) --out $(VERIF)/clock_switch
+
+reset-x: $(VERIF_RTL)
+	tests/reset_x/run.sh --sources $(VERIF_RTL) --out $(VERIF)/reset_x
+
+# sign-off of the sources: lock, design description, testbench and mutants
+bench-signoff:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j 4 --out build/signoff/function
+
+# continuous integration: sources, then the flow through placement and its checks
+ci: bench-signoff clock-switch reset-x
+	$(MAKE) place
+	$(MAKE) check-floorplan
+	$(MAKE) equivalence
+	$(MAKE) early
+
+# hand-off views from the routed database
+VIEWS = $(BUILD)/views
+.PHONY: views
+views: $(SIGNOFF_RESULTS)/final.def
+	mkdir -p $(VIEWS)
+	cp $(SIGNOFF_RESULTS)/final.gds $(VIEWS)/$(TOP).gds
+	for corner in slow typ fast; do \
+	  CORNER=$$corner VIEWS=$(VIEWS) $(PNR_EXE) -exit -no_splash scripts/write_views.tcl > $(VIEWS)/$$corner.log 2>&1 || exit 1; \
+	done
+	for mode in func_A func_B shift; do \
+	  CORNER=typ MODE=$$mode VIEWS=$(VIEWS) $(PNR_EXE) -exit -no_splash scripts/write_views.tcl > $(VIEWS)/$$mode.log 2>&1 || exit 1; \
+	done
+	ls -l $(VIEWS)
+
+# the project's own checks on the routed layout
+LOGS = $(BUILD)/logs/ihp-sg13g2/$(TOP)/$(VARIANT)
+FINAL_NETLIST = $(SIGNOFF_RESULTS)/final.v
+SWITCH_PROBES = --probe 'SELECT=clock_switch_tb.dut.\u_ahb.select_a ' \
+  --probe 'ENABLE_A=clock_switch_tb.dut.\u_clock_mux.enable_a ' \
+  --probe 'ENABLE_B=clock_switch_tb.dut.\u_clock_mux.enable_b ' \
+  --probe 'MUX_CLOCK=clock_switch_tb.dut.\u_clock_mux.u_core_select.u_cell .Y'
+.PHONY: scan-shift clock-switch-netlist lanes1-throughput signoff
+
+scan-shift: $(SIGNOFF_RESULTS)/final.def
+	mkdir -p $(VERIF)/scan_shift
+	grep -o 'chain [0-7] holds [0-9]*' $(LOGS)/3_1_place_gp_skip_io.log | awk '{ print $$4 }' > $(VERIF)/scan_shift/lengths.txt
+	tests/scan_shift/run.sh --netlist $(FINAL_NETLIST) --lengths-file $(VERIF)/scan_shift/lengths.txt --out $(VERIF)/scan_shift
+
+clock-switch-netlist: $(SIGNOFF_RESULTS)/final.def
+	for corner in slow typ fast; do \
+	  mkdir -p $(VERIF)/clock_switch_$$corner && \
+	  NETLIST=$(FINAL_NETLIST) SPEF=$(RESULTS)/6_final.spef CORNER=$$corner SDF_OUT=$(VERIF)/clock_switch_$$corner/$$corner.sdf \
+	    sta -no_splash -exit tests/clock_switch/write_sdf.tcl > $(VERIF)/clock_switch_$$corner/sdf.log 2>&1 && \
+	  tests/clock_switch/run.sh --netlist $(FINAL_NETLIST) --sdf $(VERIF)/clock_switch_$$corner/$$corner.sdf \
+	    $(SWITCH_PROBES) --out $(VERIF)/clock_switch_$$corner || exit 1; \
+	done
+
+lanes1-throughput:
+	tests/lanes1_throughput.sh
+
+# whole sign-off of the routed layout, then every own check; all run, and any miss fails the target
+signoff: $(SIGNOFF_RESULTS)/final.def
+	status=0; \
+	signoff run signoff/$(TOP).toml -j 8 || status=1; \
+	for check in clock-switch reset-x lanes1-throughput check-floorplan scan-shift clock-switch-netlist; do \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=6_final || { echo "signoff: clock-report failed"; status=1; }; \
+	exit $$status

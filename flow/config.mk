@@ -24,6 +24,7 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export DIE_AREA = 0 0 3340 2700
 export CORE_AREA = 20 20 3320 2680
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2 Metal4
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
@@ -41,6 +42,7 @@ export MAX_ROUTING_LAYER = Metal5
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/pin_edge_release.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/control_trees.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -49,9 +51,19 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Port budgets move with the tree, so the constraints are read again once it is
 # built and timing is repaired after that.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock_tree_post.tcl
-export CTS_CLUSTER_SIZE = 8
+# The library's fanout limit of 8 holds on clock nets too. The trunk hook adds the
+# nets that the trees start from. Trees are built of buffers alone, because a clock
+# gate can only drive a small load and inverting trees start with large inverters.
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} $(PNR_CTS_ARGS)
 export HOLD_SLACK_MARGIN = 0.1
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+# Decap cells break the kit's Metal1 rules beside some cells, so fill uses filler cells only.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # runs
 export NUM_CORES = 8

@@ -19,8 +19,9 @@ add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 # macro grid
 # The macros' supply pins run upright on Metal4, VDD! only near the pin edge and
 # VDDARRAY! over the array, so horizontal Metal5 stripes every 40 um cross both and
-# go up to the TopMetal1 straps.
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells {RM_IHPSG13_.*} -halo {10.0 10.0 10.0 10.0}
+# go up to the TopMetal1 straps. The grids of neighbouring banks, 5 um apart, must
+# not overlap: where they did, a strap over the seam lost its vias to one of them.
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells {RM_IHPSG13_.*} -halo {2.0 10.0 2.0 10.0}
 add_pdn_stripe -grid macros -layer Metal5 -width 2.0 -spacing 4.0 -pitch 40.0 -offset 12.0
 add_pdn_connect -grid macros -layers {Metal4 Metal5}
 add_pdn_connect -grid macros -layers {Metal5 TopMetal1}

@@ -1,4 +1,4 @@
-# the placed design as DEF and netlist, for tools that can't read the database
-read_db $::env(RESULTS)/3_place.odb
-write_def $::env(PLACED_DEF)
-write_verilog [file rootname $::env(PLACED_DEF)].v
+# a stage's database as DEF and netlist, for tools that can't read the database
+read_db $::env(RESULTS)/$::env(STAGE).odb
+write_def $::env(STAGE_DEF)
+write_verilog [file rootname $::env(STAGE_DEF)].v

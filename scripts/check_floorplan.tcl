@@ -433,6 +433,34 @@ while {[llength $pending]} {
 result scan-enable [expr {$widest <= 8 && $reached == [llength $scan_flops]}] \
   "$tree_nets nets, at most $widest loads on one, $reached of [llength $scan_flops] scan flops and $gates clock gates reached"
 
+# supplies and macro legality
+set unconnected {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+result supply-pins [expr {[llength $unconnected] == 0}] \
+  "[llength $unconnected] supply pins on no net [lrange $unconnected 0 4]"
+
+set grid [$tech getManufacturingGrid]
+set core [$block getCoreArea]
+set illegal {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set inside [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}]
+  set on_grid [expr {[$box xMin] % $grid == 0 && [$box yMin] % $grid == 0}]
+  if {!$inside || !$on_grid || [$inst getPlacementStatus] ne "FIRM"} {
+    lappend illegal "[$inst getName] inside $inside grid $on_grid [$inst getPlacementStatus]"
+  }
+}
+result macro-legal [expr {[llength $illegal] == 0}] "[llength $illegal] macros outside the core, off grid or not fixed [lrange $illegal 0 2]"
+
 if {$failures} {
   puts "check_floorplan: $failures checks failed"
   exit 1
