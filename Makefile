@@ -131,9 +131,12 @@ $(STAGE_DIR)/%.def: $(RESULTS)/%.odb
 	STAGE=$* STAGE_DEF=$@ $(PNR_EXE) -exit -no_splash flow/write_def.tcl
 
 # clock tree insertion and skew in both functional modes at both corners
+# An extracted stage is timed in OpenROAD, as sign-off times it. Before routing only
+# the router's estimates follow the extraction rules, so it times the stage itself.
 CLOCK_STAGE ?= 4_cts
 CLOCK_DEF = $(STAGE_DIR)/$(CLOCK_STAGE).def
 CLOCK_SPEF = $(wildcard $(RESULTS)/$(CLOCK_STAGE).spef)
+CLOCK_TIMER = $(if $(CLOCK_SPEF),openroad,$(PNR_EXE))
 export CLOCK_DEF CLOCK_SPEF
 .PHONY: clock-report
 clock-report: $(CLOCK_DEF)
@@ -141,7 +144,7 @@ clock-report: $(CLOCK_DEF)
 	for mode in func_A func_B; do \
 	  for corner in slow fast; do \
 	    report=$(STAGE_DIR)/clock_report.$(CLOCK_STAGE).$$mode.$$corner.rpt; \
-	    PLATFORM_DIR=$(PLATFORM_DIR) MODE=$$mode CORNER=$$corner $(PNR_EXE) -exit -no_splash scripts/clock_report.tcl \
+	    PLATFORM_DIR=$(PLATFORM_DIR) MODE=$$mode CORNER=$$corner $(CLOCK_TIMER) -exit -no_splash scripts/clock_report.tcl \
 	      > $$report 2>&1 || status=1; \
 	    sed -n '/^clock report/,$$p' $$report; \
 	  done; \
