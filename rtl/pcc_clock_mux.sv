@@ -84,9 +84,7 @@ module pcc_clock_mux (
   // gate and join
   // Every edge passes four nand2 cells of one kind, alternately rising and
   // falling, so their rise and fall delays cancel and the 5.882 ns phases of
-  // clk_a survive the mux. The clock enters pin B, B, A and B of the four
-  // stages, which held the difference under 1 ps at every corner with the
-  // light loads that the layout gives each stage.
+  // clk_a survive the mux. The clock enters pin B of every stage.
   pcc_clock_nand u_gate_a (
     .clock_a(held_a),
     .clock_b(clk_a),
@@ -107,8 +105,8 @@ module pcc_clock_mux (
 
   // scan clock muxes
   pcc_clock_nand u_core_function (
-    .clock_a(selected_clock),
-    .clock_b(function_mode),
+    .clock_a(function_mode),
+    .clock_b(selected_clock),
     .clock_out_n(function_clock_n)
   );
 
