@@ -24,6 +24,19 @@ endif
 NETLIST = $(SYNTH_DIR)/$(TOP).v
 CONSTRAINTS = $(filter-out constraints/func_B.sdc constraints/shift.sdc,$(wildcard constraints/*.sdc constraints/*.tcl))
 
+# A stage is redone when the content of its inputs changes, not their dates.
+# Each stage waits on a stamp that holds the checksums of its inputs, and the
+# stamp is rewritten only when they differ.
+STAMPS = $(BUILD)/stamps/$(VARIANT)
+.PHONY: FORCE
+FORCE:
+define stamp
+$(STAMPS)/$(1).md5: $(2) FORCE
+	@mkdir -p $$(@D)
+	@md5sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
 .PHONY: all synth floorplan place cts grt route final equivalence early check-floorplan timing clean
 all: place
 
@@ -51,7 +64,8 @@ $(SYNTH_DIR)/pcc_pkg.sv: $(PACKAGE)
 	mkdir -p $(@D)
 	sed -E 's/(parameter int LANES = )[0-9]+;/\1$(LANES);/' $< > $@
 
-$(NETLIST): $(SYNTH_PACKAGE) $(RTL) $(CONSTRAINTS) tools/synth.tcl
+$(eval $(call stamp,synth,$(SYNTH_PACKAGE) $(RTL) $(CONSTRAINTS) tools/synth.tcl))
+$(NETLIST): $(STAMPS)/synth.md5
 	rm -rf $(SOURCE_COPY)
 	mkdir -p $(SOURCE_COPY)
 	cp $(SYNTH_PACKAGE) $(RTL) $(SOURCE_COPY)
@@ -64,36 +78,42 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PRO
 RESULTS = $(BUILD)/results/ihp-sg13g2/$(TOP)/$(VARIANT)
 FLOW_SETTINGS = flow/config.mk
 
-$(RESULTS)/1_synth.odb: $(NETLIST) $(CONSTRAINTS) $(FLOW_SETTINGS)
+$(eval $(call stamp,netlist,$(NETLIST) $(CONSTRAINTS) $(FLOW_SETTINGS)))
+$(RESULTS)/1_synth.odb: $(STAMPS)/netlist.md5
 	mkdir -p $(@D)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
 	cp constraints/flow.sdc $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl \
-  flow/make_tracks.tcl
+$(eval $(call stamp,floorplan,$(RESULTS)/1_synth.odb flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl flow/make_tracks.tcl))
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.md5
 	$(ORFS) do-floorplan
 
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/pin_edge_registers.tcl flow/pin_edge_release.tcl flow/pins.tcl \
-  flow/control_trees.tcl
+$(eval $(call stamp,place,$(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/pin_edge_registers.tcl flow/pin_edge_release.tcl flow/pins.tcl flow/control_trees.tcl))
+$(RESULTS)/3_place.odb: $(STAMPS)/place.md5
 	$(ORFS) do-place
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/clock_trunk.tcl flow/clock_balance.tcl flow/clock_tree_post.tcl
+$(eval $(call stamp,cts,$(RESULTS)/3_place.odb flow/clock_trunk.tcl flow/clock_balance.tcl flow/clock_tree_post.tcl))
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.md5
 	$(ORFS) do-cts
 
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/global_route.tcl
+$(eval $(call stamp,grt,$(RESULTS)/4_cts.odb flow/global_route.tcl))
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.md5
 	$(ORFS) do-5_1_grt
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+$(eval $(call stamp,route,$(RESULTS)/5_1_grt.odb))
+$(RESULTS)/5_route.odb: $(STAMPS)/route.md5
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
+$(eval $(call stamp,final,$(RESULTS)/5_route.odb))
+$(RESULTS)/6_final.odb: $(STAMPS)/final.md5
 	$(ORFS) do-final
 	$(ORFS) do-gds
 
 # the files that sign-off reads
 SIGNOFF_RESULTS = $(BUILD)/results
-$(SIGNOFF_RESULTS)/final.def: $(RESULTS)/6_final.odb
+$(eval $(call stamp,signoff_files,$(RESULTS)/6_final.odb))
+$(SIGNOFF_RESULTS)/final.def: $(STAMPS)/signoff_files.md5
 	mkdir -p $(@D)
 	cp $(RESULTS)/6_final.def $@
 	cp $(RESULTS)/6_final.v $(SIGNOFF_RESULTS)/final.v
@@ -112,7 +132,8 @@ PLACED_DEF = $(BUILD)/$(TOP).$(VARIANT).placed.def
 PLACED_NETLIST = $(BUILD)/$(TOP).$(VARIANT).placed.v
 export PLACED_DEF RESULTS
 
-$(PLACED_DEF) $(PLACED_NETLIST): $(RESULTS)/3_place.odb
+$(eval $(call stamp,placed_def,$(RESULTS)/3_place.odb))
+$(PLACED_DEF) $(PLACED_NETLIST): $(STAMPS)/placed_def.md5
 	STAGE=3_place STAGE_DEF=$(PLACED_DEF) $(PNR_EXE) -exit -no_splash flow/write_def.tcl
 
 check-floorplan: $(PLACED_DEF)

@@ -73,8 +73,11 @@ set east_x [expr {([lindex $columns 2] + [lindex $columns 3]) / 2}]
 set tap_rows [list [expr {$channel_bottom + $channel_height / 4}] [expr {$channel_top - $channel_height / 4}]]
 set trunk_cell [$db findMaster sg13g2_buf_16]
 
-proc trunk_buffer { name x y input } {
-  set buffer [odb::dbInst_create $::block $::trunk_cell $name]
+proc trunk_buffer { name x y input {master ""} } {
+  if {$master eq ""} {
+    set master $::trunk_cell
+  }
+  set buffer [odb::dbInst_create $::block $master $name]
   set net [odb::dbNet_create $::block ${name}_net]
   set width [[$buffer getMaster] getWidth]
   $buffer setLocation [expr {[to_dbu $x] - $width / 2}] [to_dbu $y]
@@ -124,8 +127,11 @@ set taps [lmap tap $taps {
   expr {[dict exists $counts [lindex $tap 0]] && [dict get $counts [lindex $tap 0]] >= $least_sinks ? $tap : [continue]}
 }]
 
+# The mux's last NAND2 drives only two buf_2 inputs, as light a load as its
+# other stages see, so that its rise and fall delays still cancel along the mux.
 set trunk_cells {}
-set root_buffer_net [trunk_buffer clock_trunk_root [expr {$mux_x + 6.0}] $mux_y $root_net]
+set lead_net [trunk_buffer clock_trunk_lead [expr {$mux_x + 4.0}] $mux_y $root_net [$db findMaster sg13g2_buf_2]]
+set root_buffer_net [trunk_buffer clock_trunk_root [expr {$mux_x + 8.0}] $mux_y $lead_net]
 set gap_net [trunk_buffer clock_trunk_gap $gap_x [expr {$channel_bottom + $halo + 4.0}] $root_buffer_net]
 set centre_net [trunk_buffer clock_trunk_centre $gap_x $channel_centre $gap_net]
 set side_nets [dict create \
@@ -144,8 +150,10 @@ foreach tap $taps {
 set forward_net [[$forward findITerm X] getNet]
 set input_net [odb::dbNet_create $block clock_forward_net_0]
 $input_net setSigType CLOCK
+$forward setDoNotTouch 0
 [$forward findITerm X] disconnect
 [$forward findITerm X] connect $input_net
+$forward setDoNotTouch 1
 set repeater_cell [$db findMaster sg13g2_buf_8]
 set repeater_points [list [list $gap_x [expr {$channel_bottom + $halo + 4.0}]] \
   [list $gap_x $channel_centre] [list $west_x $channel_centre]]

@@ -206,3 +206,12 @@ foreach net $tree_nets {
 
 # supplies of the new cells
 global_connect
+
+# clock mux cells keep their kind
+# Repair would size the mux's NAND2 stages and the forwarded-clock buffer apart,
+# and their matched rise and fall delays hold the 5.88 ns phase rule.
+foreach inst [$block getInsts] {
+  if {[regexp {^u_clock_mux\.u_(gate_[ab]|join|core_(function|scan|select))\.|^u_clock_out\.} [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
