@@ -20,6 +20,36 @@ foreach inst $held {
 }
 
 # clock source of a flop, through buffers, inverters and clock gates
+# The tie cell that held a scan output low, and the buffers that synthesis put
+# after it, are left driving a net that nothing reads once the port moves to its
+# chain. They go, or the port's old net keeps a second driver under its name.
+proc remove_dead_drivers { net } {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      odb::dbNet_destroy $net
+      return
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sg13g2_(buf_|tie)} $master]} {
+      return
+    }
+    set input NULL
+    if {[string match sg13g2_buf_* $master]} {
+      set input [[$inst findITerm A] getNet]
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
 proc clock_source { iterm } {
   set net [$iterm getNet]
   while {$net ne "NULL"} {
@@ -179,16 +209,7 @@ foreach chain $chains {
   set port [$block findBTerm "scan_out\[$index\]"]
   set old [$port getNet]
   $port disconnect
-  # the tie cell that held the port low goes once nothing else reads it
-  if {[llength [$old getBTerms]] == 0 && [llength [$old getITerms]] == 1} {
-    set tie [[lindex [$old getITerms] 0] getInst]
-    if {[string match sg13g2_tie* [[$tie getMaster] getName]]} {
-      odb::dbInst_destroy $tie
-    }
-  }
-  if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
-    odb::dbNet_destroy $old
-  }
+  remove_dead_drivers $old
   if {[llength [$previous getBTerms]] > 0} {
     error "scan: chain $index ends on a net that already drives a port"
   }
