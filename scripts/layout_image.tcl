@@ -10,7 +10,7 @@ foreach macro {RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist 
 read_def $::env(IMAGE_DEF)
 
 # cells, macros and signal wires; the supply grid and the fillers would hide them
-save_image -width 800 \
+save_image -width 480 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {{Instances/Physical/Fill cell} false} \
