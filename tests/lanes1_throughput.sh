@@ -35,7 +35,7 @@ grep -Eq '^ *parameter int LANES = 1;' "$out/pcc_pkg.sv" || fail "cannot set LAN
 
 # the five kit cells that the RTL instantiates
 cat > "$out/cells.sv" <<'EOF'
-module sg13g2_buf_8 (output wire X, input wire A);
+module sg13g2_buf_2 (output wire X, input wire A);
   assign X = A;
 endmodule
 
