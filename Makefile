@@ -217,7 +217,7 @@ bench-signoff:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j 4 --out build/signoff/function
 
 # continuous integration: sources, then the flow through placement and its checks
-ci: bench-signoff clock-switch reset-x
+ci: bench-signoff clock-switch reset-x lanes1-throughput
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) equivalence

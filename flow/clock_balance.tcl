@@ -70,6 +70,28 @@ dict for {name branch} $branches {
     $name $added $middle $target]
 }
 
+# fanout limit
+# A tap or a delay buffer can be left driving more than the library's eight loads
+# by the tree builder's top level. Its loads are split into groups of eight behind
+# one more buffer each, which delays the whole branch alike.
+foreach driver [concat [get_cells clock_tap_*] $delay_buffers] {
+  set net [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == output"]]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set groups [expr {([llength $loads] + 7) / 8}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  set location [lmap value [[$block findInst [get_full_name $driver]] getLocation] { expr {double($value) / $dbu} }]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    lappend delay_buffers [insert_buffer -buffer_cell $delay_cell -load_pins $group -location $location \
+      -buffer_name [get_full_name $driver]_split -net_name [get_full_name $driver]_split_net]
+  }
+  puts "clock balance: [get_full_name $driver] drove [llength $loads] loads, now $groups groups"
+}
+estimate_parasitics -placement
+
 # The trees stay as built and balanced: the timing repair that follows sizes every
 # cell it may, and sizing clock buffers down undid the balance.
 set_dont_touch [concat $delay_buffers $::clock_cells [get_cells clock_tap_*]]
