@@ -212,9 +212,9 @@ clock-switch: $(VERIF_RTL)
 reset-x: $(VERIF_RTL)
 	tests/reset_x/run.sh --sources $(VERIF_RTL) --out $(VERIF)/reset_x
 
-# sign-off of the sources: lock, design description, testbench and mutants
+# sign-off of the sources: lock, design description, testbench, coverage and mutants
 bench-signoff:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j 4 --out build/signoff/function
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
 
 # continuous integration: sources, then the flow through placement and its checks
 ci: bench-signoff clock-switch reset-x lanes1-throughput
