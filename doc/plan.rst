@@ -746,3 +746,23 @@ Size
 The instance count at the first synthesis, with scan flip-flops and clock
 gates, sets ``LANES``: the value within 1 to 2 that comes nearest about 31,000
 placed instances. The runs record both counts.
+
+RTL freeze
+----------
+
+The RTL is frozen with two lanes, at the outline below. A later change to it
+needs a reason from a report, a review or a failing test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 3,340 x 2,700 um
+   * - Core
+     - 3,300 x 2,660 um, 20 um inside the die
+   * - Instances after placement
+     - 43,351 at the first placement
+   * - Utilization at the start of placement
+     - 56.2%

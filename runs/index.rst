@@ -39,3 +39,33 @@ the placed design.
      - not run
      - 43,351
      - 4.88
+   * - :doc:`r03_clock_tree_route`
+     - 6bc088e
+     - GDS
+     - +1.04 (registers)
+     - 0.000
+     - +0.099 (fast)
+     - 0
+     - 0 (router)
+     - 43,673
+     - 4.97
+   * - :doc:`r03_clock_tree_route`, sign-off
+     - e1623ab
+     - GDS, sign-off of timing, structure, crossings and layout
+     - 0.000 (latch), +1.04 (registers)
+     - 0.000
+     - +0.033 (shift, fast)
+     - 0
+     - 0 (router); deck run on 7cfabe3
+     - 43,160 placed
+     - 4.97
+   * - :doc:`r04_clock_mux_duty`
+     - 8b3af95 to 1d0e51d
+     - clock switch test on placed and routed netlists
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
