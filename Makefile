@@ -217,11 +217,15 @@ bench-signoff:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
 
 # continuous integration: sources, then the flow through placement and its checks
-ci: bench-signoff clock-switch reset-x lanes1-throughput
-	$(MAKE) place
-	$(MAKE) check-floorplan
-	$(MAKE) equivalence
-	$(MAKE) early
+CI_STEPS = bench-signoff clock-switch reset-x lanes1-throughput place check-floorplan equivalence early
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # hand-off views from the routed database
 VIEWS = $(BUILD)/views
