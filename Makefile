@@ -237,7 +237,7 @@ views: $(SIGNOFF_RESULTS)/final.def
 	  CORNER=$$corner VIEWS=$(VIEWS) $(PNR_EXE) -exit -no_splash scripts/write_views.tcl > $(VIEWS)/$$corner.log 2>&1 || exit 1; \
 	done
 	for mode in func_A func_B shift; do \
-	  CORNER=typ MODE=$$mode VIEWS=$(VIEWS) $(PNR_EXE) -exit -no_splash scripts/write_views.tcl > $(VIEWS)/$$mode.log 2>&1 || exit 1; \
+	  CORNER=typ VIEW_MODE=$$mode VIEWS=$(VIEWS) $(PNR_EXE) -exit -no_splash scripts/write_views.tcl > $(VIEWS)/$$mode.log 2>&1 || exit 1; \
 	done
 	ls -l $(VIEWS)
 

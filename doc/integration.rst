@@ -83,5 +83,6 @@ Hand-off views
 --------------
 
 ``make views`` writes, from the routed database, the GDS, the LEF abstract, a
-Liberty timing model for each corner (each in a session of its own), the
-netlist, the SPEF of each corner and the constraints of each mode.
+Liberty timing model of mode A for each corner (each in a session of its own),
+the netlist, a SPEF extracted with the kit's nominal wire rules and the
+constraints of each mode, written flat.

@@ -3,6 +3,7 @@
 set corner $::env(CORNER)
 set views $::env(VIEWS)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set corner_names {slow {slow_1p08V_125C slow_1p08V_125C} typ {typ_1p20V_25C typ_1p20V_25C} fast {fast_1p32V_m40C fast_1p32V_m55C}}
 lassign [dict get $corner_names $corner] cell_corner macro_corner
 
@@ -14,15 +15,15 @@ read_db $::env(RESULTS)/6_final.odb
 set ::clock_tree_built 1
 
 # constraints of one mode, written flat
-if {[info exists ::env(MODE)]} {
-  read_sdc constraints/$::env(MODE).sdc
-  write_sdc $views/deutzia_pcc.$::env(MODE).sdc
+if {[info exists ::env(VIEW_MODE)]} {
+  read_sdc constraints/$::env(VIEW_MODE).sdc
+  write_sdc $views/deutzia_pcc.$::env(VIEW_MODE).sdc
   exit
 }
 
 # parasitics from the kit's extraction rules, nominal wires
-source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+source $platform/setRC.tcl
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $views/deutzia_pcc.$corner.spef
 
 # timing model of mode A
