@@ -1,0 +1,13 @@
+name,figure,value
+deutzia_pcc,bench_cycles_per_sample,34
+deutzia_pcc,bench_latency_cycles,3
+deutzia_pcc,bench_overruns,0
+deutzia_pcc,cell_area_um2,739056
+deutzia_pcc,core_area_um2,8.75547e+06
+deutzia_pcc,die_area_um2,9.018e+06
+deutzia_pcc,hold_slack_ns,0.032908
+deutzia_pcc,period_ns,11.764
+deutzia_pcc,power_mw,20.6741
+deutzia_pcc,setup_slack_ns,0
+deutzia_pcc,synth_cells,34337
+deutzia_pcc,wire_length_um,3.45616e+06
