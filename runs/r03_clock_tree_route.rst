@@ -130,6 +130,7 @@ delay buffer with 11 loads, which are now split over two buffers, and the
 mux's side registers now sit behind a buffer on each clock port. The kit's
 extra DRC rules took over an hour on this core and were left out, as a release
 run of a block of this size does. On the fixed database (commit e1623ab) the
-timing, structure, crossing, placement, routing and electrical checks were run
-again and pass; the longer checks (DRC, LVS, gate-level simulation, power and
-IR drop) were not run again there.
+timing, structure, crossing, equivalence, placement, routing, electrical,
+power (20.7 mW) and IR-drop checks were run again and pass, and their figures
+are in runs/signoff.csv; DRC, LVS, gate-level simulation, mutants and the RTL
+comparison were not run again there.
