@@ -68,16 +68,17 @@ A second reading of the plan added the findings R2-1 to R2-4.
        all registers.
      - high
      - No planned lead. Hold into the macros is met by hold buffers.
-     - Insertion and skew script on the clock-tree and routed databases (not
-       yet run).
+     - Clock report on the routed database, func_A and func_B, slow and
+       fast, over registers and macro clock pins: skew 0.29 ns at slow, macro
+       pins inside the register range.
    * - DR-07
      - A stock tree to the farthest sinks, 3.6 mm from the clock pins, gave
        about 3.5 ns of insertion against 3.0 ns.
      - medium
      - A designed trunk with the tree builder below its taps, budgeted in
        the specification.
-     - Insertion from clk_a and clk_b to the corner capture registers after
-       the clock tree (not yet run).
+     - Clock report on the routed database: insertion 2.34 to 2.63 ns from
+       clk_a and from clk_b at slow, against 3.0 ns.
    * - DR-08
      - The size ceiling of 62,000 cells lets synthesis hold three times the
        estimate.
@@ -93,8 +94,8 @@ A second reading of the plan added the findings R2-1 to R2-4.
      - Confirmed on the first mux (clock-gate and OR cells): the clk_a low
        phase fell to 5.825 ns at the slow corner. The mux now passes each
        edge through pairs of like NAND2 cells, once rising and once falling.
-     - Clock switch test on the placed netlist with the mux cells annotated
-       at each corner; on the routed netlist still open.
+     - Clock switch test on the routed netlist with back-annotated delays at
+       three corners: 5.878 ns at the mux at slow, 2 ps short, still open.
    * - DR-10
      - irq had no port budget, and clk_a in mode B had mode A's setup
        uncertainty.
