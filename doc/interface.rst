@@ -324,22 +324,21 @@ Configuration bank
 
 CONTROL, DELAY, STEP, NCO_FREQ and GAINS form the configuration bank. Reads
 return the hclk copy at once. The core uses a new bank for every slot that
-starts more than 8 hclk cycles plus 8 core cycles after the write's data
-phase, and for none that starts before it. Two writes closer than one
-transfer are sent together, so the core may never see the first alone. After
-either reset the bank reaches the core within 24 hclk plus 24 core cycles of
-the later release, and the slot in progress finishes first. A
-bank whose DELAY differs from the one in use restarts the sample pipeline.
+starts later than the bound in `Crossing latencies`_ after the write's data
+phase, and for none that starts before the data phase. Two writes closer
+than one transfer are sent together, so the core may never see the first
+alone. After either reset the bank is sent again once both domains are
+released, and the slot in progress finishes with the old bank. A bank whose
+DELAY differs from the one in use restarts the sample pipeline.
 
 Status bank
 ~~~~~~~~~~~
 
 STATUS and OVERRUNS are read from an hclk copy of the core's status, which is
-sent whenever it changes and lags it by at most 8 hclk plus 8 core cycles. A
-W1C write is sent to the core with the next bank transfer and clears the
-sticky bit when the core takes that bank; a status event in the same core
-cycle wins over the clear. A read
-that follows a W1C write within the transfer time may still show the bit.
+sent whenever it changes. A W1C write is sent to the core with the next bank
+transfer and clears the sticky bit when the core takes that bank. A status
+event in the same core cycle wins over the clear. A read that follows a W1C
+write by less than the bound in `Crossing latencies`_ may still show the bit.
 
 Clock select
 ~~~~~~~~~~~~
@@ -363,6 +362,86 @@ TAP_READ_DATA. Requests wait while the taps are being cleared after a core
 reset. A core reset drops a pending request: PENDING clears and
 TAP_READ_DATA is not changed. An AHB reset clears PENDING and TAP_READ_DATA,
 and a request that the core has already taken is still performed.
+
+Crossing latencies
+~~~~~~~~~~~~~~~~~~
+
+Every transfer between hclk and core_clk is a four-phase handshake through
+two-flop synchronizers, so its latency is a number of cycles of each clock,
+whatever their ratio. The table bounds each transfer in hclk cycles plus core
+cycles, where a core cycle is a period of the selected core clock. A bound
+counts from the rising hclk edge that ends the write's data phase, or for a
+status change from the core_clk edge that samples the sample or start of
+frame behind it. An effect on a register holds for every read whose address
+phase ends at or after the bound, and ``irq`` follows STATUS one hclk cycle
+later. A domain is released on the third rising edge of its clock after its
+reset rises, the first edge on which it accepts traffic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 38 18 18
+
+   * - Transfer
+     - Ends when
+     - Worst case (hclk + core)
+     - Bound (hclk + core)
+   * - Configuration bank
+     - a slot that starts then uses the new bank
+     - 6 + 8
+     - 7 + 9
+   * - Bank after either reset, from the later release
+     - the core holds the bank, which it applies after the slot in progress
+     - 2 + 5
+     - 3 + 6
+   * - Status change
+     - STATUS and OVERRUNS read the new value
+     - 7 + 8
+     - 8 + 9
+   * - W1C of a sticky bit
+     - STATUS reads the bit clear, unless a later event has set it again
+     - 13 + 13
+     - 14 + 14
+   * - Host tap command
+     - the read or write is done in the tap macro
+     - 1 + 9 + W
+     - 2 + 10 + W
+   * - Tap completion, from the access in the macro
+     - PENDING is clear and TAP_READ_DATA holds a read's result
+     - 3 + 2
+     - 4 + 3
+
+W is the wait of a tap request for a free cycle of the tap macro's port. It
+is zero while no slot is in progress. While samples come at least one slot
+apart it is at most the slot less two core cycles, because the filter and
+update reads take the first 32 cycles of a 34-cycle slot (64 of 66 with one
+lane). After a core reset it lasts until the tap clear ends (see
+:doc:`plan`). Samples closer than one slot restart the filter reads and can
+hold a request for as long as they come.
+
+The worst cases follow from the handshakes. A synchronizer takes two cycles
+of the receiving clock, the first of which covers the phase between the
+clocks, and a registered request or acknowledge is acted on one cycle after
+it arrives. A bank write that just misses the start of a transfer waits for
+that transfer to finish: 2 core cycles for the request, 2 hclk cycles for the
+acknowledge and 1 to drop the request, and the same again on the way back to
+idle, so the next request rises 6 hclk and 4 core cycles after the data
+phase. The core synchronizes it in 2 core cycles, captures the bank in the
+third and applies it at the end of the fourth if no slot is in progress. A
+status change reaches the sticky bits and the count 2 core cycles after the
+sampling edge and then takes the same handshake in the other direction, 7
+hclk and 6 core cycles when the previous status is still being sent. A W1C
+clear acts when the core captures the bank, at worst 6 hclk and 7 core cycles
+after the data phase, and returns as a status change 7 hclk and 6 core cycles
+later. After a reset the hclk side sends the bank two hclk cycles after its
+release, once the acknowledge synchronizer reads low, and 2 core cycles later
+if an AHB reset met a transfer that the core still held. A
+tap command raises its request one hclk cycle after the data phase, or up to
+3 core cycles later while the acknowledge of the previous command is still
+falling. The core takes 2 core cycles to synchronize the request, 2 to pass
+it to the tap memory and 2 to do the access. The acknowledge rises 2 core
+cycles after the access, returns through its synchronizer and clears PENDING
+one hclk cycle later. Each
+bound adds one cycle of each clock to the worst case as margin.
 
 Requests that meet
 ------------------
