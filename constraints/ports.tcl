@@ -11,7 +11,13 @@ set ahb_scan_inputs [get_ports {scan_in[7]}]
 set ahb_scan_outputs [get_ports {scan_out[7]}]
 
 # drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+# The timing views are written with undriven clock ports, because a timing model
+# counts a clock port's driving cell into every arc.
+if {[info exists ::undriven_clock_ports] && $::undriven_clock_ports} {
+  set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs -no_clocks]
+} else {
+  set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # on-chip variation
