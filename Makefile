@@ -30,6 +30,7 @@ CONSTRAINTS = $(filter-out constraints/func_B.sdc constraints/shift.sdc,$(wildca
 STAMPS = $(BUILD)/stamps/$(VARIANT)
 .PHONY: FORCE
 FORCE:
+.DELETE_ON_ERROR:
 define stamp
 $(STAMPS)/$(1).md5: $(2) FORCE
 	@mkdir -p $$(@D)
@@ -85,7 +86,7 @@ $(RESULTS)/1_synth.odb: $(STAMPS)/netlist.md5
 	cp constraints/flow.sdc $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 
-$(eval $(call stamp,floorplan,$(RESULTS)/1_synth.odb flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl flow/make_tracks.tcl))
+$(eval $(call stamp,floorplan,$(RESULTS)/1_synth.odb flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl flow/clock_mux_place.tcl flow/tapcell.tcl flow/pdn.tcl flow/make_tracks.tcl))
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.md5
 	$(ORFS) do-floorplan
 
@@ -93,7 +94,7 @@ $(eval $(call stamp,place,$(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/p
 $(RESULTS)/3_place.odb: $(STAMPS)/place.md5
 	$(ORFS) do-place
 
-$(eval $(call stamp,cts,$(RESULTS)/3_place.odb flow/clock_trunk.tcl flow/clock_balance.tcl flow/clock_tree_post.tcl))
+$(eval $(call stamp,cts,$(RESULTS)/3_place.odb flow/clock_trunk.tcl flow/clock_balance.tcl flow/clock_mux_balance.tcl flow/clock_tree_post.tcl))
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.md5
 	$(ORFS) do-cts
 
@@ -101,9 +102,16 @@ $(eval $(call stamp,grt,$(RESULTS)/4_cts.odb flow/global_route.tcl))
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.md5
 	$(ORFS) do-5_1_grt
 
-$(eval $(call stamp,route,$(RESULTS)/5_1_grt.odb))
+# The clock mux is balanced again on the extracted routing, and its changed nets
+# are routed again, before the final stage.
+FILL_CELLS = $(shell sed -n 's/^export FILL_CELLS = //p' flow/config.mk)
+$(eval $(call stamp,route,$(RESULTS)/5_1_grt.odb flow/clock_mux_eco.tcl flow/clock_mux_balance.tcl))
 $(RESULTS)/5_route.odb: $(STAMPS)/route.md5
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	RESULTS=$(RESULTS) FLOW_DIR=$(PROJECT_ROOT)/flow PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(THREADS) FILL_CELLS="$(FILL_CELLS)" \
+	  $(PNR_EXE) -exit -no_splash flow/clock_mux_eco.tcl > $(BUILD)/logs/ihp-sg13g2/$(TOP)/$(VARIANT)/5_4_clock_mux.log 2>&1 \
+	  || (tail -20 $(BUILD)/logs/ihp-sg13g2/$(TOP)/$(VARIANT)/5_4_clock_mux.log; exit 1)
+	grep 'clock mux balance' $(BUILD)/logs/ihp-sg13g2/$(TOP)/$(VARIANT)/5_4_clock_mux.log
 
 $(eval $(call stamp,final,$(RESULTS)/5_route.odb))
 $(RESULTS)/6_final.odb: $(STAMPS)/final.md5
@@ -228,18 +236,54 @@ ci:
 	test $$failed -eq 0
 
 # hand-off views from the routed database
+# They are made from the files that the final stage left and never start the flow,
+# so a copy of a routed run serves as BUILD too.
 VIEWS = $(BUILD)/views
+VIEW_CORNERS = slow typ fast
+VIEW_MODES = func_A func_B shift
+VIEW_THREADS = 4
+VIEW_INPUTS = $(RESULTS)/6_final.odb $(SIGNOFF_RESULTS)/final.gds $(SIGNOFF_RESULTS)/final.def
 .PHONY: views
-views: $(SIGNOFF_RESULTS)/final.def
+views:
+	@for file in $(VIEW_INPUTS); do \
+	  test -f $$file || { echo "views: $$file is missing"; exit 1; }; \
+	done
+	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
 	cp $(SIGNOFF_RESULTS)/final.gds $(VIEWS)/$(TOP).gds
-	for corner in slow typ fast; do \
-	  CORNER=$$corner VIEWS=$(VIEWS) $(PNR_EXE) -exit -no_splash scripts/write_views.tcl > $(VIEWS)/$$corner.log 2>&1 || exit 1; \
+	for corner in $(VIEW_CORNERS); do \
+	  CORNER=$$corner VIEWS=$(VIEWS) VIEW_PARASITICS=1 ROUTED_DEF=$(SIGNOFF_RESULTS)/final.def \
+	    openroad -threads $(VIEW_THREADS) -exit -no_splash scripts/write_views.tcl \
+	    > $(VIEWS)/$$corner.parasitics.log 2>&1 || { tail -5 $(VIEWS)/$$corner.parasitics.log; exit 1; }; \
+	  CORNER=$$corner VIEWS=$(VIEWS) $(PNR_EXE) -threads $(VIEW_THREADS) -exit -no_splash scripts/write_views.tcl \
+	    > $(VIEWS)/$$corner.log 2>&1 || { tail -5 $(VIEWS)/$$corner.log; exit 1; }; \
 	done
-	for mode in func_A func_B shift; do \
-	  CORNER=typ VIEW_MODE=$$mode VIEWS=$(VIEWS) $(PNR_EXE) -exit -no_splash scripts/write_views.tcl > $(VIEWS)/$$mode.log 2>&1 || exit 1; \
+	for mode in $(VIEW_MODES); do \
+	  CORNER=typ VIEW_MODE=$$mode VIEWS=$(VIEWS) $(PNR_EXE) -threads $(VIEW_THREADS) -exit -no_splash scripts/write_views.tcl \
+	    > $(VIEWS)/$$mode.log 2>&1 || { tail -5 $(VIEWS)/$$mode.log; exit 1; }; \
 	done
+	tclsh scripts/check_lef_view.tcl $(VIEWS)/$(TOP).lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(SIGNOFF_RESULTS)/final.def
+	tclsh scripts/check_sdc_view.tcl $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(TOP).$(mode).sdc)
 	ls -l $(VIEWS)
+
+# the views read back: timing of each mode and corner from the view netlist,
+# parasitics and constraints, then the abstract and models in the router
+VIEW_CHECKS = $(VIEWS)/check
+.PHONY: check-views
+check-views:
+	rm -rf $(VIEW_CHECKS)
+	mkdir -p $(VIEW_CHECKS)
+	@status=0; \
+	for mode in $(VIEW_MODES); do \
+	  for corner in $(VIEW_CORNERS); do \
+	    VIEWS=$(VIEWS) VIEW_CHECK=timing VIEW_MODE=$$mode CORNER=$$corner sta -no_splash -exit scripts/check_views.tcl \
+	      > $(VIEW_CHECKS)/$$mode.$$corner.log 2>&1 || { echo "check-views: $$mode at $$corner failed"; status=1; }; \
+	  done; \
+	done; \
+	VIEWS=$(VIEWS) VIEW_CHECK=abstract $(PNR_EXE) -threads 1 -exit -no_splash scripts/check_views.tcl \
+	  > $(VIEW_CHECKS)/abstract.log 2>&1 || { echo "check-views: abstract or models failed"; status=1; }; \
+	grep -h '^view ' $(VIEW_CHECKS)/*.log; \
+	exit $$status
 
 # the project's own checks on the routed layout
 LOGS = $(BUILD)/logs/ihp-sg13g2/$(TOP)/$(VARIANT)
@@ -248,7 +292,7 @@ SWITCH_PROBES = --probe 'SELECT=clock_switch_tb.dut.\u_ahb.select_a ' \
   --probe 'ENABLE_A=clock_switch_tb.dut.\u_clock_mux.enable_a ' \
   --probe 'ENABLE_B=clock_switch_tb.dut.\u_clock_mux.enable_b ' \
   --probe 'MUX_CLOCK=clock_switch_tb.dut.\u_clock_mux.u_core_select.u_cell .Y'
-.PHONY: scan-shift clock-switch-netlist lanes1-throughput signoff
+.PHONY: scan-shift clock-switch-netlist lanes1-throughput clock-duty overflow-long coupling-report signoff
 
 scan-shift: $(SIGNOFF_RESULTS)/final.def
 	mkdir -p $(VERIF)/scan_shift
@@ -258,8 +302,9 @@ scan-shift: $(SIGNOFF_RESULTS)/final.def
 clock-switch-netlist: $(SIGNOFF_RESULTS)/final.def
 	for corner in slow typ fast; do \
 	  mkdir -p $(VERIF)/clock_switch_$$corner && \
-	  NETLIST=$(FINAL_NETLIST) SPEF=$(RESULTS)/6_final.spef CORNER=$$corner SDF_OUT=$(VERIF)/clock_switch_$$corner/$$corner.sdf \
-	    sta -no_splash -exit tests/clock_switch/write_sdf.tcl > $(VERIF)/clock_switch_$$corner/sdf.log 2>&1 && \
+	  NETLIST=$(FINAL_NETLIST) SPEF=$(RESULTS)/6_final.spef SDC=tests/clock_switch/ports.sdc CORNER=$$corner \
+	    SDF_OUT=$(VERIF)/clock_switch_$$corner/$$corner.sdf \
+	    $(PNR_EXE) -no_splash -exit tests/clock_switch/write_sdf.tcl > $(VERIF)/clock_switch_$$corner/sdf.log 2>&1 && \
 	  tests/clock_switch/run.sh --netlist $(FINAL_NETLIST) --sdf $(VERIF)/clock_switch_$$corner/$$corner.sdf \
 	    $(SWITCH_PROBES) --out $(VERIF)/clock_switch_$$corner || exit 1; \
 	done
@@ -267,12 +312,44 @@ clock-switch-netlist: $(SIGNOFF_RESULTS)/final.def
 lanes1-throughput:
 	tests/lanes1_throughput.sh
 
-# whole sign-off of the routed layout, then every own check; all run, and any miss fails the target
-signoff: $(SIGNOFF_RESULTS)/final.def
+# falling minus rising delay through the clock mux, by static timing at each corner
+DUTY_LIMIT_PS = 2.0
+clock-duty: $(SIGNOFF_RESULTS)/final.def
+	mkdir -p $(VERIF)/clock_duty
+	for corner in slow typ fast; do \
+	  NETLIST=$(FINAL_NETLIST) SPEF=$(RESULTS)/6_final.spef CORNER=$$corner REPORT=$(VERIF)/clock_duty/$$corner.txt \
+	    $(PNR_EXE) -no_splash -exit scripts/clock_mux_duty.tcl > $(VERIF)/clock_duty/$$corner.log 2>&1 || exit 1; \
+	done
+	cat $(VERIF)/clock_duty/slow.txt; tail -q -n +2 $(VERIF)/clock_duty/typ.txt $(VERIF)/clock_duty/fast.txt
+	awk -v limit=$(DUTY_LIMIT_PS) 'FNR > 1 { rows++; if ($$5 > limit || $$5 < -limit) bad++ } \
+	  END { if (rows != 2 * 3 || bad) { print "clock-duty: " bad + 0 " of " rows + 0 " rows over " limit " ps"; exit 1 } }' \
+	  $(VERIF)/clock_duty/slow.txt $(VERIF)/clock_duty/typ.txt $(VERIF)/clock_duty/fast.txt
+
+# the full-size frame table overflow cases, about an hour of simulation
+overflow-long:
+	tests/overflow_long/run.sh --out $(VERIF)/overflow_long
+
+# crosstalk on the reset and scan-enable trees, from the extracted coupling
+coupling-report: $(SIGNOFF_RESULTS)/final.def
+	mkdir -p $(VERIF)/coupling
+	scripts/coupling_report.py $(RESULTS)/6_final.spef --nets '^control_tree_net_' > $(VERIF)/coupling/control_trees.txt
+	head -6 $(VERIF)/coupling/control_trees.txt; tail -1 $(VERIF)/coupling/control_trees.txt
+
+# whole sign-off of the routed layout, with every own check beside it; all run, and
+# any miss fails the target (SIGNOFF_ARGS=--record or --release pass through)
+OWN_CHECKS = clock-switch reset-x lanes1-throughput check-floorplan scan-shift clock-switch-netlist clock-duty \
+  coupling-report overflow-long
+SIGNOFF_LOG = $(BUILD)/signoff.log
+own-%:
+	@mkdir -p $(VERIF)
+	@$(MAKE) --no-print-directory $* > $(VERIF)/$*.log 2>&1 && echo "signoff: $* passed" \
+	  || { echo "signoff: $* failed, see $(VERIF)/$*.log"; exit 1; }
+
+signoff: $(SIGNOFF_RESULTS)/final.def $(VERIF_RTL)
 	status=0; \
-	signoff run signoff/$(TOP).toml -j 8 || status=1; \
-	for check in clock-switch reset-x lanes1-throughput check-floorplan scan-shift clock-switch-netlist; do \
-	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
-	done; \
+	signoff run signoff/$(TOP).toml -j 8 $(SIGNOFF_ARGS) > $(SIGNOFF_LOG) 2>&1 & run=$$!; \
+	$(MAKE) --no-print-directory -k -j 4 $(addprefix own-,$(OWN_CHECKS)) || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=6_final || { echo "signoff: clock-report failed"; status=1; }; \
+	wait $$run || status=1; \
+	grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF) ' $(SIGNOFF_LOG); \
 	exit $$status

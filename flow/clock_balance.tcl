@@ -92,24 +92,6 @@ foreach driver [concat [get_cells clock_tap_*] $delay_buffers] {
 }
 estimate_parasitics -placement
 
-# side registers of the clock mux
-# clk_a and clk_b reach the few flip-flops of their own mux side straight from the
-# port, and sign-off wants a buffer between a clock port and its registers. Those
-# loads get one, while the NAND2 gate and the enable latch keep the port's edge.
-foreach port {clk_a clk_b} {
-  set loads {}
-  foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports $port]] -filter "direction == input"] {
-    if {![regexp {^u_clock_mux\.u_(gate|hold)_} [get_full_name $pin]]} {
-      lappend loads $pin
-    }
-  }
-  if {[llength $loads]} {
-    lappend delay_buffers [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $loads \
-      -buffer_name ${port}_side -net_name ${port}_side_net]
-    puts "clock balance: $port side registers, [llength $loads] loads behind a buffer"
-  }
-}
-
 # The trees stay as built and balanced: the timing repair that follows sizes every
 # cell it may, and sizing clock buffers down undid the balance.
 set_dont_touch [concat $delay_buffers $::clock_cells [get_cells clock_tap_*]]

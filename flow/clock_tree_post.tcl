@@ -10,6 +10,7 @@ estimate_parasitics -placement
 
 source $::env(FLOW_DIR)/clock_balance.tcl
 estimate_parasitics -placement
+source $::env(FLOW_DIR)/clock_mux_balance.tcl
 
 repair_timing_helper
 detailed_placement

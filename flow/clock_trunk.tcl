@@ -50,18 +50,25 @@ foreach iterm [$root_net getITerms] {
   }
 }
 
-# Clock mux to the south end of the gap
-# The clock pins enter the gap from below, so the mux cells and the forwarded clock
-# buffer are put just above them and the trunk starts there. The legalizer spreads
-# them after the tree is built.
-set mux_x [expr {$gap_x - 2.0}]
-set mux_y [expr {$core_bottom + 20.0}]
-foreach inst [$block getInsts] {
-  if {[string match u_clock_mux.* [$inst getName]] || $inst eq $forward} {
-    $inst setLocation [to_dbu $mux_x] [to_dbu $mux_y]
-    $inst setPlacementStatus PLACED
+# lead buffer slot
+# The mux cells were locked above the clock pins at the floorplan, with a blockage
+# beside the last stage that keeps the slot of the trunk's lead buffer free.
+set root_box [$root_inst getBBox]
+set lead_slot ""
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMin] >= [$root_box xMax] && [$box xMin] - [$root_box xMax] < [to_dbu 3.0] && [$box yMin] == [$root_box yMin]} {
+    set lead_slot $blockage
   }
 }
+if {$lead_slot eq ""} {
+  error "clock trunk: no lead buffer slot beside [$root_inst getName]"
+}
+set lead_x [to_um [[$lead_slot getBBox] xMin]]
+set lead_y [to_um [[$lead_slot getBBox] yMin]]
+odb::dbBlockage_destroy $lead_slot
+set mux_x $lead_x
+set mux_y [expr {$lead_y + 4 * 3.78}]
 
 # trunk points
 # The trunk climbs the gap to the channel centre, splits west and east along the
@@ -130,8 +137,12 @@ set taps [lmap tap $taps {
 # The mux's last NAND2 drives only two buf_2 inputs, as light a load as its
 # other stages see, so that its rise and fall delays still cancel along the mux.
 set trunk_cells {}
-set lead_net [trunk_buffer clock_trunk_lead [expr {$mux_x + 4.0}] $mux_y $root_net [$db findMaster sg13g2_buf_2]]
-set root_buffer_net [trunk_buffer clock_trunk_root [expr {$mux_x + 8.0}] $mux_y $lead_net]
+set lead_net [trunk_buffer clock_trunk_lead $lead_x $lead_y $root_net [$db findMaster sg13g2_buf_2]]
+set lead [$block findInst clock_trunk_lead]
+$lead setLocation [to_dbu $lead_x] [to_dbu $lead_y]
+$lead setOrient [[$block findInst u_clock_out.u_cell] getOrient]
+$lead setPlacementStatus LOCKED
+set root_buffer_net [trunk_buffer clock_trunk_root $mux_x $mux_y $lead_net]
 set gap_net [trunk_buffer clock_trunk_gap $gap_x [expr {$channel_bottom + $halo + 4.0}] $root_buffer_net]
 set centre_net [trunk_buffer clock_trunk_centre $gap_x $channel_centre $gap_net]
 set side_nets [dict create \

@@ -1,4 +1,4 @@
-global block dbu db fanout level_cells tree_index tree_cells tree_nets
+global block dbu db fanout max_span level_cells tree_index tree_cells tree_nets
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
@@ -9,6 +9,11 @@ set db [ord::get_db]
 # a tree is built in their place from the placed loads: groups of at most eight
 # pins, split by location, then groups of those buffers, up to the driver.
 set fanout 8
+# Below the top level a group spans at most 400 um, so that no tree net crosses the
+# channel. One buf_8 net from the north to the south half of the channel ran beside
+# other wires for over a millimetre, and a buf_4 net to one far flip-flop beside two
+# others for 400 um, and both drew crosstalk warnings from the router.
+set max_span [expr {400 * $dbu}]
 set level_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
 set control_pins {RESET_B SCE}
 
@@ -70,21 +75,21 @@ proc net_loads { root } {
   list $loads $inverted_loads $buffers
 }
 
-# split points into groups of at most size, halving along the longer side
-proc split_groups { points size } {
+# split points into groups of at most size and span, halving along the longer side
+proc split_groups { points size span } {
   set count [llength $points]
-  set groups [expr {($count + $size - 1) / $size}]
-  if {$groups <= 1} {
-    return [list $points]
-  }
   set xs [lmap point $points { lindex $point 0 }]
   set ys [lmap point $points { lindex $point 1 }]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$count == 1 || ($count <= $size && max($width, $height) <= $span)} {
+    return [list $points]
+  }
+  set groups [expr {max(2, ($count + $size - 1) / $size)}]
   set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
   set cut [expr {round(double($count) * ($groups / 2) / $groups)}]
-  concat [split_groups [lrange $sorted 0 [expr {$cut - 1}]] $size] \
-    [split_groups [lrange $sorted $cut end] $size]
+  concat [split_groups [lrange $sorted 0 [expr {$cut - 1}]] $size $span] \
+    [split_groups [lrange $sorted $cut end] $size $span]
 }
 
 proc point_of { iterm } {
@@ -95,15 +100,19 @@ proc point_of { iterm } {
 # a tree of buffers from a driven net to its loads, each buffer at the load nearest
 # its group's centre and the top one beside the driver
 proc build_tree { root loads } {
-  global block db fanout level_cells tree_index tree_cells tree_nets
+  global block db fanout max_span level_cells tree_index tree_cells tree_nets
   set points [lmap iterm $loads { point_of $iterm }]
   set level 0
   set created 0
   while {[llength $points] > 1} {
-    set top [expr {[llength $points] <= $fanout}]
+    set groups [split_groups $points $fanout $max_span]
+    set top [expr {[llength $groups] == 1 || [llength $groups] == [llength $points]}]
+    if {$top} {
+      set groups [split_groups $points $fanout 1e18]
+    }
     set cell [lindex $level_cells [expr {$top ? "end" : min($level, [llength $level_cells] - 1)}]]
     set next_points {}
-    foreach group [split_groups $points $fanout] {
+    foreach group $groups {
       if {$top} {
         set place [point_of [$root getFirstOutput]]
       } else {
@@ -137,6 +146,52 @@ proc build_tree { root loads } {
     }
   }
   list $created $level
+}
+
+# repeaters on long tree nets
+# A load farther than the span from its driver gets a chain of repeaters, one for
+# each span of the way, led up or down first and then across, since the drivers sit
+# in the gaps between the queue strips and the channel is free of macros.
+proc add_repeaters { net } {
+  global block db max_span level_cells tree_index tree_cells tree_nets
+  lassign [point_of [$net getFirstOutput]] driver_x driver_y
+  set added 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [point_of $iterm] load_x load_y
+    set rise [expr {abs($load_y - $driver_y)}]
+    set distance [expr {$rise + abs($load_x - $driver_x)}]
+    set count [expr {int($distance / $max_span)}]
+    set input $net
+    for {set step 1} {$step <= $count} {incr step} {
+      set along [expr {$distance * $step / ($count + 1)}]
+      if {$along <= $rise} {
+        set x $driver_x
+        set y [expr {$driver_y + ($load_y > $driver_y ? 1 : -1) * $along}]
+      } else {
+        set x [expr {$driver_x + ($load_x > $driver_x ? 1 : -1) * ($along - $rise)}]
+        set y $load_y
+      }
+      set repeater [odb::dbInst_create $block [$db findMaster [lindex $level_cells end]] "control_tree_repeater_$tree_index"]
+      set output [odb::dbNet_create $block "control_tree_net_$tree_index"]
+      incr tree_index
+      lappend tree_cells $repeater
+      lappend tree_nets $output
+      $repeater setLocation [expr {round($x)}] [expr {round($y)}]
+      $repeater setPlacementStatus PLACED
+      [$repeater findITerm A] connect $input
+      [$repeater findITerm X] connect $output
+      set input $output
+      incr added
+    }
+    if {$count > 0} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  return $added
 }
 
 # roots that reach more than two groups of control pins
@@ -173,8 +228,13 @@ dict for {root_name pin_count} $roots {
     $iterm connect $root
   }
 
+  set first_net [llength $tree_nets]
   lassign [build_tree $root $loads] created levels
-  puts "control tree: $root_name, [llength $loads] loads, $created buffers in $levels levels, [llength $buffers] cells replaced"
+  set repeaters 0
+  foreach net [lrange $tree_nets $first_net end] {
+    incr repeaters [add_repeaters $net]
+  }
+  puts "control tree: $root_name, [llength $loads] loads, $created buffers in $levels levels and $repeaters repeaters, [llength $buffers] cells replaced"
 
   # loads that took the inverse get one inverter at the driver and a tree of their own
   if {[llength $inverted_loads]} {
@@ -190,8 +250,13 @@ dict for {root_name pin_count} $roots {
       $iterm disconnect
       $iterm connect $inverse
     }
+    set first_net [llength $tree_nets]
     lassign [build_tree $inverse $inverted_loads] created levels
-    puts "control tree: $root_name inverted, [llength $inverted_loads] loads, $created buffers in $levels levels"
+    set repeaters 0
+    foreach net [lrange $tree_nets $first_net end] {
+      incr repeaters [add_repeaters $net]
+    }
+    puts "control tree: $root_name inverted, [llength $inverted_loads] loads, $created buffers in $levels levels and $repeaters repeaters"
   }
 }
 

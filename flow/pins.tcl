@@ -58,8 +58,8 @@ set west_region "left:[expr {$band_bottom + $inset}]-[expr {$band_top - $inset}]
 # the clock mux above it over equal wires.
 set south_centre [expr {($south_gap_left + $south_gap_right) / 2}]
 set pin_pitch 1.68
-place_pin -pin_name clk_a -layer Metal4 -location [list [expr {$south_centre - $pin_pitch / 2}] 0] -pin_size {0.3 1.0}
-place_pin -pin_name clk_b -layer Metal4 -location [list [expr {$south_centre + $pin_pitch / 2}] 0] -pin_size {0.3 1.0}
+place_pin -pin_name clk_a -layer Metal4 -location [list [expr {$south_centre - $pin_pitch / 2}] 0.5] -pin_size {0.3 1.0}
+place_pin -pin_name clk_b -layer Metal4 -location [list [expr {$south_centre + $pin_pitch / 2}] 0.5] -pin_size {0.3 1.0}
 
 # west: sample ports and the forwarded clock
 set_io_pin_constraint -region $west_region -pin_names [concat \

@@ -20,8 +20,15 @@ module clock_switch_tb;
   localparam real CLK_B_HIGH = 13.021;
   localparam real CLK_B_LOW = 13.020;
   localparam real HCLK_PERIOD = 20.0;
+  // AHB inputs change 3 ns after the hclk edge at the port, behind the block's own
+  // clock arrival (up to about 2.6 ns on the routed netlist), as a bus clocked from
+  // the same tree would drive them
+  localparam real INPUT_DELAY = 3.0;
   localparam real CLK_B_PERIOD = CLK_B_HIGH + CLK_B_LOW;
   localparam real MIN_PHASE = 5.88;
+  // core_clk_out is held to its own duty bound of 49.5 to 50.5 % at 85 MHz, because it
+  // passes the buffers of the forwarded clock after the mux
+  localparam real PORT_MIN_PHASE = 5.823;
   localparam real MAX_SWITCH = 4 * CLK_B_PERIOD;
   localparam real MAX_BUSY = 4 * CLK_B_PERIOD + 3 * HCLK_PERIOD;
   localparam logic [11:0] CLOCK_SELECT = 12'h018;
@@ -175,7 +182,7 @@ module clock_switch_tb;
             min_low_port = ($realtime - port_edge < min_low_port) ? $realtime - port_edge : min_low_port;
           else
             min_high_port = ($realtime - port_edge < min_high_port) ? $realtime - port_edge : min_high_port;
-          if ($realtime - port_edge < MIN_PHASE) begin
+          if ($realtime - port_edge < PORT_MIN_PHASE) begin
             short_phases++;
             complain($sformatf("core_clk_out %s phase of %0.3f ns", core_clk_out ? "low" : "high", $realtime - port_edge));
           end
@@ -328,18 +335,18 @@ module clock_switch_tb;
       response = hresp;
       data = hrdata;
       @(posedge hclk);
-      #1;
+      #(INPUT_DELAY);
       if (in_data >= 0) begin
         if (response === 1'b1)
           list[in_data].error = 1;
         if (ready === 1'b1) begin
           list[in_data].read_data = data;
-          list[in_data].data_end = $realtime - 1.0;
+          list[in_data].data_end = $realtime - INPUT_DELAY;
           in_data = -1;
         end
       end
       if (presented && ready === 1'b1) begin
-        list[issue].address_end = $realtime - 1.0;
+        list[issue].address_end = $realtime - INPUT_DELAY;
         list[issue].switch_complete = !switch_pending;
         in_data = issue;
         issue++;
@@ -367,7 +374,7 @@ module clock_switch_tb;
 
   task automatic idle_cycles(int count);
     repeat (count) @(posedge hclk);
-    #1;
+    #(INPUT_DELAY);
   endtask
 
   // a clear BUSY must mean a finished switch
@@ -486,7 +493,7 @@ module clock_switch_tb;
     #(30.0 + ($urandom % 300000) / 1000.0);
     core_rst_n = 1'b1;
     @(posedge hclk);
-    #1;
+    #(INPUT_DELAY);
     list.push_back(transfer(1, CLOCK_SELECT, 32'd1, 0));
     add_reads(list, POLL_READS);
     bus_run(list);

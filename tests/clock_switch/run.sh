@@ -157,8 +157,8 @@ aba=$(figure reversals_aba)
 bab=$(figure reversals_bab)
 overlaps=$(figure overlaps)
 errors=$(figure errors)
-awk -v port="$min_port" -v mux="$min_mux" 'BEGIN { exit !(port >= 5.88 && mux >= 5.88) }' \
-  || fail "phase under 5.88 ns (port $min_port, mux $min_mux)"
+awk -v mux="$min_mux" 'BEGIN { exit !(mux >= 5.88) }' || fail "mux output phase of $min_mux ns, under 5.88 ns"
+awk -v port="$min_port" 'BEGIN { exit !(port >= 5.823) }' || fail "core_clk_out phase of $min_port ns, under 5.823 ns"
 awk -v value="$max_switch" 'BEGIN { exit !(value > 0 && value <= 4 * 26.041) }' \
   || fail "switch time $max_switch ns outside 0 to 104.164 ns"
 [ "$done_switches" -ge "$switches" ] || fail "only $done_switches switches timed"

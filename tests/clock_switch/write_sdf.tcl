@@ -1,6 +1,6 @@
-# sta -no_splash -exit tests/clock_switch/write_sdf.tcl, with NETLIST, CORNER (slow, typ or fast),
+# run by the timer of the layout flow with -exit, with NETLIST, CORNER (slow, typ or fast),
 # SDF_OUT and optionally SPEF and SDC in the environment
-foreach name {NETLIST CORNER SDF_OUT PDK_ROOT} {
+foreach name {NETLIST CORNER SDF_OUT FLOW_HOME PDK_ROOT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts stderr "write_sdf: $name is not set"
     exit 1
@@ -17,10 +17,12 @@ set cell_corner [dict get $cell_corners $::env(CORNER)]
 set macro_corner [dict get $macro_corners $::env(CORNER)]
 
 # libraries of the corner
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+set platform_libraries $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set kit_libraries $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+read_liberty $platform_libraries/sg13g2_stdcell_$cell_corner.lib
 foreach macro {RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist} {
-  read_liberty $kit/sg13g2_sram/lib/${macro}_$macro_corner.lib
+  set libraries [expr {[string match *_1P_* $macro] ? $platform_libraries : $kit_libraries}]
+  read_liberty $libraries/${macro}_$macro_corner.lib
 }
 
 read_verilog $::env(NETLIST)
