@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by
-readers who had no part in it. Each finding came with a failing case. The
-table keeps the result: the case, its severity, the fix now in the
-specification (or the reason for none), and the test or run that covers it.
-A second reading of the plan added the findings R2-1 to R2-4.
+The plan was checked against the requirements before design work, and each
+finding came with a failing case. The table keeps the result: the case, its
+severity, the fix now in the specification (or the reason for none), and the
+test or run that covers it with its result on the final layout. A second
+reading of the plan added the findings R2-1 to R2-4.
 
 .. list-table::
    :header-rows: 1

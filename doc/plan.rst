@@ -562,15 +562,38 @@ the B side likewise, so one side is disabled before the other is enabled. Each
 side's clock is gated by its enable in a NAND2 cell, the two gated clocks are
 joined in a third, and the scan select is two more NAND2 stages, so core_clk
 leaves the mux through four NAND2 cells of one kind. The enables change only
-while their clock is low, so the gating is glitch-free without a latch. A
-switch takes two falling edges of the
-old clock and then two of the new one: at most 2 x 26.04 + 2 x 11.76 = 75.6 ns,
-within the 104 ns of four clk_b cycles. Only whole phases of either clock reach
-core_clk. The phases of clk_a are 5.882 ns, which leaves 2 ps for the duty-cycle
-distortion of the mux against the 5.88 ns rule. Every edge therefore passes
-each cell pair once rising and once falling, so the rise and fall delays of
-like cells cancel. The clock switch test measures the phases at the mux
-output on the final netlist with back-annotated delays at each corner.
+while their clock is low. Each enable passes a latch that is open while its
+clock is low, so a core reset, which clears the enables asynchronously, cannot
+cut a high phase short. A switch takes two falling edges of the old clock and
+then two of the new one: at most 2 x 26.04 + 2 x 11.76 = 75.6 ns, within the
+104 ns of four clk_b cycles. Only whole phases of either clock reach core_clk.
+
+The phases of clk_a are 5.882 ns, which leaves 2 ps for the duty-cycle
+distortion of the mux against the 5.88 ns rule. Every edge passes the four
+NAND2 stages alternately rising and falling, so their rise and fall delays
+cancel only where the stages see matched slews and loads. The floorplan script
+therefore places the mux as one locked group in the rows above the clk_a and
+clk_b pins, with the trunk's lead buffer and the core_clk_out buffer beside
+the last stage as its only loads (see `Floorplan`_). The flip-flops of each
+side hang behind one side buffer, so that each clock pin drives only its gate,
+its latch and that buffer. Once the clock tree is built, a flow step times
+every stage at the slow, typical and fast corners and picks each stage's size
+(nand2_1 or nand2_2) and input pin order, and the sizes of the lead and side
+buffers, for the smallest difference of falling and rising delay from clk_a
+and from clk_b, with a bound of 2 ps. After routing the block is extracted and
+the choice is made again on the extracted wires, and the nets of any changed
+cell are routed again, for up to three rounds.
+
+The phase is measured at the mux output, pin Y of
+``u_clock_mux.u_core_select.u_cell``, which is the root of the core tree. The
+clock edge starts at the input of the sg13g2_buf_2 driver that the port model
+places at clk_a and clk_b, so the driver's own difference of rise and fall
+delay is counted. The clock switch test checks the phases there on the final
+netlist, with delays annotated from the extracted layout at each corner, and
+the duty report gives the falling minus rising delay by static timing.
+core_clk_out passes the buffers of the forwarded clock after the mux, and is
+held to a duty cycle of 49.5 to 50.5 % instead (phases of at least 5.823 ns
+in mode A).
 
 ``BUSY`` is set by a select write that changes the select, and cleared when
 the new side's second flip-flop has been synchronized to hclk. A select write
@@ -684,6 +707,14 @@ ports. The reader and the queue select lie at the centre of the channel, the
 writer and frame table below the north gap, and the AHB slave and clock mux
 above the south gap.
 
+The clock mux is placed by script as one locked group in the four lowest rows
+of the south gap, centred on the clk_a and clk_b pins. The first row holds the
+five NAND2 stages in signal order, each in a slot as wide as a nand2_2, then
+the slot of the trunk's lead buffer, the core_clk_out buffer and the scan
+NAND2. The rows above hold each side's latch, side buffer and inverter, and its
+four flip-flops, with clk_a's cells to the west and clk_b's to the east. Every
+stage of the mux therefore drives the same wires and loads in every layout.
+
 Signals route on Metal2 to Metal5. Over the macros only Metal5 is free.
 
 Clock tree
@@ -709,7 +740,7 @@ the taps.
 
    * - Segment
      - Delay (ns)
-   * - Clock pin to mux input, about 100 um
+   * - Clock pin to mux input, about 25 um
      - 0.15
    * - Glitch-free mux and scan mux
      - 0.35
