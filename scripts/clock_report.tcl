@@ -61,6 +61,7 @@ proc clock_figures { clock_name } {
     earliest [lindex $first 0] earliest_pin [lindex $first 1] \
     latest [lindex $last 0] latest_pin [lindex $last 1] \
     skew [expr {[lindex $last 0] - [lindex $first 0]}] \
+    mean [expr {[tcl::mathop::+ {*}[lmap item $late { lindex $item 0 }]] / [llength $late]}] \
     skew_with_derates [expr {[lindex $last 0] - [tcl::mathfunc::min {*}$early]}] \
     macros [llength $macro_arrivals] \
     macro_range [expr {[llength $macro_arrivals] ? "[format %.3f [tcl::mathfunc::min {*}$macro_arrivals]] to [format %.3f [tcl::mathfunc::max {*}$macro_arrivals]]" : "none"}]
@@ -76,6 +77,19 @@ puts [format "  core_clk: %d sinks (%d macro pins), insertion %.3f to %.3f ns, s
   [dict get $core skew] [dict get $core skew_with_derates]]
 puts "  core_clk: macro pins [dict get $core macro_range] ns"
 puts "  core_clk: earliest [dict get $core earliest_pin], latest [dict get $core latest_pin]"
+# the forwarded clock leads the mean register arrival by the tree below the root
+set forward_driver [get_pins -of_objects [get_nets core_clk_out] -filter "direction == output"]
+set forward_wire 0.0
+foreach edge [get_timing_edges -from $forward_driver -to [get_ports core_clk_out]] {
+  foreach arc [$edge timing_arcs] {
+    if {[$arc to_edge_name] eq "rise"} {
+      set forward_wire [expr {[lindex [$edge arc_delays $arc] end] * 1e9}]
+    }
+  }
+}
+set forwarded [expr {[get_property $forward_driver arrival_max_rise] + $forward_wire}]
+puts [format "  core_clk_out: arrival %.3f ns, mean register arrival %.3f ns, lead %.3f ns" \
+  $forwarded [dict get $core mean] [expr {[dict get $core mean] - $forwarded}]]
 puts [format "  hclk: %d sinks, insertion %.3f to %.3f ns, skew %.3f ns" \
   [dict get $ahb sinks] [dict get $ahb earliest] [dict get $ahb latest] [dict get $ahb skew]]
 
