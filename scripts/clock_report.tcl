@@ -90,6 +90,11 @@ foreach edge [get_timing_edges -from $forward_driver -to [get_ports core_clk_out
 set forwarded [expr {[get_property $forward_driver arrival_max_rise] + $forward_wire}]
 puts [format "  core_clk_out: arrival %.3f ns, mean register arrival %.3f ns, lead %.3f ns" \
   $forwarded [dict get $core mean] [expr {[dict get $core mean] - $forwarded}]]
+# segments of the insertion: the mux, and the trunk up to the taps
+set root_arrival [get_property [get_pins u_clock_mux.u_core_select.u_cell/Y] arrival_max_rise]
+set tap_arrivals [lmap pin [get_pins clock_tap_*/A] { get_property $pin arrival_max_rise }]
+puts [format "  core_clk: mux output %.3f ns, tap inputs %.3f to %.3f ns" $root_arrival \
+  [tcl::mathfunc::min {*}$tap_arrivals] [tcl::mathfunc::max {*}$tap_arrivals]]
 puts [format "  hclk: %d sinks, insertion %.3f to %.3f ns, skew %.3f ns" \
   [dict get $ahb sinks] [dict get $ahb earliest] [dict get $ahb latest] [dict get $ahb skew]]
 
