@@ -4,8 +4,9 @@ Design review
 The plan was checked against the requirements before design work, and each
 finding came with a failing case. The table keeps the result: the case, its
 severity, the fix now in the specification (or the reason for none), and the
-test or run that covers it with its result on the final layout. A second
-reading of the plan added the findings R2-1 to R2-4.
+test or run that covers it. Every test and run named below passes in the
+release run (run record r11), except where the row says otherwise. A second reading of the plan added the findings R2-1 to
+R2-4.
 
 .. list-table::
    :header-rows: 1
@@ -43,8 +44,12 @@ reading of the plan added the findings R2-1 to R2-4.
        marks the newest stored one lost, sets a sticky status and interrupt,
        and the lost frame maps to zero and freezes the updater.
      - Testbench run ``overflow``, with 20-symbol frames at a short delay and
-       the same number of frames in flight. The full-size case (delay 262,000,
-       4,140-symbol frames) does not fit the bench's time and is not run.
+       the same number of frames in flight: pass. The full-size cases run
+       outside CI (``make overflow-long``): at delay 262,000 with
+       4,140-symbol frames the table overflows twice in 538,207 symbols and
+       the lost stretch cancels nothing; at delay 225,000 with 3,330-symbol
+       frames it overflows ten times. Both pass against the model (20 and 17
+       minutes).
    * - DR-04
      - After reset the reader fetched queue words never written, and unknown
        symbols entered the taps and the tracker for good.
@@ -69,16 +74,17 @@ reading of the plan added the findings R2-1 to R2-4.
      - high
      - No planned lead. Hold into the macros is met by hold buffers.
      - Clock report on the routed database, func_A and func_B, slow and
-       fast, over registers and macro clock pins: skew 0.29 ns at slow, macro
-       pins inside the register range.
+       fast, over registers and macro clock pins: skew 0.41 ns at slow and
+       0.18 ns at fast, macro pins inside the register range (2.27 to 2.43
+       ns against 2.27 to 2.69 ns at slow): pass.
    * - DR-07
      - A stock tree to the farthest sinks, 3.6 mm from the clock pins, gave
        about 3.5 ns of insertion against 3.0 ns.
      - medium
      - A designed trunk with the tree builder below its taps, budgeted in
        the specification.
-     - Clock report on the routed database: insertion 2.34 to 2.63 ns from
-       clk_a and from clk_b at slow, against 3.0 ns.
+     - Clock report on the routed database: insertion 2.27 to 2.69 ns from
+       clk_a and 2.27 to 2.68 ns from clk_b at slow, against 3.0 ns: pass.
    * - DR-08
      - The size ceiling of 62,000 cells lets synthesis hold three times the
        estimate.
@@ -93,9 +99,15 @@ reading of the plan added the findings R2-1 to R2-4.
      - medium
      - Confirmed on the first mux (clock-gate and OR cells): the clk_a low
        phase fell to 5.825 ns at the slow corner. The mux now passes each
-       edge through pairs of like NAND2 cells, once rising and once falling.
-     - Clock switch test on the routed netlist with back-annotated delays at
-       three corners: 5.878 ns at the mux at slow, 2 ps short, still open.
+       edge through pairs of like NAND2 cells, once rising and once falling,
+       placed as one locked group and balanced after the tree and again on
+       the extracted routing.
+     - Duty report on the routed block: falling minus rising delay within
+       2 ps from clk_a and clk_b at three corners, on two layouts: pass.
+       Clock switch test on the routed netlist with annotated delays: pass
+       at typical and fast (5.881 ns); at slow every switch keeps its phases
+       at 5.880 ns or more, but one core reset cut a phase to 0.125 ns as it
+       was asserted, so the test fails and the item is open.
    * - DR-10
      - irq had no port budget, and clk_a in mode B had mode A's setup
        uncertainty.
@@ -107,7 +119,7 @@ reading of the plan added the findings R2-1 to R2-4.
        residual echo rose from -35 dB to +8.7 dB at the largest shift.
      - high
      - The step shift rounds to nearest.
-     - Model run over 120,000 symbols (``tests/lms_rounding_tb.sv``): -41.6 dB
+     - Model run over 120,000 symbols (``make lms-rounding``): -41.6 dB
        with rounding against +13.8 dB with truncation at a shift of 12. At the
        largest shift, 15, a rounded step never moves a tap, so both give 0 dB
        and +14.9 dB.

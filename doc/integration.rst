@@ -2,8 +2,72 @@ Integration notes
 =================
 
 DEUTZIA-PCC is delivered as one hardened block, ``deutzia_pcc``, for the modem
-SoC. These notes cover what the chip level must provide and what it receives.
-The ports and registers are specified in :doc:`interface`.
+SoC: the routed database and GDS at the frozen outline of 3,340 x 2,700 um,
+the constraints of func_A, func_B and shift, and the views listed below. These
+notes cover what the chip level provides and what it receives. The ports and
+registers are specified in :doc:`interface`, and figures measured on the
+final layout are in the README with the run that gave them.
+
+Pins
+----
+
+Signal pins sit in three groups on the die edge, each in the gap between the
+queue macros or beside the lane band that the floorplan leaves for it, on
+tracks at least two pitches apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 18 54
+
+   * - Edge
+     - Span (um)
+     - Layers
+     - Ports
+   * - South
+     - x 1,642.6 to 1,697.3
+     - Metal2, Metal4
+     - clk_a (Metal4, x 1,668.8), clk_b (Metal4, x 1,670.5), hclk, scan_clk,
+       core_rst_n, hresetn, the AHB slave (hsel, haddr, htrans, hwrite,
+       hsize, hwdata, hready, hrdata, hreadyout, hresp), irq, scan_mode,
+       scan_en, scan_in[7:0], scan_out[7:0]
+   * - West
+     - y 1,176.8 to 1,232.3
+     - Metal3
+     - rx_i, rx_q, rx_valid, cancel_i, cancel_q, cancel_valid, core_clk_out
+   * - North
+     - x 1,642.6 to 1,697.3
+     - Metal2, Metal4
+     - tx_symbol, tx_sof, tx_modcod, tx_valid
+   * - Top
+     - whole core
+     - TopMetal1
+     - VDD and VSS: vertical straps 4 um wide at a 90 um pitch, and the ring
+       on Metal5 and TopMetal1 4.5 um outside the core
+
+clk_a and clk_b take adjacent tracks so that both reach the clock mux over
+equal wires. The chip should route them to the block with matched delay, and
+keep their duty cycle, because the clk_a phases of 5.882 ns leave 2 ps against
+the 5.88 ns rule at the mux.
+
+What the chip keeps
+-------------------
+
+The block uses Metal1 to Metal5 for signals and its own grid, and TopMetal1
+for its supply straps and ring. The abstract blocks Metal1 to Metal5 over the
+whole die and shows VDD and VSS on TopMetal1. TopMetal2 is left empty for the
+chip's grid, which must connect to every TopMetal1 strap with TopVia2 arrays.
+The block is filled with filler cells but carries no metal fill, so the chip's
+fill and density steps cover it. The kit's extra DRC rules and its density
+rules were not run on the block.
+
+Power
+-----
+
+The static IR drop inside the block, from its TopMetal1 straps to the cells,
+is 0.048% on VDD and 0.032% on VSS (sign-off of commit 76e01a2, mode A workload at 20.6 mW, typical corner). Of the
+3% per rail, the rest is left to the chip's grid and bumps, whose drop adds
+to the block's. The sign-off command fed the grid at every strap; the chip
+must deliver the supply to the straps within that remainder.
 
 Clocks
 ------
@@ -16,8 +80,8 @@ Clocks
      - Requirement
    * - clk_a
      - 85 MHz
-     - Mode A. May stop only while the block runs on clk_b, and must run until a
-       switch away from it has completed
+     - Mode A. May stop only while the block runs on clk_b, and must run until
+       a switch away from it has completed
    * - clk_b
      - 38.4 MHz
      - From the TCXO. Must always run, because the block starts on it after a
@@ -29,30 +93,45 @@ Clocks
      - 25 MHz
      - Shift only. Drives both internal trees while scan_mode is 1
 
-clk_a and clk_b reach the clock mux from adjacent pins on the south edge over
-equal wires. The chip should route them to the block with matched delay and
-duty cycle, because the clk_a phases of 5.882 ns leave 2 ps against the 5.88 ns
-rule at the mux.
+core_clk_out is the forwarded core clock, taken at the root of the core tree
+through one buffer and three repeaters along the trunk to the West edge. The
+West neighbour (demodulator front end) and the North neighbour (modulator)
+must launch rx and tx and capture cancel on core_clk_out, so that they follow
+a clock switch and the clock stop during a core reset. The port budgets of
+:doc:`interface` count from the mean clock arrival at the block's registers,
+which core_clk_out leads by the tree below the root:
 
-core_clk_out is the forwarded core clock, taken after the tree root through
-one buffer. The West neighbour (demodulator front end) and the North neighbour
-(modulator) must launch rx and tx and capture cancel on core_clk_out, so that
-they follow a clock switch and the clock stop during a core reset. The port
-budgets of :doc:`interface` count from the mean clock arrival at the block's
-registers, which lags core_clk_out by the insertion below the root.
+.. list-table:: Lead of core_clk_out over the mean register arrival
+   :header-rows: 1
 
-Resets
-------
+   * - Mode
+     - Slow (ns)
+     - Fast (ns)
+   * - func_A, from clk_a
+     - 1.110
+     - 0.502
+   * - func_B, from clk_b
+     - 1.110
+     - 0.502
+
+The neighbours place their capture of cancel and their launch of rx and tx
+with that lead added to the port budgets. core_clk_out passes the forwarded
+clock's buffers after the mux and has a duty cycle within 49.5 to 50.5% (its
+phases are at least 5.823 ns in mode A).
+
+Resets and clock select
+-----------------------
 
 core_rst_n and hresetn are asynchronous, active low, and released inside the
 block after two edges of their own clock. They may be asserted separately.
-After a core reset the block runs on clk_b and the select reads clk_b, so
-software that wants mode A writes CLOCK_SELECT once BUSY reads 0. After an AHB
-reset the configuration registers return to their reset values and are sent
-to the core as a new bank, so software must program the block again.
-
-Software sequence
------------------
+While core_rst_n is low both sides of the mux are disabled and core_clk stops.
+As core_rst_n is asserted, core_clk can give one short pulse (see the clock
+mux section of :doc:`plan`). After a core reset the block runs on clk_b and
+the select reads clk_b. Software that wants mode A writes CLOCK_SELECT once
+BUSY reads 0, and polls BUSY until it clears; a select write while BUSY is
+set gets an error response. After an AHB reset the configuration registers
+return to their reset values and are sent to the core as a new bank, so
+software must program the block again.
 
 1. Wait until a read of STATUS completes with OKAY and TAPS_CLEARED is set.
 2. Select the core clock if mode A is wanted, and poll BUSY until it clears.
@@ -65,24 +144,67 @@ Scan
 ----
 
 scan_mode is 1 in shift and capture and 0 in function, and is static in each
-mode. scan_en selects shift. The eight chains run from scan_in[i] to
-scan_out[i]: chains 0 to 6 hold core_clk registers and chain 7 the hclk
-registers, so no chain mixes the two trees. The flip-flops of the clock mux
-are not in the chains. Chain lengths are written by the flow and checked by
-the scan shift simulation.
+mode. scan_en selects shift. Shift runs at 25 MHz on scan_clk, which drives
+both trees while scan_mode is 1. The eight chains run from scan_in[i] to
+scan_out[i], with scan data launched and captured on the rising edge:
 
-Power
------
+.. list-table::
+   :header-rows: 1
 
-The block's supply pins are the vertical TopMetal1 straps of VDD and VSS.
-TopMetal2 is left empty for the chip's own grid, which must connect to every
-TopMetal1 strap. The static IR drop inside the block is at most 3% per rail
-from those straps, and the chip's own drop adds to it.
+   * - Chains
+     - Registers
+     - Length
+   * - 0 to 6
+     - core_clk registers
+     - 733 to 735 flip-flops each
+   * - 7
+     - hclk registers
+     - 333 flip-flops
+
+No chain mixes the two trees, so none needs a lockup latch. The flip-flops of
+the clock mux are not in the chains. The flow writes the chain lengths, and
+the scan shift simulation shifts a pattern through every chain of the routed
+netlist.
 
 Hand-off views
 --------------
 
-``make views`` writes, from the routed database, the GDS, the LEF abstract, a
-Liberty timing model of mode A for each corner (each in a session of its own),
-the netlist, a SPEF extracted with the kit's nominal wire rules and the
-constraints of each mode, written flat.
+``make views`` writes the views from the final routed database, and ``make
+check-views`` reads each back in a fresh session.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - View
+     - Made by
+     - Checked by
+   * - GDS
+     - the final stage's merge of the routed block with the cell and macro
+       layouts
+     - sign-off DRC and LVS
+   * - LEF abstract
+     - the router's abstract writer, with the TopMetal1 blockage removed so
+       that the straps show as the supply pins
+     - a script that checks pins against the routed DEF, edges and layers,
+       blockages on Metal1 to Metal5 only and nothing on TopMetal2; read
+       into the router with the technology LEF
+   * - Liberty, slow, typical and fast
+     - the router's timing-model writer in mode func_A, one corner loaded in
+       each session
+     - read into the router, pins compared with the LEF
+   * - Netlist
+     - the router, without fill cells
+     - read with the SPEF and SDC into a timer, below
+   * - SPEF, slow, typical and fast
+     - OpenROAD's extraction with the kit's nominal rules, capacitance scaled
+       by 1.12 (slow) and 0.88 (fast) as sign-off does, since the kit has no
+       corner rules; the first line of each file says so, and figures from
+       them are estimates
+     - worst setup and hold slack of each mode and corner, from the view
+       netlist, SPEF and SDC, equal to sign-off's within 4 ps
+   * - SDC, func_A, func_B, shift
+     - the constraints of each mode written flat, with numbers resolved and
+       the reason above every exception
+     - a script that reads each SDC with no variables, expressions or
+       sourced files and finds a reason for every exception

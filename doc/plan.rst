@@ -564,7 +564,10 @@ joined in a third, and the scan select is two more NAND2 stages, so core_clk
 leaves the mux through four NAND2 cells of one kind. The enables change only
 while their clock is low. Each enable passes a latch that is open while its
 clock is low, so a core reset, which clears the enables asynchronously, cannot
-cut a high phase short. A switch takes two falling edges of the old clock and
+cut a high phase short once it has begun. A reset that clears an enable within
+the latch's own delay before a rising edge (about 0.13 ns at the slow corner)
+still passes the start of that phase and then cuts it, so the clock can give
+one short pulse as a core reset is asserted. A switch takes two falling edges of the old clock and
 then two of the new one: at most 2 x 26.04 + 2 x 11.76 = 75.6 ns, within the
 104 ns of four clk_b cycles. Only whole phases of either clock reach core_clk.
 
@@ -752,6 +755,61 @@ the taps.
      - 0.80
    * - Total
      - 3.00
+
+Sizes and margins on the final layout
+-------------------------------------
+
+The main sizes and margins of this specification are derived in the sections
+above. The table sets each beside the figure measured on the final database
+of commit 76e01a2 (the sign-off run, the clock report at the slow corner
+in mode A, and the floorplan check).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 38 36
+
+   * - Item
+     - Derivation
+     - Final layout
+   * - Outline
+     - 4.889 mm\ :sup:`2` of instances at 56% gives 8.73 mm\ :sup:`2`; core
+       3,300 x 2,660 um
+     - 56.4% at the start of placement, 704,025 um\ :sup:`2` of cells and
+       4,234,369 um\ :sup:`2` of macros
+   * - Channel between the queue strips
+     - core height less two 626.7 um strips, about 1,400 um
+     - 1,399.4 um
+   * - Lane band between the tap macros
+     - 360 um, centred on the channel
+     - 362.4 um
+   * - Port gaps in the strips
+     - 80 um, 60 um free inside the 10 um halos
+     - 80 um
+   * - Clock pin to mux output
+     - 0.15 + 0.35 ns
+     - 0.33 ns
+   * - Trunk to the taps
+     - 0.90 ns
+     - 0.90 to 1.33 ns, the later taps with delay buffers
+   * - Trees below the taps
+     - 0.80 ns
+     - 0.8 to 1.3 ns (the mean register arrival less each tap's arrival)
+   * - Insertion and its margin
+     - 3.0 ns with 0.80 ns of margin
+     - 2.27 to 2.69 ns, 0.31 ns left
+   * - Skew
+     - 0.6 ns
+     - 0.41 ns (0.18 ns at fast)
+   * - Received to cancelled latency
+     - 3 registers after the sampling edge, budget 5 cycles
+     - 3 cycles in every testbench run
+   * - Tap read to write-back
+     - at most 17 cycles for the update to land before the next filter read
+       (68 cycles between reads of one branch at two samples' distance)
+     - 3 cycles, held by the tap memory's assertion in every run
+   * - Static IR drop
+     - 3% per rail for block and chip together
+     - 0.048% (VDD) and 0.032% (VSS) in the block
 
 Power grid
 ----------

@@ -69,3 +69,64 @@ the placed design.
      - 
      - 
      - 
+   * - :doc:`r05_crossing_bounds`
+     - 21ad503
+     - testbench, crossing latency bounds and a delayed-landing probe
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`r06_mutants`
+     - 21ad503
+     - sign-off mutants, two survivors examined
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`r07_clock_mux_group`
+     - 1ab0e2c to 76e01a2
+     - GDS on two layouts, duty report, clock switch test
+     - 0.000 (latch), +1.50 (registers)
+     - 0.000
+     - +0.061 (shift, fast)
+     - 0
+     - 0 (router)
+     - 43,015
+     - 4.99
+   * - :doc:`r08_views`
+     - 7746624
+     - hand-off views and their read-back
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`r09_reset_tree_crosstalk`
+     - 1ab0e2c
+     - placement to GDS, router's crosstalk warnings
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`r10_signoff`
+     - 76e01a2
+     - whole sign-off and every own check, from a clean checkout
+     - 0.000 (latch), +1.50 (registers)
+     - 0.000
+     - +0.061 (shift, fast)
+     - 0
+     - 0 (deck, 590 rules); LVS clean
+     - 43,015
+     - 4.99
+
