@@ -154,6 +154,33 @@ corner (``u_canceller.difference_q[2]``), while sign-off picks one at each
 corner (``u_frame_table.u_entry[44]`` at the fast corner). A single SDC for
 all corners can't follow that.
 
+On the final database of commit 76e01a2 the views were written again and
+read back (``make views`` and ``make check-views``). The abstract and the
+three models load with 173 signal pins and no difference from the LEF, and the
+worst setup and hold slack from the views equal those of the sign-off run of
+that commit (run record r10) in every mode and corner. The setup of the ends
+other than the latches is from the views alone:
+
+.. list-table:: Worst slack (ns) from the views, commit 76e01a2
+   :header-rows: 1
+
+   * - Mode
+     - Setup, slow / typ / fast
+     - Without latches
+     - Hold
+   * - func_A
+     - 0.000 / 0.000 / 0.000
+     - 1.497 / 3.479 / 3.990
+     - 0.268 / 0.148 / 0.077
+   * - func_B
+     - 0.000 / 0.000 / 0.000
+     - 3.999 / 4.387 / 4.607
+     - 0.268 / 0.148 / 0.077
+   * - shift
+     - 0.000 / 0.000 / 0.000
+     - 16.871 / 18.003 / 18.531
+     - 0.217 / 0.118 / 0.061
+
 The first views took their SPEF from the router's own extraction. Its
 capacitance was within 1% of sign-off's, but its resistance on the clock trunk
 was about half (224 against 496 ohms summed over ``clock_tap_1_south_net``),
