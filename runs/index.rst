@@ -129,4 +129,13 @@ the placed design.
      - 0 (deck, 590 rules); LVS clean
      - 43,015
      - 4.99
-
+   * - :doc:`r11_release`
+     - d7fc678
+     - release run: make signoff and the release bars, from a clean checkout
+     - 0.000 (latch), +1.50 (registers)
+     - 0.000
+     - +0.061 (shift, fast)
+     - 0
+     - 0 (deck, 590 rules); LVS clean
+     - 43,015
+     - 4.99
