@@ -124,9 +124,10 @@ Resets and clock select
 
 core_rst_n and hresetn are asynchronous, active low, and released inside the
 block after two edges of their own clock. They may be asserted separately.
-While core_rst_n is low both sides of the mux are disabled and core_clk stops.
-As core_rst_n is asserted, core_clk can give one short pulse (see the clock
-mux section of :doc:`plan`). After a core reset the block runs on clk_b and
+core_rst_n must stay low for at least two clk_b cycles (52.1 ns). While it is
+low both sides of the mux are disabled and core_clk stops low after a whole
+phase. A core reset also restarts the block on clk_b when clk_a has stopped
+low in mode A (see the clock mux section of :doc:`plan`). After a core reset the block runs on clk_b and
 the select reads clk_b. Software that wants mode A writes CLOCK_SELECT once
 BUSY reads 0, and polls BUSY until it clears; a select write while BUSY is
 set gets an error response. After an AHB reset the configuration registers

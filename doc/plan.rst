@@ -563,11 +563,20 @@ side's clock is gated by its enable in a NAND2 cell, the two gated clocks are
 joined in a third, and the scan select is two more NAND2 stages, so core_clk
 leaves the mux through four NAND2 cells of one kind. The enables change only
 while their clock is low. Each enable passes a latch that is open while its
-clock is low, so a core reset, which clears the enables asynchronously, cannot
-cut a high phase short once it has begun. A reset that clears an enable within
-the latch's own delay before a rising edge (about 0.13 ns at the slow corner)
-still passes the start of that phase and then cuts it, so the clock can give
-one short pulse as a core reset is asserted. A switch takes two falling edges of the old clock and
+clock is low, so the gate never sees its enable change during a high phase.
+A core reset clears each side's first flip-flop at once, but the enable itself
+only at the next falling edge of its own clock, so an enable never falls while
+its latch closes on a rising edge. An enable cleared asynchronously within the
+latch's own delay before a rising edge (about 0.13 ns at the slow corner)
+would pass the start of that phase and then cut it. clk_a may be stopped when
+the reset comes, so the A side's enable is also cleared asynchronously by a
+copy of the B side's reset taken through two flip-flops on the rising edge of
+clk_b. That copy falls at least one clk_b cycle (26.04 ns) after the reset is
+asserted, when a running clk_a has already cleared the enable, and rises two
+clk_b edges after the B side's reset is released, when the A side's first
+flip-flop is still clear, because the select reads clk_b until the B side has
+started. clk_a must be stopped low for this, since the A latch holds its
+enable while clk_a is high. A switch takes two falling edges of the old clock and
 then two of the new one: at most 2 x 26.04 + 2 x 11.76 = 75.6 ns, within the
 104 ns of four clk_b cycles. Only whole phases of either clock reach core_clk.
 
@@ -607,9 +616,13 @@ always runs, and ``BUSY`` to 1, cleared when the B side's second flip-flop
 has been synchronized, so a select write just after a core reset cannot meet a
 B side that is still starting. A reset of hclk alone leaves the select, busy
 and core_clk untouched. The old clock must run until the switch has
-completed. While core_rst_n is low both sides are disabled, so core_clk stops,
-and it starts again on clk_b two falling edges after the B side's reset
-synchronizer releases.
+completed. After core_rst_n falls, each side is disabled at the next falling
+edge of its clock, so core_clk stops low after a whole phase, and it starts
+again on clk_b two falling edges after the B side's reset synchronizer
+releases. With clk_a stopped low in mode A, the A side is disabled one to two
+clk_b cycles after core_rst_n falls, and the block then starts on clk_b as
+after any core reset. core_rst_n must stay low for at least two clk_b cycles
+(52.1 ns).
 
 In shift mode ``scan_mode`` selects scan_clk in two muxes after the
 glitch-free mux, one for core_clk and one for the AHB clock. The flip-flops of
@@ -715,8 +728,11 @@ of the south gap, centred on the clk_a and clk_b pins. The first row holds the
 five NAND2 stages in signal order, each in a slot as wide as a nand2_2, then
 the slot of the trunk's lead buffer, the core_clk_out buffer and the scan
 NAND2. The rows above hold each side's latch, side buffer and inverter, and its
-four flip-flops, with clk_a's cells to the west and clk_b's to the east. Every
-stage of the mux therefore drives the same wires and loads in every layout.
+flip-flops (four on clk_a, six on clk_b with the two that take the B side's
+reset to the A side), with clk_a's cells to the west and clk_b's to the east.
+Every stage of the mux therefore drives the same wires and loads in every
+layout. A blockage keeps the rest of the lead buffer's slot free until the
+balance on the routed block, so that a larger lead buffer always fits.
 
 Signals route on Metal2 to Metal5. Over the macros only Metal5 is free.
 

@@ -43,12 +43,35 @@ module pcc_clock_mux (
   );
 
   // enable flops on the falling edge of each side
+  // A core reset clears each side's first flip-flop at once, and its enable at the
+  // next falling edge of its own clock, so an enable never changes while its hold
+  // latch closes on a rising edge. If clk_a is stopped when the reset comes, the
+  // A side's enable is cleared by a copy of the B side's reset taken two rising
+  // edges of clk_b late, so the block can start on clk_b; clk_a, if it runs, has
+  // cleared the enable long before.
+  logic late_first_b;
+  logic late_second_b;
+  logic clear_a_n;
+
+  always_ff @(posedge clk_b) begin
+    late_first_b <= reset_b_n;
+    late_second_b <= late_first_b;
+  end
+
+  assign clear_a_n = scan_mode ? core_rst_n : late_second_b;
+
   always_ff @(negedge clk_a or negedge reset_a_n) begin
     if (!reset_a_n) begin
       request_a <= 1'b0;
-      enable_a <= 1'b0;
     end else begin
       request_a <= select_a & ~enable_b;
+    end
+  end
+
+  always_ff @(negedge clk_a or negedge clear_a_n) begin
+    if (!clear_a_n) begin
+      enable_a <= 1'b0;
+    end else begin
       enable_a <= request_a;
     end
   end
@@ -56,11 +79,13 @@ module pcc_clock_mux (
   always_ff @(negedge clk_b or negedge reset_b_n) begin
     if (!reset_b_n) begin
       request_b <= 1'b0;
-      enable_b <= 1'b0;
     end else begin
       request_b <= ~select_a & ~enable_a;
-      enable_b <= request_b;
     end
+  end
+
+  always_ff @(negedge clk_b) begin
+    enable_b <= request_b;
   end
 
   assign function_mode = ~scan_mode;

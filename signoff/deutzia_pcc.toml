@@ -104,6 +104,12 @@ from = ["u_clock_mux.enable_a", "u_clock_mux.enable_b"]
 to = ["u_clock_mux.request_a", "u_clock_mux.request_b"]
 reason = "cross-coupled enables of the glitch-free mux: each side's enable blocks the other side's first flip-flop, and that side's second flip-flop resolves it; the clock switch test checks that the enables never overlap"
 
+[[crossing]]
+scheme = "other"
+from = ["u_clock_mux.late_second_b"]
+to = ["u_clock_mux.enable_a"]
+reason = "a core reset taken on clk_b clears the A side's enable asynchronously, for a clk_a that is stopped low; it falls a clk_b cycle or more after a running clk_a has cleared the enable, and rises while the A side's first flip-flop is still clear, so the enable holds 0 across it; the clock switch test runs core resets with clk_a stopped and running"
+
 # The kit's extra DRC rules took over an hour on this 9 mm2 core and are left
 # out, as a release run of a block of this size does.
 [decks]

@@ -30,6 +30,8 @@ module clock_switch_tb;
   // passes the buffers of the forwarded clock after the mux
   localparam real PORT_MIN_PHASE = 5.823;
   localparam real MAX_SWITCH = 4 * CLK_B_PERIOD;
+  localparam real MIN_CORE_RESET = 52.1;
+  localparam real MAX_RESTART = 4 * CLK_B_PERIOD;
   localparam real MAX_BUSY = 4 * CLK_B_PERIOD + 3 * HCLK_PERIOD;
   localparam logic [11:0] CLOCK_SELECT = 12'h018;
   localparam real PULSE_TOLERANCE = 1.0;
@@ -111,13 +113,17 @@ module clock_switch_tb;
   int reversals_wanted = 2000;
   int resets_wanted = 20;
   int bus_resets_wanted = 5;
+  int stopped_resets_wanted = 10;
   real window = 3.0;
   int errors = 0;
 
   // clocks at random relative phase
   realtime last_rise_a = -1.0e9;
   realtime last_rise_b = -1.0e9;
+  bit stop_a = 0;
+  bit stopped_a = 0;
 
+  // clk_a stays low after its next falling edge while stop_a is set, and starts again at a random phase
   initial begin
     #(($urandom % 11764) / 1000.0);
     forever begin
@@ -126,6 +132,12 @@ module clock_switch_tb;
       #(CLK_A_HIGH);
       clk_a = 1'b0;
       #(CLK_A_LOW);
+      if (stop_a) begin
+        stopped_a = 1;
+        wait (!stop_a);
+        stopped_a = 0;
+        #(($urandom % 11764) / 1000.0);
+      end
     end
   end
 
@@ -295,6 +307,95 @@ module clock_switch_tb;
             complain($sformatf("switch to clk_%s took %0.3f ns", switch_to_a ? "a" : "b", pulse_rise - switch_start));
         end
       end
+    end
+  end
+
+  // core reset: no rise of the mux output after the next falling edge of the clock it ran on
+  bit stopping = 0;
+  bit stop_on_a;
+  bit stop_on_b;
+  bit fell_a;
+  bit fell_b;
+  realtime stop_start;
+  realtime first_fall_a;
+  realtime first_fall_b;
+  real max_stop = 0.0;
+  int late_edges = 0;
+
+  always @(negedge core_rst_n) begin
+    if (monitoring) begin
+      stopping = 1;
+      stop_on_a = enable_a === 1'b1;
+      stop_on_b = enable_b === 1'b1;
+      stop_start = $realtime;
+      fell_a = 0;
+      fell_b = 0;
+    end
+  end
+
+  always @(negedge clk_a) begin
+    if (stopping && !fell_a) begin
+      fell_a = 1;
+      first_fall_a = $realtime;
+    end
+  end
+
+  always @(negedge clk_b) begin
+    if (stopping && !fell_b) begin
+      fell_b = 1;
+      first_fall_b = $realtime;
+    end
+  end
+
+  // The window covers the mux delay. It must stay under the 5.88 ns low phase, since a
+  // pulse after the falling edge starts at least one low phase later.
+  always @(posedge mux_clock) begin
+    bit from_a;
+    bit from_b;
+    if (stopping) begin
+      from_a = stop_on_a && $realtime - last_rise_a <= window && !(fell_a && $realtime > first_fall_a + window);
+      from_b = stop_on_b && $realtime - last_rise_b <= window && !(fell_b && $realtime > first_fall_b + window);
+      if (!from_a && !from_b) begin
+        late_edges++;
+        complain($sformatf("mux output rose %0.3f ns after core_rst_n fell, running on clk_%s",
+                           $realtime - stop_start, stop_on_a ? "a" : stop_on_b ? "b" : "-"));
+      end
+    end
+  end
+
+  always @(negedge mux_clock) begin
+    if (stopping && $realtime - stop_start > max_stop)
+      max_stop = $realtime - stop_start;
+  end
+
+  always @(posedge enable_b) begin
+    if (core_rst_n === 1'b1)
+      stopping = 0;
+  end
+
+  // restart on clk_b, timed from the release
+  // The window is allowed twice, for the reset path to the synchronizer and for the clock path to the port.
+  bit restart_pending = 0;
+  realtime release_time;
+  real max_restart = 0.0;
+
+  always @(posedge core_rst_n) begin
+    if (monitoring) begin
+      restart_pending = 1;
+      release_time = $realtime;
+    end
+  end
+
+  always @(posedge core_clk_out) begin
+    if (restart_pending) begin
+      restart_pending = 0;
+      if ($realtime - last_rise_b > window)
+        complain("core_clk_out started after a core reset with no clk_b edge before it");
+      if ($realtime - release_time > max_restart)
+        max_restart = $realtime - release_time;
+      if ($realtime - release_time > MAX_RESTART + 2 * window)
+        complain($sformatf("core_clk_out started %0.3f ns after the release of a core reset",
+                           $realtime - release_time));
     end
   end
 
@@ -490,7 +591,7 @@ module clock_switch_tb;
     bit clear;
     #(($urandom % 20000) / 1000.0);
     core_rst_n = 1'b0;
-    #(30.0 + ($urandom % 300000) / 1000.0);
+    #(MIN_CORE_RESET + ($urandom % 300000) / 1000.0);
     core_rst_n = 1'b1;
     @(posedge hclk);
     #(INPUT_DELAY);
@@ -509,6 +610,68 @@ module clock_switch_tb;
                          list[0].error ? "refused" : "accepted"));
     if (value[0] === 1'b0)
       switch_to(1);
+  endtask
+
+  // core reset with clk_a stopped low in mode A
+  realtime enable_a_fall;
+  real min_disable_a = 1.0e9;
+  real max_disable_a = 0.0;
+  int stopped_resets = 0;
+
+  always @(negedge enable_a) enable_a_fall = $realtime;
+
+  task automatic stopped_reset_case();
+    transfer_t list[$];
+    logic [31:0] value;
+    bit clear;
+    realtime reset_start;
+    real disable_time;
+    if (select_a !== 1'b1)
+      switch_to(1);
+    idle_cycles($urandom_range(0, 7));
+    stop_a = 1;
+    wait (stopped_a);
+    #(($urandom % 30000) / 1000.0);
+    if (enable_a !== 1'b1)
+      complain("mux A side not enabled when clk_a stopped");
+
+    reset_start = $realtime;
+    core_rst_n = 1'b0;
+    #(MIN_CORE_RESET + ($urandom % 250000) / 1000.0);
+    core_rst_n = 1'b1;
+
+    // select and BUSY as after any core reset
+    @(posedge hclk);
+    #(INPUT_DELAY);
+    list.push_back(transfer(1, CLOCK_SELECT, 32'd0, 0));
+    add_reads(list, POLL_READS);
+    bus_run(list);
+    if (!list[0].error)
+      complain("select write just after a core reset with clk_a stopped was accepted");
+    clear = 0;
+    check_reads(list, 1, 0.0, 0, clear, value);
+    wait_not_busy(0.0, 0, clear, value);
+    if (value[0] !== 1'b0)
+      complain($sformatf("SELECT reads %b after a core reset with clk_a stopped", value[0]));
+    if (switch_pending)
+      complain("core_clk_out did not start on clk_b after a core reset with clk_a stopped");
+
+    // A side disabled one to two clk_b cycles into the reset
+    disable_time = enable_a_fall - reset_start;
+    if (enable_a !== 1'b0 || disable_time < 0.0) begin
+      complain("mux A side still enabled after a core reset with clk_a stopped");
+    end else begin
+      min_disable_a = (disable_time < min_disable_a) ? disable_time : min_disable_a;
+      max_disable_a = (disable_time > max_disable_a) ? disable_time : max_disable_a;
+      if (disable_time < CLK_B_PERIOD || disable_time > 2 * CLK_B_PERIOD + window)
+        complain($sformatf("mux A side disabled %0.3f ns into a core reset with clk_a stopped", disable_time));
+    end
+
+    // clk_a again at a random phase, then back to mode A
+    stop_a = 0;
+    idle_cycles($urandom_range(1, 8));
+    switch_to(1);
+    stopped_resets++;
   endtask
 
   // bus reset alone leaves the clock alone
@@ -541,6 +704,7 @@ module clock_switch_tb;
     void'($value$plusargs("reversals=%d", reversals_wanted));
     void'($value$plusargs("resets=%d", resets_wanted));
     void'($value$plusargs("bus_resets=%d", bus_resets_wanted));
+    void'($value$plusargs("stopped_resets=%d", stopped_resets_wanted));
     void'($value$plusargs("window_ns=%f", window));
 
     // resets go low after time zero, because an initial value gives the asynchronous resets no edge
@@ -581,6 +745,10 @@ module clock_switch_tb;
       core_reset_case();
       idle_cycles($urandom_range(0, 7));
     end
+    for (int i = 0; i < stopped_resets_wanted; i++) begin
+      stopped_reset_case();
+      idle_cycles($urandom_range(0, 7));
+    end
     for (int i = 0; i < bus_resets_wanted; i++) begin
       bus_reset_case();
       idle_cycles($urandom_range(0, 7));
@@ -605,6 +773,12 @@ module clock_switch_tb;
     $display("FIGURE reversals_accepted %0d", reversal_accepted);
     $display("FIGURE core_resets %0d", resets_wanted);
     $display("FIGURE early_writes_refused %0d", early_writes_refused);
+    $display("FIGURE stopped_resets %0d", stopped_resets);
+    $display("FIGURE min_disable_a_ns %0.3f", min_disable_a);
+    $display("FIGURE max_disable_a_ns %0.3f", max_disable_a);
+    $display("FIGURE max_restart_ns %0.3f", max_restart);
+    $display("FIGURE max_stop_ns %0.3f", max_stop);
+    $display("FIGURE late_edges %0d", late_edges);
     $display("FIGURE overlaps %0d", overlaps);
     $display("FIGURE short_phases %0d", short_phases);
     $display("FIGURE stray_edges %0d", stray_edges);
