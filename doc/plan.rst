@@ -565,8 +565,8 @@ leaves the mux through four NAND2 cells of one kind. The enables change only
 while their clock is low. Each enable passes a latch that is open while its
 clock is low, so the gate never sees its enable change during a high phase.
 A core reset clears each side's first flip-flop at once, but the enable itself
-only at the next falling edge of its own clock, so an enable never falls while
-its latch closes on a rising edge. An enable cleared asynchronously within the
+only at the first falling edge of its own clock after that, so an enable never
+falls while its latch closes on a rising edge. An enable cleared asynchronously within the
 latch's own delay before a rising edge (about 0.13 ns at the slow corner)
 would pass the start of that phase and then cut it. clk_a may be stopped when
 the reset comes, so the A side's enable is also cleared asynchronously by a
@@ -616,8 +616,9 @@ always runs, and ``BUSY`` to 1, cleared when the B side's second flip-flop
 has been synchronized, so a select write just after a core reset cannot meet a
 B side that is still starting. A reset of hclk alone leaves the select, busy
 and core_clk untouched. The old clock must run until the switch has
-completed. After core_rst_n falls, each side is disabled at the next falling
-edge of its clock, so core_clk stops low after a whole phase, and it starts
+completed. After core_rst_n falls, each side is disabled at the first falling
+edge of its clock after the reset has cleared the side's first flip-flop (one
+or two falling edges), so core_clk stops low after a whole phase, and it starts
 again on clk_b two falling edges after the B side's reset synchronizer
 releases. With clk_a stopped low in mode A, the A side is disabled one to two
 clk_b cycles after core_rst_n falls, and the block then starts on clk_b as

@@ -122,12 +122,31 @@ set buffer_sizes [dict create \
   clk_a_side {sg13g2_buf_1 sg13g2_buf_2} \
   clk_b_side {sg13g2_buf_1 sg13g2_buf_2}]
 
+# A blockage holds the rest of the lead buffer's slot, up to the core_clk_out buffer.
+proc mux_lead_room {} {
+  set block [ord::get_db_block]
+  set lead_box [[$block findInst clock_trunk_lead] getBBox]
+  set slot_end [[[$block findInst u_clock_out.u_cell] getBBox] xMin]
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box yMin] == [$lead_box yMin] && [$box xMin] >= [$lead_box xMin] && [$box xMax] <= $slot_end} {
+      odb::dbBlockage_destroy $blockage
+    }
+  }
+  if {$slot_end > [$lead_box xMax]} {
+    odb::dbBlockage_create $block [$lead_box xMax] [$lead_box yMin] $slot_end [$lead_box yMax]
+  }
+}
+
 proc mux_apply { stage choice } {
   if {[dict exists $::buffers $stage]} {
     set inst [dict get $::buffers $stage]
     $inst setDoNotTouch 0
     $inst swapMaster [[ord::get_db] findMaster $choice]
     $inst setDoNotTouch 1
+    if {$stage eq "lead"} {
+      mux_lead_room
+    }
     return
   }
   lassign $choice master flip

@@ -119,6 +119,15 @@ if {$measured > [lindex $best_round 0]} {
   extract
   puts [format "clock mux balance: back to the best round, worst difference %.2f ps" [expr {[measure] * 1e12}]]
 }
+
+# the rest of the lead buffer's slot is given back to the fillers
+mux_lead_room
+set lead_box [[[ord::get_db_block] findInst clock_trunk_lead] getBBox]
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[[$blockage getBBox] xMin] == [$lead_box xMax] && [[$blockage getBBox] yMin] == [$lead_box yMin]} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 write_db $results/5_route.odb

@@ -3,9 +3,10 @@
 # that every stage of the mux drives the same short wires and loads in every layout.
 # The nand2 stages take one row, in signal order, each in a slot wide enough for the
 # larger size that the balance after the tree may pick. The trunk's lead buffer slot
-# is kept free by a blockage, which the tree step replaces by the buffer. The side
-# cells of each clock (latch, enable and reset flip-flops, and the inverter of the
-# falling-edge flip-flops) fill the rows above, clk_a to the west and clk_b to the east.
+# is kept free by a blockage, which holds that buffer until the mux balance on the
+# routed block. The side cells of each clock (latch, enable, reset and late reset
+# flip-flops, and the inverter of the falling-edge flip-flops) fill the rows above,
+# clk_a to the west and clk_b to the east.
 global mux_block mux_dbu mux_core mux_site
 set mux_block [ord::get_db_block]
 set mux_dbu [$mux_block getDbUnitsPerMicron]
@@ -105,11 +106,14 @@ foreach port {clk_a clk_b} gate {gate_a gate_b} side {west east} {
   [$side_buffer findITerm A] connect $port_net
   [$side_buffer findITerm X] connect $side_net
 
+  # falling-edge flip-flops (enable and request) first, then the reset synchronizer,
+  # then the late copy of the B side's reset
   set inverters {}
   set flops {}
-  set pending [list $side_net]
+  set pending [list [list $side_net 1]]
   while {[llength $pending]} {
-    set pending [lassign $pending net]
+    set pending [lassign $pending item]
+    lassign $item net rising
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {![$iterm isInputSignal]} {
@@ -117,20 +121,24 @@ foreach port {clk_a clk_b} gate {gate_a gate_b} side {west east} {
       }
       if {[string match sg13g2_inv_* [[$inst getMaster] getName]]} {
         lappend inverters $inst
-        lappend pending [[$inst findITerm Y] getNet]
+        lappend pending [list [[$inst findITerm Y] getNet] [expr {!$rising}]]
       } else {
-        lappend flops [list [$inst getName] $inst]
+        lappend flops [list [expr {$rising + [string match *late_* [$inst getName]]}] [$inst getName] $inst]
       }
     }
   }
-  set flops [lmap item [lsort -dictionary -index 0 $flops] { lindex $item 1 }]
-  if {[llength $latches] != 1 || [llength $flops] != 4} {
-    error "clock mux group: $port drives [llength $latches] latches and [llength $flops] flip-flops, expected 1 and 4"
+  set flops [lsort -integer -index 0 [lsort -dictionary -index 1 $flops]]
+  set flops [lmap item $flops { lindex $item 2 }]
+  set expected [dict get {clk_a 4 clk_b 6} $port]
+  if {[llength $latches] != 1 || [llength $flops] != $expected} {
+    error "clock mux group: $port drives [llength $latches] latches and [llength $flops] flip-flops, expected 1 and $expected"
   }
 
   # rows above the stages, packed from the centre outwards
-  set rows [list [concat $latches $side_buffer $inverters] [lrange $flops 0 1] [lrange $flops 2 3]]
-  foreach row_cells $rows row {1 2 3} {
+  # The fourth row is left to the trunk's root buffer, and the macros beside the
+  # group leave room for two flip-flops a side in each row.
+  set rows [list [concat $latches $side_buffer $inverters] [lrange $flops 0 1] [lrange $flops 2 3] [lrange $flops 4 5]]
+  foreach row_cells $rows row {1 2 3 5} {
     set y [expr {$bottom + $row * $mux_row}]
     set x $centre
     foreach inst $row_cells {

@@ -66,6 +66,7 @@ if {$lead_slot eq ""} {
 }
 set lead_x [to_um [[$lead_slot getBBox] xMin]]
 set lead_y [to_um [[$lead_slot getBBox] yMin]]
+set lead_end [[$lead_slot getBBox] xMax]
 odb::dbBlockage_destroy $lead_slot
 set mux_x $lead_x
 set mux_y [expr {$lead_y + 4 * 3.78}]
@@ -142,6 +143,10 @@ set lead [$block findInst clock_trunk_lead]
 $lead setLocation [to_dbu $lead_x] [to_dbu $lead_y]
 $lead setOrient [[$block findInst u_clock_out.u_cell] getOrient]
 $lead setPlacementStatus LOCKED
+# The rest of the slot stays blocked until the mux balance on the routed block, so
+# that no repair cell takes the room that a larger lead buffer needs.
+set lead_box [$lead getBBox]
+odb::dbBlockage_create $block [$lead_box xMax] [$lead_box yMin] $lead_end [$lead_box yMax]
 set root_buffer_net [trunk_buffer clock_trunk_root $mux_x $mux_y $lead_net]
 set gap_net [trunk_buffer clock_trunk_gap $gap_x [expr {$channel_bottom + $halo + 4.0}] $root_buffer_net]
 set centre_net [trunk_buffer clock_trunk_centre $gap_x $channel_centre $gap_net]

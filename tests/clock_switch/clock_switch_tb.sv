@@ -310,7 +310,8 @@ module clock_switch_tb;
     end
   end
 
-  // core reset: no rise of the mux output after the next falling edge of the clock it ran on
+  // core reset: no rise of the mux output after the clock it ran on has fallen once the
+  // reset has reached the side's first flip-flop, which the window allows for
   bit stopping = 0;
   bit stop_on_a;
   bit stop_on_b;
@@ -334,14 +335,14 @@ module clock_switch_tb;
   end
 
   always @(negedge clk_a) begin
-    if (stopping && !fell_a) begin
+    if (stopping && !fell_a && $realtime > stop_start + window) begin
       fell_a = 1;
       first_fall_a = $realtime;
     end
   end
 
   always @(negedge clk_b) begin
-    if (stopping && !fell_b) begin
+    if (stopping && !fell_b && $realtime > stop_start + window) begin
       fell_b = 1;
       first_fall_b = $realtime;
     end
