@@ -292,7 +292,7 @@ SWITCH_PROBES = --probe 'SELECT=clock_switch_tb.dut.\u_ahb.select_a ' \
   --probe 'ENABLE_A=clock_switch_tb.dut.\u_clock_mux.enable_a ' \
   --probe 'ENABLE_B=clock_switch_tb.dut.\u_clock_mux.enable_b ' \
   --probe 'MUX_CLOCK=clock_switch_tb.dut.\u_clock_mux.u_core_select.u_cell .Y'
-.PHONY: scan-shift clock-switch-netlist lanes1-throughput clock-duty overflow-long coupling-report lms-rounding signoff
+.PHONY: scan-shift clock-switch-netlist lanes1-throughput clock-duty overflow-long coupling-report lms-rounding mutant-proofs signoff
 
 scan-shift: $(SIGNOFF_RESULTS)/final.def
 	mkdir -p $(VERIF)/scan_shift
@@ -325,6 +325,10 @@ clock-duty: $(SIGNOFF_RESULTS)/final.def
 	  END { if (rows != 2 * 3 || bad) { print "clock-duty: " bad + 0 " of " rows + 0 " rows over " limit " ps"; exit 1 } }' \
 	  $(VERIF)/clock_duty/slow.txt $(VERIF)/clock_duty/typ.txt $(VERIF)/clock_duty/fast.txt
 
+# proofs that the two surviving mutants change no output (the equivalence check gave no answer)
+mutant-proofs:
+	tests/mutant_proofs/run.sh --out $(PROJECT_ROOT)/build/mutant_proofs
+
 # the model's step shift, rounded against truncated (design review DR-11)
 lms-rounding:
 	mkdir -p $(VERIF)/lms_rounding
@@ -346,7 +350,7 @@ coupling-report: $(SIGNOFF_RESULTS)/final.def
 # whole sign-off of the routed layout, with every own check beside it; all run, and
 # any miss fails the target (SIGNOFF_ARGS=--record or --release pass through)
 OWN_CHECKS = clock-switch reset-x lanes1-throughput check-floorplan scan-shift clock-switch-netlist clock-duty \
-  coupling-report overflow-long lms-rounding
+  coupling-report overflow-long lms-rounding mutant-proofs
 SIGNOFF_LOG = $(BUILD)/signoff.log
 own-%:
 	@mkdir -p $(VERIF)

@@ -106,9 +106,10 @@ R2-4.
      - Duty report on the routed block: falling minus rising delay within
        2 ps from clk_a and clk_b at three corners, on two layouts: pass.
        Clock switch test on the routed netlist with annotated delays: pass
-       at typical and fast (5.881 ns); at slow every switch keeps its phases
-       at 5.880 ns or more, but one core reset cut a phase to 0.125 ns as it
-       was asserted, so the test fails and the item is open.
+       at slow, typical and fast (5.880, 5.881 and 5.881 ns at the mux). A
+       core reset had cut one phase to 0.125 ns at slow by clearing an
+       enable just before a rising edge; the enables are now cleared only
+       on falling edges (run record r12).
    * - DR-10
      - irq had no port budget, and clk_a in mode B had mode A's setup
        uncertainty.
