@@ -5,7 +5,7 @@ The plan was checked against the requirements before design work, and each
 finding came with a failing case. The table keeps the result: the case, its
 severity, the fix now in the specification (or the reason for none), and the
 test or run that covers it. Every test and run named below passes in the
-release run of commit d7fc678 (run record r11), except where the row says
+sign-off run of commit cecf25a (run record r13), except where the row says
 otherwise. A second reading of the plan added the findings R2-1 to
 R2-4.
 

@@ -64,7 +64,7 @@ Power
 -----
 
 The static IR drop inside the block, from its TopMetal1 straps to the cells,
-is 0.048% on VDD and 0.032% on VSS (sign-off of commit 76e01a2, mode A workload at 20.6 mW, typical corner). Of the
+is 0.041% on VDD and 0.035% on VSS (sign-off of commit cecf25a, mode A workload at 21.0 mW, typical corner). Of the
 3% per rail, the rest is left to the chip's grid and bumps, whose drop adds
 to the block's. The sign-off command fed the grid at every strap; the chip
 must deliver the supply to the straps within that remainder.
@@ -108,11 +108,11 @@ which core_clk_out leads by the tree below the root:
      - Slow (ns)
      - Fast (ns)
    * - func_A, from clk_a
-     - 1.110
-     - 0.502
+     - 1.059
+     - 0.486
    * - func_B, from clk_b
-     - 1.110
-     - 0.502
+     - 1.059
+     - 0.486
 
 The neighbours place their capture of cancel and their launch of rx and tx
 with that lead added to the port budgets. core_clk_out passes the forwarded

@@ -778,7 +778,7 @@ Sizes and margins on the final layout
 
 The main sizes and margins of this specification are derived in the sections
 above. The table sets each beside the figure measured on the final database
-of commit 76e01a2 (the sign-off run, the clock report at the slow corner
+of commit cecf25a (the sign-off run, the clock report at the slow corner
 in mode A, and the floorplan check).
 
 .. list-table::
@@ -791,7 +791,7 @@ in mode A, and the floorplan check).
    * - Outline
      - 4.889 mm\ :sup:`2` of instances at 56% gives 8.73 mm\ :sup:`2`; core
        3,300 x 2,660 um
-     - 56.4% at the start of placement, 704,025 um\ :sup:`2` of cells and
+     - 56.4% at the start of placement, 703,521 um\ :sup:`2` of cells and
        4,234,369 um\ :sup:`2` of macros
    * - Channel between the queue strips
      - core height less two 626.7 um strips, about 1,400 um
@@ -804,19 +804,19 @@ in mode A, and the floorplan check).
      - 80 um
    * - Clock pin to mux output
      - 0.15 + 0.35 ns
-     - 0.33 ns
+     - 0.34 ns
    * - Trunk to the taps
      - 0.90 ns
-     - 0.90 to 1.33 ns, the later taps with delay buffers
+     - 0.85 to 1.46 ns, the later taps with delay buffers
    * - Trees below the taps
      - 0.80 ns
-     - 0.8 to 1.3 ns (the mean register arrival less each tap's arrival)
+     - 0.6 to 1.2 ns (the mean register arrival less each tap's arrival)
    * - Insertion and its margin
      - 3.0 ns with 0.80 ns of margin
-     - 2.27 to 2.69 ns, 0.31 ns left
+     - 2.23 to 2.46 ns, 0.54 ns left
    * - Skew
      - 0.6 ns
-     - 0.41 ns (0.18 ns at fast)
+     - 0.23 ns (0.12 ns at fast)
    * - Received to cancelled latency
      - 3 registers after the sampling edge, budget 5 cycles
      - 3 cycles in every testbench run
@@ -826,7 +826,7 @@ in mode A, and the floorplan check).
      - 3 cycles, held by the tap memory's assertion in every run
    * - Static IR drop
      - 3% per rail for block and chip together
-     - 0.048% (VDD) and 0.032% (VSS) in the block
+     - 0.041% (VDD) and 0.035% (VSS) in the block
 
 Power grid
 ----------

@@ -139,3 +139,23 @@ the placed design.
      - 0 (deck, 590 rules); LVS clean
      - 43,015
      - 4.99
+   * - :doc:`r12_mux_reset`
+     - a38e485 to 0d01555
+     - GDS, clock switch test on the routed netlist at three corners
+     - 0.000 (latch), +1.21 (registers)
+     - 0.000
+     - +0.061 (shift, fast)
+     - 0
+     - 0 (router)
+     - 42,902
+     - 4.99
+   * - :doc:`r13_signoff`
+     - cecf25a
+     - whole sign-off and every own check, from a clean checkout
+     - 0.000 (latch), +1.21 (registers)
+     - 0.000
+     - +0.061 (shift, fast)
+     - 0
+     - 0 (deck, 590 rules); LVS clean
+     - 42,902
+     - 4.99
