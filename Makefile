@@ -31,11 +31,13 @@ STAMPS = $(BUILD)/stamps/$(VARIANT)
 .PHONY: FORCE
 FORCE:
 .DELETE_ON_ERROR:
+# The own checks of make signoff run side by side and each reads the stamps, so every
+# make writes its own temporary file (named by its shell's process number).
 define stamp
 $(STAMPS)/$(1).md5: $(2) FORCE
 	@mkdir -p $$(@D)
-	@md5sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.new.$$$$$$$$; md5sum $(2) > $$$$new && \
+	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 .PHONY: all synth floorplan place cts grt route final equivalence early check-floorplan timing clean
