@@ -724,13 +724,14 @@ ports. The reader and the queue select lie at the centre of the channel, the
 writer and frame table below the north gap, and the AHB slave and clock mux
 above the south gap.
 
-The clock mux is placed by script as one locked group in the four lowest rows
+The clock mux is placed by script as one locked group in the six lowest rows
 of the south gap, centred on the clk_a and clk_b pins. The first row holds the
 five NAND2 stages in signal order, each in a slot as wide as a nand2_2, then
 the slot of the trunk's lead buffer, the core_clk_out buffer and the scan
 NAND2. The rows above hold each side's latch, side buffer and inverter, and its
 flip-flops (four on clk_a, six on clk_b with the two that take the B side's
-reset to the A side), with clk_a's cells to the west and clk_b's to the east.
+reset to the A side, which lie in the sixth row because the fifth holds the
+trunk's root buffer), with clk_a's cells to the west and clk_b's to the east.
 Every stage of the mux therefore drives the same wires and loads in every
 layout. A blockage keeps the rest of the lead buffer's slot free until the
 balance on the routed block, so that a larger lead buffer always fits.
