@@ -343,6 +343,14 @@ lms-rounding:
 overflow-long:
 	tests/overflow_long/run.sh --out $(VERIF)/overflow_long
 
+# the kit's antenna deck, made stricter at run time, on the final GDS (about
+# half an hour); antenna-strict-bad shows that a gate on a long wire fails it
+antenna-strict: $(SIGNOFF_RESULTS)/final.def
+	tests/antenna_strict/run.sh $(SIGNOFF_RESULTS)/final.gds $(TOP) $(VERIF)/antenna_strict 4
+
+antenna-strict-bad:
+	tests/antenna_strict/run.sh --bad $(VERIF)/antenna_strict_bad
+
 # crosstalk on the reset and scan-enable trees, from the extracted coupling
 coupling-report: $(SIGNOFF_RESULTS)/final.def
 	mkdir -p $(VERIF)/coupling
@@ -352,7 +360,7 @@ coupling-report: $(SIGNOFF_RESULTS)/final.def
 # whole sign-off of the routed layout, with every own check beside it; all run, and
 # any miss fails the target (SIGNOFF_ARGS=--record or --release pass through)
 OWN_CHECKS = clock-switch reset-x lanes1-throughput check-floorplan scan-shift clock-switch-netlist clock-duty \
-  coupling-report overflow-long lms-rounding mutant-proofs
+  coupling-report overflow-long lms-rounding mutant-proofs antenna-strict
 SIGNOFF_LOG = $(BUILD)/signoff.log
 own-%:
 	@mkdir -p $(VERIF)
