@@ -159,3 +159,14 @@ the placed design.
      - 0 (deck, 590 rules); LVS clean
      - 42,902
      - 4.99
+   * - :doc:`r14_release`
+     - ea2c09c
+     - release run: make signoff under the release bars, stricter antenna
+       deck, from a clean checkout
+     - 0.000 (latch), +1.21 (registers)
+     - 0.000
+     - +0.061 (shift, fast)
+     - 0
+     - 0 (deck, 590 rules; stricter antenna deck, 31 rules); LVS clean
+     - 42,902
+     - 4.99
