@@ -319,6 +319,86 @@ ignore writes.
 ``irq`` is ``|(STATUS[1:0] & IRQ_ENABLE[1:0])`` registered in hclk, with
 STATUS as last transferred to hclk.
 
+ECO revision: saturation status
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 is an ECO revision of release 1.1 that lets the demodulator's
+firmware see when the cancelled output clips, as it does when the echo
+estimate diverges or the receive gain is set too high. Everything in this
+document holds for both revisions except what this section changes; ports,
+modes, clocks, the clock mux, every other register and every latency are
+unchanged.
+
+A *saturation* is a cancelled sample in which ``sat12`` of the cancellation
+(see :doc:`plan`, Cancellation) clips the I or the Q component, or both. Every
+sample taken in at the sample port gives one cancelled sample, and each that
+clips counts: an overrun sample as much as a sample that starts a slot. A
+sample cancelled with a zero estimate cannot clip. A saturation reaches the
+sticky bit and the count two core cycles after the edge that samples its
+``rx_valid``, as an overrun does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 8 8 14 46
+
+   * - Offset
+     - Name
+     - Access
+     - Side
+     - Reset
+     - Fields in the ECO revision
+   * - 0x000
+     - ID
+     - RO
+     - hclk
+     - 0x5043_0002
+     - Block identifier of the ECO revision (0x5043_0001 in release 1.1)
+   * - 0x01C
+     - STATUS
+     - RO, W1C
+     - core
+     - 0
+     - [0] OVERRUN, [1] FRAME_OVERFLOW, [2] ACTIVE, [3] TAPS_CLEARED as in
+       release 1.1. [4] SATURATED, sticky: set by every saturation. A one
+       written to bit 0, 1 or 4 clears that bit
+   * - 0x020
+     - IRQ_ENABLE
+     - RW
+     - hclk
+     - 0
+     - [0] OVERRUN, [1] FRAME_OVERFLOW, [2] SATURATED
+   * - 0x034
+     - SATURATIONS
+     - RO
+     - core
+     - 0
+     - [15:0] saturations since the core reset, saturating at 0xFFFF
+
+In the ECO revision:
+
+- SATURATED follows the rules of OVERRUN: it is sent to hclk with the status
+  bank, a W1C write of bit 4 is sent with the next bank transfer and clears it
+  when the core takes that bank, and a saturation in the same core cycle wins
+  over the clear. Clearing one sticky bit leaves the others as they are.
+- SATURATIONS follows the rules of OVERRUNS: core-state and read-only, read
+  from the hclk copy of the status bank, sent whenever it changes, and
+  cleared only by a core reset. Once at 0xFFFF it stays there. Writing it is
+  an error.
+- ``irq`` is ``|(STATUS[1:0] & IRQ_ENABLE[1:0]) | (STATUS[4] &
+  IRQ_ENABLE[2])`` registered in hclk, with STATUS as last transferred to
+  hclk.
+- The registers end at 0x034: an address from 0x038 up to the end of the
+  block's space gets the ERROR response. In release 1.1, 0x034 got it too.
+- A core reset clears SATURATED and SATURATIONS in the core, and, through the
+  status bank, their hclk copies read zero (an error while the core is not
+  ready) until the status after the first bank arrives. An AHB reset clears
+  IRQ_ENABLE[2] and the hclk copies, which the status sent after the bank
+  that follows the reset fills again; the core's sticky bit and count are
+  kept.
+- The status change and W1C rows of `Crossing latencies`_ hold for SATURATED
+  and SATURATIONS, counted from the edge that samples the sample behind the
+  saturation.
+
 Configuration bank
 ~~~~~~~~~~~~~~~~~~
 

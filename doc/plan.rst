@@ -170,6 +170,16 @@ Cancellation
 
 The residual ``r(n)`` is ``out(n)``.
 
+In the ECO revision (release 1.2), a cancelled sample in which ``sat12``
+clips either component is a saturation. The canceller stores the difference
+``rx - est`` in 13 bits on the edge after the one that samples ``rx_valid``,
+and flags a saturation from that register while it holds a new difference
+(out of range exactly when its two top bits differ). The status bank sets the
+sticky ``SATURATED`` status and counts the saturation in ``SATURATIONS`` on
+the next edge, two core cycles after the sampling edge, as it sets and counts
+an overrun. Overrun samples are cancelled samples and count; a sample
+cancelled with a zero estimate cannot clip.
+
 Update
 ~~~~~~
 
