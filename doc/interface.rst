@@ -332,8 +332,9 @@ unchanged.
 A *saturation* is a cancelled sample in which ``sat12`` of the cancellation
 (see :doc:`plan`, Cancellation) clips the I or the Q component, or both. Every
 sample taken in at the sample port gives one cancelled sample, and each that
-clips counts: an overrun sample as much as a sample that starts a slot. A
-sample cancelled with a zero estimate cannot clip. A saturation reaches the
+clips counts: an overrun sample as much as a sample that starts a slot, so the
+sticky bit and the count follow one rule. A sample cancelled with a zero
+estimate cannot clip. A saturation reaches the
 sticky bit and the count two core cycles after the edge that samples its
 ``rx_valid``, as an overrun does.
 
@@ -379,7 +380,10 @@ In the ECO revision:
 - SATURATED follows the rules of OVERRUN: it is sent to hclk with the status
   bank, a W1C write of bit 4 is sent with the next bank transfer and clears it
   when the core takes that bank, and a saturation in the same core cycle wins
-  over the clear. Clearing one sticky bit leaves the others as they are.
+  over the clear. With C the core edge that takes the bank, a saturation
+  sampled at C - 2 reaches the bit at C and leaves it set, one sampled earlier
+  is cleared, and one sampled later sets it again. Clearing one sticky bit
+  leaves the others as they are.
 - SATURATIONS follows the rules of OVERRUNS: core-state and read-only, read
   from the hclk copy of the status bank, sent whenever it changes, and
   cleared only by a core reset. Once at 0xFFFF it stays there. Writing it is
@@ -389,15 +393,21 @@ In the ECO revision:
   hclk.
 - The registers end at 0x034: an address from 0x038 up to the end of the
   block's space gets the ERROR response. In release 1.1, 0x034 got it too.
-- A core reset clears SATURATED and SATURATIONS in the core, and, through the
-  status bank, their hclk copies read zero (an error while the core is not
-  ready) until the status after the first bank arrives. An AHB reset clears
-  IRQ_ENABLE[2] and the hclk copies, which the status sent after the bank
-  that follows the reset fills again; the core's sticky bit and count are
-  kept.
-- The status change and W1C rows of `Crossing latencies`_ hold for SATURATED
-  and SATURATIONS, counted from the edge that samples the sample behind the
-  saturation.
+- A core reset clears SATURATED and SATURATIONS in the core. Either reset
+  clears the hclk copy of the whole status bank once it reaches hclk, so
+  ``irq`` falls one hclk cycle later and both registers answer ERROR until the
+  status sent after the first bank arrives. An AHB reset clears IRQ_ENABLE[2]
+  and leaves the core's sticky bit and count as they are, and the status sent
+  after the bank that follows the reset brings them back to hclk.
+- A W1C of bit 4 whose bank has not started when hresetn falls is lost. Once
+  the bank is on its way the core still takes it and clears the bit.
+- The status change row of `Crossing latencies`_ holds for SATURATED and
+  SATURATIONS, counted from the edge that samples the sample behind the
+  saturation, and the registers then read the new value or a later one. The
+  W1C row holds for SATURATED, counted from the data phase of the write.
+- A driver written for release 1.1 that writes ones to the unused bits of
+  IRQ_ENABLE enables SATURATED on this revision. Software should write zero
+  to unused bits, and enable bit 2 only where ID reads 0x5043_0002.
 
 Configuration bank
 ~~~~~~~~~~~~~~~~~~
@@ -415,7 +425,8 @@ Status bank
 ~~~~~~~~~~~
 
 STATUS and OVERRUNS are read from an hclk copy of the core's status, which is
-sent whenever it changes. A W1C write is sent to the core with the next bank
+sent whenever it changes, and once after the core takes each bank, so that the
+copy is filled again after either reset. A W1C write is sent to the core with the next bank
 transfer and clears the sticky bit when the core takes that bank. A status
 event in the same core cycle wins over the clear. A read that follows a W1C
 write by less than the bound in `Crossing latencies`_ may still show the bit.
