@@ -75,6 +75,34 @@ $(NETLIST): $(STAMPS)/synth.md5
 	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -E 'FLOW-040|FLOW-046' $(SYNTH_DIR)/synth.log || true
 
+# ECO revision: a copy of the release's sources with the patches of eco/ applied,
+# synthesized as the release is
+ECO = $(PROJECT_ROOT)/build/eco
+ECO_SOURCES = $(ECO)/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_SYNTH_DIR = $(ECO)/synth
+ECO_NETLIST = $(ECO_SYNTH_DIR)/$(TOP).v
+ECO_RTL = $(addprefix $(ECO_SOURCES)/rtl/,$(notdir $(PACKAGE) $(RTL)))
+
+$(eval $(call stamp,eco_sources,$(PACKAGE) $(RTL) $(wildcard tb/* model/*) $(ECO_PATCHES)))
+$(ECO_SOURCES)/applied: $(STAMPS)/eco_sources.md5
+	rm -rf $(ECO_SOURCES)
+	mkdir -p $(ECO_SOURCES)
+	cp -r rtl tb model $(ECO_SOURCES)
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCES) < $$patch || exit 1; done
+	md5sum $(ECO_PATCHES) > $@
+
+$(eval $(call stamp,eco_synth,$(ECO_SOURCES)/applied $(CONSTRAINTS) tools/synth.tcl))
+$(ECO_NETLIST): $(STAMPS)/eco_synth.md5
+	mkdir -p $(ECO_SYNTH_DIR)
+	SYNTH_OUT_DIR=$(ECO_SYNTH_DIR) SYNTH_SOURCES="$(ECO_RTL)" $(SYNTH_RUN) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
+	  || (tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1)
+
+.PHONY: eco-sources eco-synth
+eco-sources: $(ECO_SOURCES)/applied
+eco-synth: $(ECO_NETLIST)
+
+
 # layout stages on the stock flow, each restarted when its own scripts change
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
   WORK_HOME=$(BUILD) FLOW_VARIANT=$(VARIANT) OPENROAD_EXE=$(PNR_EXE) NETLIST=$(NETLIST)
@@ -136,6 +164,49 @@ cts: $(RESULTS)/4_cts.odb
 grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
 final: $(SIGNOFF_RESULTS)/final.def
+
+# the logic patch: changed cones of the new netlist, against the release's
+LIBERTY_SLOW = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+ECO_PLAN = $(ECO)/plan.tcl
+# The change is confined to the bus slave, the crossing and the canceller, so only
+# their cones go to the solver where random states find no difference.
+ECO_SCOPE = u_ahb. u_cdc. u_canceller.
+$(eval $(call stamp,eco_plan,$(ECO_NETLIST) $(NETLIST) $(SIGNOFF_RESULTS)/final.def scripts/eco_patch.py))
+$(ECO_PLAN): $(STAMPS)/eco_plan.md5
+	awk '/^NETS/ { nets = 1; next } /^END NETS/ { nets = 0 } nets && /^ *- / { print $$2 }' $(SIGNOFF_RESULTS)/final.def \
+	  | sed 's/\\//g' > $(ECO)/routed_nets.txt
+	scripts/eco_patch.py --old $(NETLIST) --new $(ECO_NETLIST) --liberty $(LIBERTY_SLOW) \
+	  --routed-nets $(ECO)/routed_nets.txt --scope $(ECO_SCOPE) --tcl $@ --summary $(ECO)/plan.json
+
+# the ECO on the routed release database, then the final stage on it
+ECO_VARIANT = eco
+ECO_RESULTS = $(BUILD)/results/ihp-sg13g2/$(TOP)/$(ECO_VARIANT)
+ECO_LOGS = $(BUILD)/logs/ihp-sg13g2/$(TOP)/$(ECO_VARIANT)
+ECO_SIGNOFF = $(ECO)/results
+$(eval $(call stamp,eco_layout,$(ECO_PLAN) $(RESULTS)/5_route.odb flow/eco.tcl))
+$(ECO_RESULTS)/5_route.odb: $(STAMPS)/eco_layout.md5
+	mkdir -p $(@D) $(ECO_LOGS) $(ECO)/report
+	RESULTS=$(RESULTS) ECO_RESULTS=$(ECO_RESULTS) ECO_PLAN=$(ECO_PLAN) ECO_REPORT=$(ECO)/report FLOW_DIR=$(PROJECT_ROOT)/flow PLATFORM_DIR=$(PLATFORM_DIR) \
+	  NUM_CORES=$(THREADS) FILL_CELLS="$(FILL_CELLS)" \
+	  $(PNR_EXE) -exit -no_splash flow/eco.tcl > $(ECO_LOGS)/5_5_eco.log 2>&1 || (tail -20 $(ECO_LOGS)/5_5_eco.log; exit 1)
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	grep -E '^(eco|scan):' $(ECO_LOGS)/5_5_eco.log | grep -v ' on \| goes into '
+
+$(eval $(call stamp,eco_final,$(ECO_RESULTS)/5_route.odb))
+$(ECO_SIGNOFF)/final.def: $(STAMPS)/eco_final.md5 $(ECO_NETLIST)
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-final
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds
+	mkdir -p $(@D)
+	cp $(ECO_RESULTS)/6_final.def $@
+	cp $(ECO_RESULTS)/6_final.v $(ECO_SIGNOFF)/final.v
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_SIGNOFF)/final.gds
+	cp $(ECO_NETLIST) $(ECO_SIGNOFF)/synth.v
+
+.PHONY: eco-plan eco-layout eco
+eco-plan: $(ECO_PLAN)
+eco-layout: $(ECO_RESULTS)/5_route.odb
+eco: $(ECO_SIGNOFF)/final.def
 
 # checks on the placed design
 PLACED_DEF = $(BUILD)/$(TOP).$(VARIANT).placed.def
