@@ -208,6 +208,14 @@ eco-plan: $(ECO_PLAN)
 eco-layout: $(ECO_RESULTS)/5_route.odb
 eco: $(ECO_SIGNOFF)/final.def
 
+$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef: $(ECO_SIGNOFF)/final.def
+	test -f $@
+
+# the routed ECO netlist against the changed RTL, with scan held off
+.PHONY: eco-equivalence
+eco-equivalence: $(ECO_SIGNOFF)/final.def
+	SYNTH_OUT_DIR=$(ECO_SYNTH_DIR) SYNTH_SOURCES="$(ECO_RTL)" $(EQUIVALENCE_RUN) $(ECO)/equivalence $(ECO_SIGNOFF)/final.v
+
 # checks on the placed design
 PLACED_DEF = $(BUILD)/$(TOP).$(VARIANT).placed.def
 PLACED_NETLIST = $(BUILD)/$(TOP).$(VARIANT).placed.v
@@ -217,8 +225,28 @@ $(eval $(call stamp,placed_def,$(RESULTS)/3_place.odb))
 $(PLACED_DEF) $(PLACED_NETLIST): $(STAMPS)/placed_def.md5
 	STAGE=3_place STAGE_DEF=$(PLACED_DEF) $(PNR_EXE) -exit -no_splash flow/write_def.tcl
 
-check-floorplan: $(PLACED_DEF)
-	openroad -exit -no_splash scripts/check_floorplan.tcl
+# The project's own checks run on the release layout, and with CHECK=eco on the ECO
+# layout and its sources.
+ifeq ($(CHECK),eco)
+CHECK_RESULTS = $(ECO_SIGNOFF)
+CHECK_RUN = $(ECO_RESULTS)
+CHECK_VERIF = $(PROJECT_ROOT)/build/verif/eco
+CHECK_SCAN_LOG = $(ECO_LOGS)/5_5_eco.log
+CHECK_STAGES = $(ECO)/stages
+CHECK_FLOORPLAN_DEF = $(ECO_SIGNOFF)/final.def
+CHECK_RTL = $(CHECK_VERIF)/rtl.list
+else
+CHECK_RESULTS = $(SIGNOFF_RESULTS)
+CHECK_RUN = $(RESULTS)
+CHECK_VERIF = $(PROJECT_ROOT)/build/verif
+CHECK_SCAN_LOG = $(BUILD)/logs/ihp-sg13g2/$(TOP)/$(VARIANT)/3_1_place_gp_skip_io.log
+CHECK_STAGES = $(BUILD)/stages/$(VARIANT)
+CHECK_FLOORPLAN_DEF = $(PLACED_DEF)
+CHECK_RTL = $(CHECK_VERIF)/rtl.list
+endif
+
+check-floorplan: $(CHECK_FLOORPLAN_DEF)
+	PLACED_DEF=$(CHECK_FLOORPLAN_DEF) openroad -exit -no_splash scripts/check_floorplan.tcl
 
 early: $(PLACED_DEF)
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
@@ -232,12 +260,16 @@ $(STAGE_DIR)/%.def: $(RESULTS)/%.odb
 	mkdir -p $(@D)
 	STAGE=$* STAGE_DEF=$@ $(PNR_EXE) -exit -no_splash flow/write_def.tcl
 
+$(ECO)/stages/%.def: $(ECO_RESULTS)/%.odb
+	mkdir -p $(@D)
+	RESULTS=$(ECO_RESULTS) STAGE=$* STAGE_DEF=$@ $(PNR_EXE) -exit -no_splash flow/write_def.tcl
+
 # clock tree insertion and skew in both functional modes at both corners
 # An extracted stage is timed in OpenROAD, as sign-off times it. Before routing only
 # the router's estimates follow the extraction rules, so it times the stage itself.
 CLOCK_STAGE ?= 4_cts
-CLOCK_DEF = $(STAGE_DIR)/$(CLOCK_STAGE).def
-CLOCK_SPEF = $(wildcard $(RESULTS)/$(CLOCK_STAGE).spef)
+CLOCK_DEF = $(CHECK_STAGES)/$(CLOCK_STAGE).def
+CLOCK_SPEF = $(wildcard $(CHECK_RUN)/$(CLOCK_STAGE).spef)
 CLOCK_TIMER = $(if $(CLOCK_SPEF),openroad,$(PNR_EXE))
 export CLOCK_DEF CLOCK_SPEF
 .PHONY: clock-report
@@ -245,7 +277,7 @@ clock-report: $(CLOCK_DEF)
 	@status=0; \
 	for mode in func_A func_B; do \
 	  for corner in slow fast; do \
-	    report=$(STAGE_DIR)/clock_report.$(CLOCK_STAGE).$$mode.$$corner.rpt; \
+	    report=$(CHECK_STAGES)/clock_report.$(CLOCK_STAGE).$$mode.$$corner.rpt; \
 	    PLATFORM_DIR=$(PLATFORM_DIR) MODE=$$mode CORNER=$$corner $(CLOCK_TIMER) -exit -no_splash scripts/clock_report.tcl \
 	      > $$report 2>&1 || status=1; \
 	    sed -n '/^clock report/,$$p' $$report; \
@@ -287,18 +319,27 @@ $(VERIF_RTL): design.json $(DESIGN_FILES)
 	mkdir -p $(@D)
 	printf '%s\n' $(abspath $(DESIGN_FILES)) > $@
 
-clock-switch: $(VERIF_RTL)
-	tests/clock_switch/run.sh --sources $(VERIF_RTL) --out $(VERIF)/clock_switch
+$(VERIF)/eco/rtl.list: eco/design.json $(ECO_SOURCES)/applied
+	mkdir -p $(@D)
+	printf '%s\n' $(abspath $(shell python3 -c "import json; print(' '.join(json.load(open('eco/design.json'))['files']))")) > $@
 
-reset-x: $(VERIF_RTL)
-	tests/reset_x/run.sh --sources $(VERIF_RTL) --out $(VERIF)/reset_x
+clock-switch: $(CHECK_RTL)
+	tests/clock_switch/run.sh --sources $(CHECK_RTL) --out $(CHECK_VERIF)/clock_switch
+
+reset-x: $(CHECK_RTL)
+	tests/reset_x/run.sh --sources $(CHECK_RTL) --out $(CHECK_VERIF)/reset_x
 
 # sign-off of the sources: lock, design description, testbench, coverage and mutants
 bench-signoff:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
 
+# the testbench of the ECO revision on its patched sources
+.PHONY: bench-signoff-eco
+bench-signoff-eco: $(ECO_SOURCES)/applied
+	signoff run signoff/$(TOP)_eco.toml --only design,bench -j 4 --out build/signoff/function_eco
+
 # continuous integration: sources, then the flow through placement and its checks
-CI_STEPS = bench-signoff clock-switch reset-x lanes1-throughput place check-floorplan equivalence early
+CI_STEPS = bench-signoff bench-signoff-eco clock-switch reset-x lanes1-throughput place check-floorplan equivalence early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -308,14 +349,14 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# hand-off views from the routed database
+# hand-off views from the routed ECO database, which release 1.2 hands off
 # They are made from the files that the final stage left and never start the flow,
 # so a copy of a routed run serves as BUILD too.
 VIEWS = $(BUILD)/views
 VIEW_CORNERS = slow typ fast
 VIEW_MODES = func_A func_B shift
 VIEW_THREADS = 4
-VIEW_INPUTS = $(RESULTS)/6_final.odb $(SIGNOFF_RESULTS)/final.gds $(SIGNOFF_RESULTS)/final.def
+VIEW_INPUTS = $(ECO_RESULTS)/6_final.odb $(ECO_SIGNOFF)/final.gds $(ECO_SIGNOFF)/final.def
 .PHONY: views
 views:
 	@for file in $(VIEW_INPUTS); do \
@@ -323,19 +364,19 @@ views:
 	done
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
-	cp $(SIGNOFF_RESULTS)/final.gds $(VIEWS)/$(TOP).gds
+	cp $(ECO_SIGNOFF)/final.gds $(VIEWS)/$(TOP).gds
 	for corner in $(VIEW_CORNERS); do \
-	  CORNER=$$corner VIEWS=$(VIEWS) VIEW_PARASITICS=1 ROUTED_DEF=$(SIGNOFF_RESULTS)/final.def \
+	  RESULTS=$(ECO_RESULTS) CORNER=$$corner VIEWS=$(VIEWS) VIEW_PARASITICS=1 ROUTED_DEF=$(ECO_SIGNOFF)/final.def \
 	    openroad -threads $(VIEW_THREADS) -exit -no_splash scripts/write_views.tcl \
 	    > $(VIEWS)/$$corner.parasitics.log 2>&1 || { tail -5 $(VIEWS)/$$corner.parasitics.log; exit 1; }; \
-	  CORNER=$$corner VIEWS=$(VIEWS) $(PNR_EXE) -threads $(VIEW_THREADS) -exit -no_splash scripts/write_views.tcl \
+	  RESULTS=$(ECO_RESULTS) CORNER=$$corner VIEWS=$(VIEWS) $(PNR_EXE) -threads $(VIEW_THREADS) -exit -no_splash scripts/write_views.tcl \
 	    > $(VIEWS)/$$corner.log 2>&1 || { tail -5 $(VIEWS)/$$corner.log; exit 1; }; \
 	done
 	for mode in $(VIEW_MODES); do \
-	  CORNER=typ VIEW_MODE=$$mode VIEWS=$(VIEWS) $(PNR_EXE) -threads $(VIEW_THREADS) -exit -no_splash scripts/write_views.tcl \
+	  RESULTS=$(ECO_RESULTS) CORNER=typ VIEW_MODE=$$mode VIEWS=$(VIEWS) $(PNR_EXE) -threads $(VIEW_THREADS) -exit -no_splash scripts/write_views.tcl \
 	    > $(VIEWS)/$$mode.log 2>&1 || { tail -5 $(VIEWS)/$$mode.log; exit 1; }; \
 	done
-	tclsh scripts/check_lef_view.tcl $(VIEWS)/$(TOP).lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(SIGNOFF_RESULTS)/final.def
+	tclsh scripts/check_lef_view.tcl $(VIEWS)/$(TOP).lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(ECO_SIGNOFF)/final.def
 	tclsh scripts/check_sdc_view.tcl $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(TOP).$(mode).sdc)
 	ls -l $(VIEWS)
 
@@ -360,26 +401,26 @@ check-views:
 
 # the project's own checks on the routed layout
 LOGS = $(BUILD)/logs/ihp-sg13g2/$(TOP)/$(VARIANT)
-FINAL_NETLIST = $(SIGNOFF_RESULTS)/final.v
+FINAL_NETLIST = $(CHECK_RESULTS)/final.v
 SWITCH_PROBES = --probe 'SELECT=clock_switch_tb.dut.\u_ahb.select_a ' \
   --probe 'ENABLE_A=clock_switch_tb.dut.\u_clock_mux.enable_a ' \
   --probe 'ENABLE_B=clock_switch_tb.dut.\u_clock_mux.enable_b ' \
   --probe 'MUX_CLOCK=clock_switch_tb.dut.\u_clock_mux.u_core_select.u_cell .Y'
 .PHONY: scan-shift clock-switch-netlist lanes1-throughput clock-duty overflow-long coupling-report lms-rounding mutant-proofs signoff
 
-scan-shift: $(SIGNOFF_RESULTS)/final.def
-	mkdir -p $(VERIF)/scan_shift
-	grep -o 'chain [0-7] holds [0-9]*' $(LOGS)/3_1_place_gp_skip_io.log | awk '{ print $$4 }' > $(VERIF)/scan_shift/lengths.txt
-	tests/scan_shift/run.sh --netlist $(FINAL_NETLIST) --lengths-file $(VERIF)/scan_shift/lengths.txt --out $(VERIF)/scan_shift
+scan-shift: $(CHECK_RESULTS)/final.def
+	mkdir -p $(CHECK_VERIF)/scan_shift
+	grep -o 'chain [0-7] holds [0-9]*' $(CHECK_SCAN_LOG) | awk '{ print $$4 }' > $(CHECK_VERIF)/scan_shift/lengths.txt
+	tests/scan_shift/run.sh --netlist $(FINAL_NETLIST) --lengths-file $(CHECK_VERIF)/scan_shift/lengths.txt --out $(CHECK_VERIF)/scan_shift
 
-clock-switch-netlist: $(SIGNOFF_RESULTS)/final.def
+clock-switch-netlist: $(CHECK_RESULTS)/final.def
 	for corner in slow typ fast; do \
-	  mkdir -p $(VERIF)/clock_switch_$$corner && \
-	  NETLIST=$(FINAL_NETLIST) SPEF=$(RESULTS)/6_final.spef SDC=tests/clock_switch/ports.sdc CORNER=$$corner \
-	    SDF_OUT=$(VERIF)/clock_switch_$$corner/$$corner.sdf \
-	    $(PNR_EXE) -no_splash -exit tests/clock_switch/write_sdf.tcl > $(VERIF)/clock_switch_$$corner/sdf.log 2>&1 && \
-	  tests/clock_switch/run.sh --netlist $(FINAL_NETLIST) --sdf $(VERIF)/clock_switch_$$corner/$$corner.sdf \
-	    $(SWITCH_PROBES) --out $(VERIF)/clock_switch_$$corner || exit 1; \
+	  mkdir -p $(CHECK_VERIF)/clock_switch_$$corner && \
+	  NETLIST=$(FINAL_NETLIST) SPEF=$(CHECK_RUN)/6_final.spef SDC=tests/clock_switch/ports.sdc CORNER=$$corner \
+	    SDF_OUT=$(CHECK_VERIF)/clock_switch_$$corner/$$corner.sdf \
+	    $(PNR_EXE) -no_splash -exit tests/clock_switch/write_sdf.tcl > $(CHECK_VERIF)/clock_switch_$$corner/sdf.log 2>&1 && \
+	  tests/clock_switch/run.sh --netlist $(FINAL_NETLIST) --sdf $(CHECK_VERIF)/clock_switch_$$corner/$$corner.sdf \
+	    $(SWITCH_PROBES) --out $(CHECK_VERIF)/clock_switch_$$corner || exit 1; \
 	done
 
 lanes1-throughput:
@@ -387,16 +428,16 @@ lanes1-throughput:
 
 # falling minus rising delay through the clock mux, by static timing at each corner
 DUTY_LIMIT_PS = 2.0
-clock-duty: $(SIGNOFF_RESULTS)/final.def
-	mkdir -p $(VERIF)/clock_duty
+clock-duty: $(CHECK_RESULTS)/final.def
+	mkdir -p $(CHECK_VERIF)/clock_duty
 	for corner in slow typ fast; do \
-	  NETLIST=$(FINAL_NETLIST) SPEF=$(RESULTS)/6_final.spef CORNER=$$corner REPORT=$(VERIF)/clock_duty/$$corner.txt \
-	    $(PNR_EXE) -no_splash -exit scripts/clock_mux_duty.tcl > $(VERIF)/clock_duty/$$corner.log 2>&1 || exit 1; \
+	  NETLIST=$(FINAL_NETLIST) SPEF=$(CHECK_RUN)/6_final.spef CORNER=$$corner REPORT=$(CHECK_VERIF)/clock_duty/$$corner.txt \
+	    $(PNR_EXE) -no_splash -exit scripts/clock_mux_duty.tcl > $(CHECK_VERIF)/clock_duty/$$corner.log 2>&1 || exit 1; \
 	done
-	cat $(VERIF)/clock_duty/slow.txt; tail -q -n +2 $(VERIF)/clock_duty/typ.txt $(VERIF)/clock_duty/fast.txt
+	cat $(CHECK_VERIF)/clock_duty/slow.txt; tail -q -n +2 $(CHECK_VERIF)/clock_duty/typ.txt $(CHECK_VERIF)/clock_duty/fast.txt
 	awk -v limit=$(DUTY_LIMIT_PS) 'FNR > 1 { rows++; if ($$5 > limit || $$5 < -limit) bad++ } \
 	  END { if (rows != 2 * 3 || bad) { print "clock-duty: " bad + 0 " of " rows + 0 " rows over " limit " ps"; exit 1 } }' \
-	  $(VERIF)/clock_duty/slow.txt $(VERIF)/clock_duty/typ.txt $(VERIF)/clock_duty/fast.txt
+	  $(CHECK_VERIF)/clock_duty/slow.txt $(CHECK_VERIF)/clock_duty/typ.txt $(CHECK_VERIF)/clock_duty/fast.txt
 
 # proofs that the two surviving mutants change no output (the equivalence check gave no answer)
 mutant-proofs:
@@ -434,15 +475,24 @@ OWN_CHECKS = clock-switch reset-x lanes1-throughput check-floorplan scan-shift c
   coupling-report overflow-long lms-rounding mutant-proofs antenna-strict
 SIGNOFF_LOG = $(BUILD)/signoff.log
 own-%:
-	@mkdir -p $(VERIF)
-	@$(MAKE) --no-print-directory $* > $(VERIF)/$*.log 2>&1 && echo "signoff: $* passed" \
-	  || { echo "signoff: $* failed, see $(VERIF)/$*.log"; exit 1; }
+	@mkdir -p $(CHECK_VERIF)
+	@$(MAKE) --no-print-directory $* > $(CHECK_VERIF)/$*.log 2>&1 && echo "signoff: $(CHECK) $* passed" \
+	  || { echo "signoff: $(CHECK) $* failed, see $(CHECK_VERIF)/$*.log"; exit 1; }
 
-signoff: $(SIGNOFF_RESULTS)/final.def $(VERIF_RTL)
+# The release layout is rebuilt and judged as before, and the ECO layout beside it
+# with its own configuration and the own checks that the change bears on.
+ECO_OWN_CHECKS = clock-switch reset-x check-floorplan scan-shift clock-switch-netlist clock-duty eco-equivalence
+ECO_SIGNOFF_LOG = $(BUILD)/signoff_eco.log
+signoff: $(SIGNOFF_RESULTS)/final.def $(ECO_SIGNOFF)/final.def $(VERIF_RTL)
 	status=0; \
-	signoff run signoff/$(TOP).toml -j 8 $(SIGNOFF_ARGS) > $(SIGNOFF_LOG) 2>&1 & run=$$!; \
-	$(MAKE) --no-print-directory -k -j 4 $(addprefix own-,$(OWN_CHECKS)) || status=1; \
+	signoff run signoff/$(TOP).toml -j 4 $(SIGNOFF_ARGS) > $(SIGNOFF_LOG) 2>&1 & run=$$!; \
+	signoff run signoff/$(TOP)_eco.toml -j 4 $(SIGNOFF_ARGS) > $(ECO_SIGNOFF_LOG) 2>&1 & eco_run=$$!; \
+	$(MAKE) --no-print-directory -k -j 3 $(addprefix own-,$(OWN_CHECKS)) || status=1; \
+	$(MAKE) --no-print-directory -k -j 3 CHECK=eco $(addprefix own-,$(ECO_OWN_CHECKS)) || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=6_final || { echo "signoff: clock-report failed"; status=1; }; \
+	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=6_final CHECK=eco || { echo "signoff: eco clock-report failed"; status=1; }; \
 	wait $$run || status=1; \
+	wait $$eco_run || status=1; \
 	grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF) ' $(SIGNOFF_LOG); \
+	grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF) ' $(ECO_SIGNOFF_LOG); \
 	exit $$status

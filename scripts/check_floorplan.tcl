@@ -274,43 +274,53 @@ proc source_driver { net } {
   return ""
 }
 
-# scan pins reached from a net through buffers
-proc scan_sinks { net } {
+# the nets that repeat a net, through buffers and inverter pairs; repair on the routed
+# layout puts both on scan paths
+proc repeated_nets { net } {
   set found {}
-  set pending [list $net]
+  set pending [list [list $net 0]]
   while {[llength $pending]} {
-    set pending [lassign $pending current]
+    set pending [lassign $pending entry]
+    lassign $entry current inverted
+    if {!$inverted} {
+      lappend found $current
+    }
     foreach iterm [$current getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
       set inst [$iterm getInst]
       set cell [[$inst getMaster] getName]
-      if {[[$iterm getMTerm] getName] eq "SCD"} {
-        lappend found $inst
-      } elseif {[string match sg13g2_buf_* $cell] || [string match sg13g2_dlygate* $cell]} {
-        lappend pending [[$inst findITerm X] getNet]
+      if {[string match sg13g2_buf_* $cell] || [string match sg13g2_dlygate* $cell]} {
+        lappend pending [list [[$inst findITerm X] getNet] $inverted]
+      } elseif {[string match sg13g2_inv_* $cell]} {
+        lappend pending [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
       }
     }
   }
   return $found
 }
 
-# ports reached from a net through buffers
+# scan pins reached from a net
+proc scan_sinks { net } {
+  set found {}
+  foreach current [repeated_nets $net] {
+    foreach iterm [$current getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD"} {
+        lappend found [$iterm getInst]
+      }
+    }
+  }
+  return $found
+}
+
+# ports reached from a net
 proc port_sinks { net } {
   set found {}
-  set pending [list $net]
-  while {[llength $pending]} {
-    set pending [lassign $pending current]
+  foreach current [repeated_nets $net] {
     foreach bterm [$current getBTerms] {
       if {[$bterm getIoType] eq "OUTPUT"} {
         lappend found [$bterm getName]
-      }
-    }
-    foreach iterm [$current getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && ([string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match sg13g2_dlygate* [[$inst getMaster] getName]])} {
-        lappend pending [[$inst findITerm X] getNet]
       }
     }
   }
