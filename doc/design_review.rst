@@ -174,3 +174,89 @@ R2-4.
      - The newest stored entry is marked lost, and its symbols up to the next
        stored start map to zero and freeze the updater.
      - Testbench run ``overflow``.
+
+ECO revision
+------------
+
+The specification change of the ECO revision (release 1.2) was reviewed
+before its RTL was written, by working concrete cases through it: a W1C
+meeting a saturation, the count at its limit, a bank or status transfer in
+flight at either reset, and the ``irq`` term. Each finding below came with a
+failing case and changed the text of :doc:`interface`, section ECO revision:
+saturation status. The tests named are runs of the ECO testbench, which pass
+on the patched sources (run record r15).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ECO-1
+     - The change was worded for an accepted sample, which the interface also
+       uses for a sample that starts a slot. A clipping overrun then set the
+       count but not the sticky bit.
+     - medium
+     - Every cancelled sample counts, overruns included, so the bit and the
+       count follow one rule.
+     - Run ``overrun``: clipping overrun samples at slot offsets 2 to 33 set
+       SATURATED and count.
+   * - ECO-2
+     - After a core reset ``irq`` had no stated level, since the copies that it
+       follows were only said to read zero, and reads then give ERROR.
+     - medium
+     - Either reset clears the hclk copy of the status bank once it reaches
+       hclk, so ``irq`` falls one hclk cycle later.
+     - Run ``core_reset`` checks ``irq`` against the model in every hclk
+       cycle, except from a core reset until its first status can arrive. The
+       fall itself is not checked.
+   * - ECO-3
+     - After an AHB reset with no traffic nothing said that the status is
+       sent again, so STATUS and SATURATIONS could stay in error.
+     - medium
+     - The status is sent once after the core takes each bank, which the
+       release already does, and the text now says so.
+     - Run ``ahb_reset``: the sticky bit and the count read back after an AHB
+       reset with the interrupt up.
+   * - ECO-4
+     - The W1C bound was counted from the saturation, which can lie long
+       before the write, and was applied to SATURATIONS, which cannot be
+       written.
+     - medium
+     - The W1C bound holds for SATURATED from the write's data phase. The
+       status change bound holds for both from the sampling edge.
+     - Run ``overrun``: every STATUS and SATURATIONS read is checked against
+       the model within these bounds.
+   * - ECO-5
+     - "The same core cycle" did not name an edge, so a saturation two edges
+       before the bank capture could be read as set or as cleared.
+     - low
+     - A saturation sampled two edges before the capture wins, an earlier one
+       is cleared, a later one sets the bit again.
+     - Run ``overrun`` sweeps a W1C across the capture with a clipping sample
+       in every core cycle. The capture edge cannot be seen at the ports, so
+       the exact edge is covered only by the sweep.
+   * - ECO-6
+     - During a burst the count had moved on by the bound, so "reads the new
+       value" could not hold on a correct design.
+     - low
+     - Reads give the new value or a later one.
+     - Run ``overrun``: every SATURATIONS read during the one-sample-a-cycle
+       burst is checked against the model within the status change bound.
+   * - ECO-7
+     - A W1C of bit 4 whose bank was pending or in flight at an AHB reset had
+       no stated outcome.
+     - low
+     - Lost if the bank has not started, done once it is on its way.
+     - Not covered by a test: no run places an AHB reset across a W1C
+       transfer.
+   * - ECO-8
+     - A release 1.1 driver that writes ones to the unused bits of
+       IRQ_ENABLE now enables SATURATED, whose bit it never clears.
+     - low
+     - The interface asks software to write zero to unused bits and to
+       enable bit 2 only where ID reads 0x5043_0002.
+     - Run ``registers``: IRQ_ENABLE reads back 0x7 after all ones.

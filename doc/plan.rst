@@ -617,6 +617,21 @@ core_clk_out passes the buffers of the forwarded clock after the mux, and is
 held to a duty cycle of 49.5 to 50.5 % instead (phases of at least 5.823 ns
 in mode A).
 
+The shortest phase at the mux output at the slow corner is 5.880 ns in the
+clock switch test, which equals the rule, so the margin must be read from the
+measurement itself. The test prints phases rounded to 1 ps and passes them at
+5.880 or more. Static timing of the same netlist and SPEF, which rounds
+nothing, gives a falling minus rising delay of 1.36 ps from clk_a and so a
+phase of 5.8806 ns, 0.6 ps above the rule. The simulator runs at 10 fs, but
+the SDF file holds each arc to 0.1 ps, and the eight arcs that one phase
+passes can move it by up to 0.4 ps. Both figures rest on the flow's own
+extraction of the mux nets and on the Liberty tables of the NAND2 cells, whose
+error is larger than 0.6 ps. The rule is therefore met on the models, with
+less margin than their accuracy, and no measurement here can show it for
+silicon. The ECO revision changes none of this: it adds no cell to the mux
+group, routes none of its nets again and loads none of its outputs, and the
+figures on its layout equal those of release 1.1.
+
 ``BUSY`` is set by a select write that changes the select, and cleared when
 the new side's second flip-flop has been synchronized to hclk. A select write
 while ``BUSY`` is set gets an error response, because a reversal during a
@@ -856,6 +871,35 @@ Flip-flops are replaced by scan flip-flops after the floorplan and stitched by
 location after global placement. No chain ends on a synchronizer's first
 stage. Clock gates are sg13g2_slgcp_1 behind ``pcc_clock_gate``, with
 ``scan_en`` on the test enable. ``scan_en`` gets a buffer tree.
+
+ECO revision
+------------
+
+Release 1.2 adds the saturation status of :doc:`interface`, section ECO
+revision: saturation status, by an ECO on the routed database of release 1.1,
+not by a new layout. The RTL and testbench changes stand as patches in
+``eco/``, which the build applies to a copy of the sources.
+
+The patched RTL is synthesized as the release was. The logic patch then
+compares each register input and output port of the two netlists: where
+random register states tell them apart, or a solver finds them different,
+the new cone is copied into the routed database, and any net of the new cone
+that equals a net already in the database is taken from there. Only the bus
+slave, the crossing and the canceller are searched by the solver, since the
+change touches no other RTL. The patch adds 54 registers and 306 gates and
+feeds 21 endpoints from them (five register inputs and hrdata[15:0]).
+
+The layout step adds these cells with every start cell locked, puts each new
+flip-flop on a nearby leaf of its own clock tree and of the reset and scan
+enable trees, with a new leaf buffer on the same parent where no leaf in reach
+has room under the fanout limit of 8, and inserts it into the nearest chain
+of its tree. Gates that feed nothing afterwards are removed, fill is put back
+around the new cells, and only the touched nets are routed again. The clock
+mux group and its loads are not touched. The equivalence checker proves the
+routed ECO netlist equal to the patched RTL with scan held off, and a second
+sign-off configuration judges the ECO layout, with a frozen table that keeps
+the pins, their order, the outline, every start cell's place and the clock
+tree, and lists each exception.
 
 Size
 ----
