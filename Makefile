@@ -349,6 +349,12 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# a picture of the region that the ECO changed, for its run record
+.PHONY: eco-image
+eco-image: $(ECO_SIGNOFF)/final.def
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< ECO_CELLS=$(ECO)/report/eco_cells.txt IMAGE=$(ECO)/eco_region.png \
+	  IMAGE_WIDTH=700 openroad -exit -no_splash scripts/eco_image.tcl
+
 # hand-off views from the routed ECO database, which release 1.2 hands off
 # They are made from the files that the final stage left and never start the flow,
 # so a copy of a routed run serves as BUILD too.
