@@ -463,17 +463,17 @@ overflow-long:
 
 # the kit's antenna deck, made stricter at run time, on the final GDS (about
 # half an hour); antenna-strict-bad shows that a gate on a long wire fails it
-antenna-strict: $(SIGNOFF_RESULTS)/final.def
-	tests/antenna_strict/run.sh $(SIGNOFF_RESULTS)/final.gds $(TOP) $(VERIF)/antenna_strict 4
+antenna-strict: $(CHECK_RESULTS)/final.def
+	tests/antenna_strict/run.sh $(CHECK_RESULTS)/final.gds $(TOP) $(CHECK_VERIF)/antenna_strict 4
 
 antenna-strict-bad:
 	tests/antenna_strict/run.sh --bad $(VERIF)/antenna_strict_bad
 
 # crosstalk on the reset and scan-enable trees, from the extracted coupling
-coupling-report: $(SIGNOFF_RESULTS)/final.def
-	mkdir -p $(VERIF)/coupling
-	scripts/coupling_report.py $(RESULTS)/6_final.spef --nets '^control_tree_net_' > $(VERIF)/coupling/control_trees.txt
-	head -6 $(VERIF)/coupling/control_trees.txt; tail -1 $(VERIF)/coupling/control_trees.txt
+coupling-report: $(CHECK_RESULTS)/final.def
+	mkdir -p $(CHECK_VERIF)/coupling
+	scripts/coupling_report.py $(CHECK_RUN)/6_final.spef --nets '^(control_tree_net_|eco_leaf_net_)' > $(CHECK_VERIF)/coupling/control_trees.txt
+	head -6 $(CHECK_VERIF)/coupling/control_trees.txt; tail -1 $(CHECK_VERIF)/coupling/control_trees.txt
 
 # whole sign-off of the routed layout, with every own check beside it; all run, and
 # any miss fails the target (SIGNOFF_ARGS=--record or --release pass through)
@@ -487,7 +487,8 @@ own-%:
 
 # The release layout is rebuilt and judged as before, and the ECO layout beside it
 # with its own configuration and the own checks that the change bears on.
-ECO_OWN_CHECKS = clock-switch reset-x check-floorplan scan-shift clock-switch-netlist clock-duty eco-equivalence
+ECO_OWN_CHECKS = clock-switch reset-x check-floorplan scan-shift clock-switch-netlist clock-duty coupling-report \
+  antenna-strict eco-equivalence
 ECO_SIGNOFF_LOG = $(BUILD)/signoff_eco.log
 signoff: $(SIGNOFF_RESULTS)/final.def $(ECO_SIGNOFF)/final.def $(VERIF_RTL)
 	status=0; \
