@@ -494,8 +494,9 @@ signoff: $(SIGNOFF_RESULTS)/final.def $(ECO_SIGNOFF)/final.def $(VERIF_RTL)
 	status=0; \
 	signoff run signoff/$(TOP).toml -j 4 $(SIGNOFF_ARGS) > $(SIGNOFF_LOG) 2>&1 & run=$$!; \
 	signoff run signoff/$(TOP)_eco.toml -j 4 $(SIGNOFF_ARGS) > $(ECO_SIGNOFF_LOG) 2>&1 & eco_run=$$!; \
-	$(MAKE) --no-print-directory -k -j 3 $(addprefix own-,$(OWN_CHECKS)) || status=1; \
-	$(MAKE) --no-print-directory -k -j 3 CHECK=eco $(addprefix own-,$(ECO_OWN_CHECKS)) || status=1; \
+	$(MAKE) --no-print-directory -k -j 3 $(addprefix own-,$(OWN_CHECKS)) & own=$$!; \
+	$(MAKE) --no-print-directory -k -j 2 CHECK=eco $(addprefix own-,$(ECO_OWN_CHECKS)) || status=1; \
+	wait $$own || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=6_final || { echo "signoff: clock-report failed"; status=1; }; \
 	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=6_final CHECK=eco || { echo "signoff: eco clock-report failed"; status=1; }; \
 	wait $$run || status=1; \

@@ -351,8 +351,33 @@ foreach inst $new_insts {
   $inst setPlacementStatus PLACED
 }
 
+# legal places for the given cells alone, every other cell locked
+proc legalize { movable } {
+  set free {}
+  foreach inst $movable {
+    dict set free [$inst getName] 1
+  }
+  set held {}
+  foreach inst [$::block getInsts] {
+    if {![dict exists $free [$inst getName]]} {
+      lappend held [list $inst [$inst getPlacementStatus]]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach entry $held {
+    lassign $entry inst status
+    $inst setPlacementStatus $status
+  }
+}
+
+# The logic goes to its places first, so that each new flip-flop takes the clock,
+# reset and scan enable leaves nearest to where it stays.
+legalize $new_insts
+set first_cells [llength $new_insts]
+
 # nearest net of a set, with room under the fanout limit and within reach
-set leaf_reach [expr {200 * $dbu}]
+set leaf_reach [expr {120 * $dbu}]
 proc nearest_net { nets inst } {
   for {set index 0} {$index < [llength $nets]} {incr index} {
     set name [[lindex $nets $index] getName]
@@ -614,19 +639,8 @@ foreach length $lengths before $before_lengths {
   incr chain_index
 }
 
-# legal places for the new cells alone
-set held {}
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $new_insts $inst] < 0} {
-    lappend held [list $inst [$inst getPlacementStatus]]
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach entry $held {
-  lassign $entry inst status
-  $inst setPlacementStatus $status
-}
+# the leaf and fanout buffers added for the new sinks
+legalize [lrange $new_insts $first_cells end]
 
 # fill back where no new cell stands, then in the gaps around them
 set occupied {}
