@@ -141,6 +141,13 @@ software must program the block again.
 4. Enable the interrupts in IRQ_ENABLE. Clear the sticky bits by writing ones
    to STATUS.
 
+Release 1.2 reads ID 0x5043_0002 and adds the sticky SATURATED status
+(STATUS[4]), its enable IRQ_ENABLE[2] and the SATURATIONS count at 0x034
+(see :doc:`interface`). Software written for release 1.1 must write zero to
+the unused bits of IRQ_ENABLE, or it enables an interrupt that it never
+clears. On SATURATED, the firmware can lower the receive gain or restart
+adaptation.
+
 Scan
 ----
 
@@ -157,21 +164,23 @@ scan_out[i], with scan data launched and captured on the rising edge:
      - Length
    * - 0 to 6
      - core_clk registers
-     - 733 to 735 flip-flops each
+     - 734 flip-flops each, chain 1 768 in release 1.2
    * - 7
      - hclk registers
-     - 333 flip-flops
+     - 333 flip-flops, 353 in release 1.2
 
 No chain mixes the two trees, so none needs a lockup latch. The flip-flops of
 the clock mux are not in the chains. The flow writes the chain lengths, and
 the scan shift simulation shifts a pattern through every chain of the routed
-netlist.
+netlist. The ECO of release 1.2 put its 34 new core_clk flip-flops into chain
+1 and its 20 new hclk flip-flops into chain 7.
 
 Hand-off views
 --------------
 
-``make views`` writes the views from the final routed database, and ``make
-check-views`` reads each back in a fresh session.
+``make views`` writes the views from the final routed database of the ECO
+revision, which release 1.2 hands off, and ``make check-views`` reads each
+back in a fresh session.
 
 .. list-table::
    :header-rows: 1

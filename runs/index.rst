@@ -170,3 +170,15 @@ the placed design.
      - 0 (deck, 590 rules; stricter antenna deck, 31 rules); LVS clean
      - 42,902
      - 4.99
+   * - :doc:`r15_eco`
+     - 7e90647
+     - ECO of the saturation status on the routed release database, sign-off
+       of the ECO configuration with the record
+     - 0.000 (latch), +1.21 (registers)
+     - 0.000
+     - +0.061 (shift, fast)
+     - 0
+     - 0 (deck, 590 rules); LVS clean; 408 cells added, 94 removed, 928 nets
+       routed again
+     - 43,216
+     - 4.99
