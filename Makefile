@@ -193,8 +193,8 @@ $(ECO_RESULTS)/5_route.odb: $(STAMPS)/eco_layout.md5
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	grep -E '^(eco|scan):' $(ECO_LOGS)/5_5_eco.log | grep -v ' on \| goes into '
 
-$(eval $(call stamp,eco_final,$(ECO_RESULTS)/5_route.odb))
-$(ECO_SIGNOFF)/final.def: $(STAMPS)/eco_final.md5 $(ECO_NETLIST)
+$(eval $(call stamp,eco_final,$(ECO_RESULTS)/5_route.odb $(ECO_NETLIST)))
+$(ECO_SIGNOFF)/final.def: $(STAMPS)/eco_final.md5
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-final
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds
 	mkdir -p $(@D)
