@@ -182,3 +182,16 @@ the placed design.
        routed again
      - 43,216
      - 4.99
+   * - :doc:`r16_release`
+     - 51ddadb
+     - release run of release 1.2: make signoff under the release bars on
+       both layouts from a clean checkout; the kit's extra DRC rules on the
+       ECO layout
+     - 0.000 (latch), +1.21 (registers)
+     - 0.000
+     - +0.061 (shift, fast)
+     - 0
+     - 0 (deck, 590 rules; with the extra rules, 862; stricter antenna deck,
+       31 rules); LVS clean
+     - 43,216
+     - 4.99

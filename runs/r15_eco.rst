@@ -58,7 +58,7 @@ Chains 0 and 2 to 6 keep 734 flip-flops. 30 buffers split new nets over the
 fanout limit. Fill was put back under its own name where no new cell stands
 (262,277 cells) and placed anew in the gaps around them. The touched nets,
 687 of them, were routed again incrementally, in about two seconds, with no
-violation and one antenna bridge::
+violation and two antenna bridges::
 
    eco: 408 cells added, 94 removed, 699 fill cells removed, 687 nets routed again
 
