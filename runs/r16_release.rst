@@ -11,6 +11,10 @@ r15, byte for byte::
 
    eco: 408 cells added, 94 removed, 699 fill cells removed, 687 nets routed again
 
+Commit 272b896, after the release, makes the ECO's final stage wait on the
+checksum of the patched netlist instead of its date, which changes no result;
+the later commits change documents only.
+
 Verdicts
 --------
 
