@@ -75,34 +75,6 @@ $(NETLIST): $(STAMPS)/synth.md5
 	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -E 'FLOW-040|FLOW-046' $(SYNTH_DIR)/synth.log || true
 
-# ECO revision: a copy of the release's sources with the patches of eco/ applied,
-# synthesized as the release is
-ECO = $(PROJECT_ROOT)/build/eco
-ECO_SOURCES = $(ECO)/src
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO_SYNTH_DIR = $(ECO)/synth
-ECO_NETLIST = $(ECO_SYNTH_DIR)/$(TOP).v
-ECO_RTL = $(addprefix $(ECO_SOURCES)/rtl/,$(notdir $(PACKAGE) $(RTL)))
-
-$(eval $(call stamp,eco_sources,$(PACKAGE) $(RTL) $(wildcard tb/* model/*) $(ECO_PATCHES)))
-$(ECO_SOURCES)/applied: $(STAMPS)/eco_sources.md5
-	rm -rf $(ECO_SOURCES)
-	mkdir -p $(ECO_SOURCES)
-	cp -r rtl tb model $(ECO_SOURCES)
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCES) < $$patch || exit 1; done
-	md5sum $(ECO_PATCHES) > $@
-
-$(eval $(call stamp,eco_synth,$(ECO_SOURCES)/applied $(CONSTRAINTS) tools/synth.tcl))
-$(ECO_NETLIST): $(STAMPS)/eco_synth.md5
-	mkdir -p $(ECO_SYNTH_DIR)
-	SYNTH_OUT_DIR=$(ECO_SYNTH_DIR) SYNTH_SOURCES="$(ECO_RTL)" $(SYNTH_RUN) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
-	  || (tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1)
-
-.PHONY: eco-sources eco-synth
-eco-sources: $(ECO_SOURCES)/applied
-eco-synth: $(ECO_NETLIST)
-
-
 # layout stages on the stock flow, each restarted when its own scripts change
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
   WORK_HOME=$(BUILD) FLOW_VARIANT=$(VARIANT) OPENROAD_EXE=$(PNR_EXE) NETLIST=$(NETLIST)
@@ -165,57 +137,6 @@ grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
 final: $(SIGNOFF_RESULTS)/final.def
 
-# the logic patch: changed cones of the new netlist, against the release's
-LIBERTY_SLOW = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
-ECO_PLAN = $(ECO)/plan.tcl
-# The change is confined to the bus slave, the crossing and the canceller, so only
-# their cones go to the solver where random states find no difference.
-ECO_SCOPE = u_ahb. u_cdc. u_canceller.
-$(eval $(call stamp,eco_plan,$(ECO_NETLIST) $(NETLIST) $(SIGNOFF_RESULTS)/final.def scripts/eco_patch.py))
-$(ECO_PLAN): $(STAMPS)/eco_plan.md5
-	awk '/^NETS/ { nets = 1; next } /^END NETS/ { nets = 0 } nets && /^ *- / { print $$2 }' $(SIGNOFF_RESULTS)/final.def \
-	  | sed 's/\\//g' > $(ECO)/routed_nets.txt
-	scripts/eco_patch.py --old $(NETLIST) --new $(ECO_NETLIST) --liberty $(LIBERTY_SLOW) \
-	  --routed-nets $(ECO)/routed_nets.txt --scope $(ECO_SCOPE) --tcl $@ --summary $(ECO)/plan.json
-
-# the ECO on the routed release database, then the final stage on it
-ECO_VARIANT = eco
-ECO_RESULTS = $(BUILD)/results/ihp-sg13g2/$(TOP)/$(ECO_VARIANT)
-ECO_LOGS = $(BUILD)/logs/ihp-sg13g2/$(TOP)/$(ECO_VARIANT)
-ECO_SIGNOFF = $(ECO)/results
-$(eval $(call stamp,eco_layout,$(ECO_PLAN) $(RESULTS)/5_route.odb flow/eco.tcl))
-$(ECO_RESULTS)/5_route.odb: $(STAMPS)/eco_layout.md5
-	mkdir -p $(@D) $(ECO_LOGS) $(ECO)/report
-	RESULTS=$(RESULTS) ECO_RESULTS=$(ECO_RESULTS) ECO_PLAN=$(ECO_PLAN) ECO_REPORT=$(ECO)/report FLOW_DIR=$(PROJECT_ROOT)/flow PLATFORM_DIR=$(PLATFORM_DIR) \
-	  NUM_CORES=$(THREADS) FILL_CELLS="$(FILL_CELLS)" \
-	  $(PNR_EXE) -exit -no_splash flow/eco.tcl > $(ECO_LOGS)/5_5_eco.log 2>&1 || (tail -20 $(ECO_LOGS)/5_5_eco.log; exit 1)
-	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-	grep -E '^(eco|scan):' $(ECO_LOGS)/5_5_eco.log | grep -v ' on \| goes into '
-
-$(eval $(call stamp,eco_final,$(ECO_RESULTS)/5_route.odb $(ECO_NETLIST)))
-$(ECO_SIGNOFF)/final.def: $(STAMPS)/eco_final.md5
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-final
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds
-	mkdir -p $(@D)
-	cp $(ECO_RESULTS)/6_final.def $@
-	cp $(ECO_RESULTS)/6_final.v $(ECO_SIGNOFF)/final.v
-	cp $(ECO_RESULTS)/6_final.gds $(ECO_SIGNOFF)/final.gds
-	cp $(ECO_NETLIST) $(ECO_SIGNOFF)/synth.v
-
-.PHONY: eco-plan eco-layout eco
-eco-plan: $(ECO_PLAN)
-eco-layout: $(ECO_RESULTS)/5_route.odb
-eco: $(ECO_SIGNOFF)/final.def
-
-$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef: $(ECO_SIGNOFF)/final.def
-	test -f $@
-
-# the routed ECO netlist against the changed RTL, with scan held off
-.PHONY: eco-equivalence
-eco-equivalence: $(ECO_SIGNOFF)/final.def
-	SYNTH_OUT_DIR=$(ECO_SYNTH_DIR) SYNTH_SOURCES="$(ECO_RTL)" $(EQUIVALENCE_RUN) $(ECO)/equivalence $(ECO_SIGNOFF)/final.v
-
 # checks on the placed design
 PLACED_DEF = $(BUILD)/$(TOP).$(VARIANT).placed.def
 PLACED_NETLIST = $(BUILD)/$(TOP).$(VARIANT).placed.v
@@ -225,17 +146,6 @@ $(eval $(call stamp,placed_def,$(RESULTS)/3_place.odb))
 $(PLACED_DEF) $(PLACED_NETLIST): $(STAMPS)/placed_def.md5
 	STAGE=3_place STAGE_DEF=$(PLACED_DEF) $(PNR_EXE) -exit -no_splash flow/write_def.tcl
 
-# The project's own checks run on the release layout, and with CHECK=eco on the ECO
-# layout and its sources.
-ifeq ($(CHECK),eco)
-CHECK_RESULTS = $(ECO_SIGNOFF)
-CHECK_RUN = $(ECO_RESULTS)
-CHECK_VERIF = $(PROJECT_ROOT)/build/verif/eco
-CHECK_SCAN_LOG = $(ECO_LOGS)/5_5_eco.log
-CHECK_STAGES = $(ECO)/stages
-CHECK_FLOORPLAN_DEF = $(ECO_SIGNOFF)/final.def
-CHECK_RTL = $(CHECK_VERIF)/rtl.list
-else
 CHECK_RESULTS = $(SIGNOFF_RESULTS)
 CHECK_RUN = $(RESULTS)
 CHECK_VERIF = $(PROJECT_ROOT)/build/verif
@@ -243,7 +153,6 @@ CHECK_SCAN_LOG = $(BUILD)/logs/ihp-sg13g2/$(TOP)/$(VARIANT)/3_1_place_gp_skip_io
 CHECK_STAGES = $(BUILD)/stages/$(VARIANT)
 CHECK_FLOORPLAN_DEF = $(PLACED_DEF)
 CHECK_RTL = $(CHECK_VERIF)/rtl.list
-endif
 
 check-floorplan: $(CHECK_FLOORPLAN_DEF)
 	PLACED_DEF=$(CHECK_FLOORPLAN_DEF) openroad -exit -no_splash scripts/check_floorplan.tcl
@@ -259,10 +168,6 @@ STAGE_DIR = $(BUILD)/stages/$(VARIANT)
 $(STAGE_DIR)/%.def: $(RESULTS)/%.odb
 	mkdir -p $(@D)
 	STAGE=$* STAGE_DEF=$@ $(PNR_EXE) -exit -no_splash flow/write_def.tcl
-
-$(ECO)/stages/%.def: $(ECO_RESULTS)/%.odb
-	mkdir -p $(@D)
-	RESULTS=$(ECO_RESULTS) STAGE=$* STAGE_DEF=$@ $(PNR_EXE) -exit -no_splash flow/write_def.tcl
 
 # clock tree insertion and skew in both functional modes at both corners
 # An extracted stage is timed in OpenROAD, as sign-off times it. Before routing only
@@ -319,10 +224,6 @@ $(VERIF_RTL): design.json $(DESIGN_FILES)
 	mkdir -p $(@D)
 	printf '%s\n' $(abspath $(DESIGN_FILES)) > $@
 
-$(VERIF)/eco/rtl.list: eco/design.json $(ECO_SOURCES)/applied
-	mkdir -p $(@D)
-	printf '%s\n' $(abspath $(shell python3 -c "import json; print(' '.join(json.load(open('eco/design.json'))['files']))")) > $@
-
 clock-switch: $(CHECK_RTL)
 	tests/clock_switch/run.sh --sources $(CHECK_RTL) --out $(CHECK_VERIF)/clock_switch
 
@@ -333,13 +234,8 @@ reset-x: $(CHECK_RTL)
 bench-signoff:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
 
-# the testbench of the ECO revision on its patched sources
-.PHONY: bench-signoff-eco
-bench-signoff-eco: $(ECO_SOURCES)/applied
-	signoff run signoff/$(TOP)_eco.toml --only design,bench -j 4 --out build/signoff/function_eco
-
 # continuous integration: sources, then the flow through placement and its checks
-CI_STEPS = bench-signoff bench-signoff-eco clock-switch reset-x lanes1-throughput place check-floorplan equivalence early
+CI_STEPS = bench-signoff clock-switch reset-x lanes1-throughput place check-floorplan equivalence early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -349,20 +245,14 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# a picture of the region that the ECO changed, for its run record
-.PHONY: eco-image
-eco-image: $(ECO_SIGNOFF)/final.def
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< ECO_CELLS=$(ECO)/report/eco_cells.txt IMAGE=$(ECO)/eco_region.png \
-	  IMAGE_WIDTH=700 openroad -exit -no_splash scripts/eco_image.tcl
-
-# hand-off views from the routed ECO database, which release 1.2 hands off
+# hand-off views from the routed database
 # They are made from the files that the final stage left and never start the flow,
 # so a copy of a routed run serves as BUILD too.
 VIEWS = $(BUILD)/views
 VIEW_CORNERS = slow typ fast
 VIEW_MODES = func_A func_B shift
 VIEW_THREADS = 4
-VIEW_INPUTS = $(ECO_RESULTS)/6_final.odb $(ECO_SIGNOFF)/final.gds $(ECO_SIGNOFF)/final.def
+VIEW_INPUTS = $(RESULTS)/6_final.odb $(SIGNOFF_RESULTS)/final.gds $(SIGNOFF_RESULTS)/final.def
 .PHONY: views
 views:
 	@for file in $(VIEW_INPUTS); do \
@@ -370,19 +260,19 @@ views:
 	done
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
-	cp $(ECO_SIGNOFF)/final.gds $(VIEWS)/$(TOP).gds
+	cp $(SIGNOFF_RESULTS)/final.gds $(VIEWS)/$(TOP).gds
 	for corner in $(VIEW_CORNERS); do \
-	  RESULTS=$(ECO_RESULTS) CORNER=$$corner VIEWS=$(VIEWS) VIEW_PARASITICS=1 ROUTED_DEF=$(ECO_SIGNOFF)/final.def \
+	  CORNER=$$corner VIEWS=$(VIEWS) VIEW_PARASITICS=1 ROUTED_DEF=$(SIGNOFF_RESULTS)/final.def \
 	    openroad -threads $(VIEW_THREADS) -exit -no_splash scripts/write_views.tcl \
 	    > $(VIEWS)/$$corner.parasitics.log 2>&1 || { tail -5 $(VIEWS)/$$corner.parasitics.log; exit 1; }; \
-	  RESULTS=$(ECO_RESULTS) CORNER=$$corner VIEWS=$(VIEWS) $(PNR_EXE) -threads $(VIEW_THREADS) -exit -no_splash scripts/write_views.tcl \
+	  CORNER=$$corner VIEWS=$(VIEWS) $(PNR_EXE) -threads $(VIEW_THREADS) -exit -no_splash scripts/write_views.tcl \
 	    > $(VIEWS)/$$corner.log 2>&1 || { tail -5 $(VIEWS)/$$corner.log; exit 1; }; \
 	done
 	for mode in $(VIEW_MODES); do \
-	  RESULTS=$(ECO_RESULTS) CORNER=typ VIEW_MODE=$$mode VIEWS=$(VIEWS) $(PNR_EXE) -threads $(VIEW_THREADS) -exit -no_splash scripts/write_views.tcl \
+	  CORNER=typ VIEW_MODE=$$mode VIEWS=$(VIEWS) $(PNR_EXE) -threads $(VIEW_THREADS) -exit -no_splash scripts/write_views.tcl \
 	    > $(VIEWS)/$$mode.log 2>&1 || { tail -5 $(VIEWS)/$$mode.log; exit 1; }; \
 	done
-	tclsh scripts/check_lef_view.tcl $(VIEWS)/$(TOP).lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(ECO_SIGNOFF)/final.def
+	tclsh scripts/check_lef_view.tcl $(VIEWS)/$(TOP).lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(SIGNOFF_RESULTS)/final.def
 	tclsh scripts/check_sdc_view.tcl $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(TOP).$(mode).sdc)
 	ls -l $(VIEWS)
 
@@ -472,7 +362,7 @@ antenna-strict-bad:
 # crosstalk on the reset and scan-enable trees, from the extracted coupling
 coupling-report: $(CHECK_RESULTS)/final.def
 	mkdir -p $(CHECK_VERIF)/coupling
-	scripts/coupling_report.py $(CHECK_RUN)/6_final.spef --nets '^(control_tree_net_|eco_leaf_net_)' > $(CHECK_VERIF)/coupling/control_trees.txt
+	scripts/coupling_report.py $(CHECK_RUN)/6_final.spef --nets '^control_tree_net_' > $(CHECK_VERIF)/coupling/control_trees.txt
 	head -6 $(CHECK_VERIF)/coupling/control_trees.txt; tail -1 $(CHECK_VERIF)/coupling/control_trees.txt
 
 # whole sign-off of the routed layout, with every own check beside it; all run, and
@@ -482,25 +372,14 @@ OWN_CHECKS = clock-switch reset-x lanes1-throughput check-floorplan scan-shift c
 SIGNOFF_LOG = $(BUILD)/signoff.log
 own-%:
 	@mkdir -p $(CHECK_VERIF)
-	@$(MAKE) --no-print-directory $* > $(CHECK_VERIF)/$*.log 2>&1 && echo "signoff: $(CHECK) $* passed" \
-	  || { echo "signoff: $(CHECK) $* failed, see $(CHECK_VERIF)/$*.log"; exit 1; }
+	@$(MAKE) --no-print-directory $* > $(CHECK_VERIF)/$*.log 2>&1 && echo "signoff: $* passed" \
+	  || { echo "signoff: $* failed, see $(CHECK_VERIF)/$*.log"; exit 1; }
 
-# The release layout is rebuilt and judged as before, and the ECO layout beside it
-# with its own configuration and the own checks that the change bears on.
-ECO_OWN_CHECKS = clock-switch reset-x check-floorplan scan-shift clock-switch-netlist clock-duty coupling-report \
-  antenna-strict eco-equivalence
-ECO_SIGNOFF_LOG = $(BUILD)/signoff_eco.log
-signoff: $(SIGNOFF_RESULTS)/final.def $(ECO_SIGNOFF)/final.def $(VERIF_RTL)
+signoff: $(SIGNOFF_RESULTS)/final.def $(VERIF_RTL)
 	status=0; \
-	signoff run signoff/$(TOP).toml -j 4 $(SIGNOFF_ARGS) > $(SIGNOFF_LOG) 2>&1 & run=$$!; \
-	signoff run signoff/$(TOP)_eco.toml -j 4 $(SIGNOFF_ARGS) > $(ECO_SIGNOFF_LOG) 2>&1 & eco_run=$$!; \
-	$(MAKE) --no-print-directory -k -j 3 $(addprefix own-,$(OWN_CHECKS)) & own=$$!; \
-	$(MAKE) --no-print-directory -k -j 2 CHECK=eco $(addprefix own-,$(ECO_OWN_CHECKS)) || status=1; \
-	wait $$own || status=1; \
+	signoff run signoff/$(TOP).toml -j 8 $(SIGNOFF_ARGS) > $(SIGNOFF_LOG) 2>&1 & run=$$!; \
+	$(MAKE) --no-print-directory -k -j 4 $(addprefix own-,$(OWN_CHECKS)) || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=6_final || { echo "signoff: clock-report failed"; status=1; }; \
-	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=6_final CHECK=eco || { echo "signoff: eco clock-report failed"; status=1; }; \
 	wait $$run || status=1; \
-	wait $$eco_run || status=1; \
 	grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF) ' $(SIGNOFF_LOG); \
-	grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF) ' $(ECO_SIGNOFF_LOG); \
 	exit $$status

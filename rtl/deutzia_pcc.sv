@@ -59,7 +59,7 @@ module deutzia_pcc
   logic [4:0]  kp_shift;
   logic [4:0]  ki_shift;
   logic        bank_write;
-  logic [1:0]  status_clear;
+  logic [2:0]  status_clear;
   logic        tap_command;
   logic [9:0]  tap_command_index;
   logic        tap_command_write;
@@ -67,6 +67,8 @@ module deutzia_pcc
   logic        core_ready;
   logic [3:0]  status;
   logic [15:0] overruns;
+  logic        saturated;
+  logic [15:0] saturations;
   logic        tap_pending;
   logic [31:0] tap_result;
 
@@ -122,6 +124,7 @@ module deutzia_pcc
   // sample engine
   logic                                 sample_accept;
   logic                                 overrun_event;
+  logic                                 saturation_event;
   logic                                 pipeline_running;
   logic                                 estimate_active;
   logic                                 update_active;
@@ -229,6 +232,8 @@ module deutzia_pcc
     .core_ready(core_ready),
     .status(status),
     .overruns(overruns),
+    .saturated(saturated),
+    .saturations(saturations),
     .tap_pending(tap_pending),
     .tap_result(tap_result)
   );
@@ -254,12 +259,15 @@ module deutzia_pcc
     .core_ready(core_ready),
     .status(status),
     .overruns(overruns),
+    .saturated(saturated),
+    .saturations(saturations),
     .tap_pending(tap_pending),
     .tap_result(tap_result),
     .core_clk(core_clk),
     .rst_n(rst_n),
     .slot_idle(slot_idle),
     .overrun_event(overrun_event),
+    .saturation_event(saturation_event),
     .overflow_event(overflow_event),
     .active(active),
     .taps_cleared(taps_cleared),
@@ -423,6 +431,7 @@ module deutzia_pcc
     .slot_ready(slot_ready),
     .sample_accept(sample_accept),
     .overrun_event(overrun_event),
+    .saturation_event(saturation_event),
     .residual_i(residual_i),
     .residual_q(residual_q),
     .cancel_i(cancel_i),

@@ -31,7 +31,7 @@ module pcc_ahb_slave (
   output logic [4:0]  kp_shift,
   output logic [4:0]  ki_shift,
   output logic        bank_write,
-  output logic [1:0]  status_clear,
+  output logic [2:0]  status_clear,
 
   // tap access
   output logic        tap_command,
@@ -43,6 +43,8 @@ module pcc_ahb_slave (
   input  logic        core_ready,
   input  logic [3:0]  status,
   input  logic [15:0] overruns,
+  input  logic        saturated,
+  input  logic [15:0] saturations,
   input  logic        tap_pending,
   input  logic [31:0] tap_result
 );
@@ -62,8 +64,9 @@ module pcc_ahb_slave (
   localparam logic [3:0] REGISTER_TAP_COMMAND = 4'd10;
   localparam logic [3:0] REGISTER_TAP_WRITE_DATA = 4'd11;
   localparam logic [3:0] REGISTER_TAP_READ_DATA = 4'd12;
+  localparam logic [3:0] REGISTER_SATURATIONS = 4'd13;
 
-  localparam logic [31:0] IDENTIFIER = 32'h5043_0001;
+  localparam logic [31:0] IDENTIFIER = 32'h5043_0002;
 
   logic        transfer;
   logic [3:0]  index;
@@ -85,7 +88,7 @@ module pcc_ahb_slave (
   logic        busy;
   logic        running_a_hclk;
   logic        running_b_hclk;
-  logic [1:0]  irq_enable;
+  logic [2:0]  irq_enable;
   logic [9:0]  command_index;
   logic        command_write;
   logic [17:0] delay_written;
@@ -94,11 +97,13 @@ module pcc_ahb_slave (
   // address phase
   assign transfer = hsel & hready & htrans[1];
   assign index = haddr[5:2];
-  assign mapped = (haddr[11:6] == 6'd0) & (haddr[1:0] == 2'd0) & (index <= REGISTER_TAP_READ_DATA);
+  assign mapped = (haddr[11:6] == 6'd0) & (haddr[1:0] == 2'd0) & (index <= REGISTER_SATURATIONS);
 
-  assign read_only = (index == REGISTER_ID) | (index == REGISTER_OVERRUNS) | (index == REGISTER_TAP_READ_DATA);
+  assign read_only = (index == REGISTER_ID) | (index == REGISTER_OVERRUNS) | (index == REGISTER_TAP_READ_DATA) |
+                     (index == REGISTER_SATURATIONS);
 
-  assign core_state = (index == REGISTER_STATUS) | (index == REGISTER_OVERRUNS) | (index == REGISTER_TAP_COMMAND) | (index == REGISTER_TAP_READ_DATA);
+  assign core_state = (index == REGISTER_STATUS) | (index == REGISTER_OVERRUNS) | (index == REGISTER_TAP_COMMAND) | (index == REGISTER_TAP_READ_DATA) |
+                      (index == REGISTER_SATURATIONS);
 
   // a write still in its data phase counts as already done
   assign select_change = write_phase & (write_index == REGISTER_CLOCK_SELECT) & (hwdata[0] != select_a);
@@ -168,7 +173,7 @@ module pcc_ahb_slave (
       err_shift <= 3'd4;
       kp_shift <= 5'd20;
       ki_shift <= 5'd28;
-      irq_enable <= 2'd0;
+      irq_enable <= 3'd0;
       command_index <= 10'd0;
       command_write <= 1'b0;
       tap_write_data <= 32'd0;
@@ -193,7 +198,7 @@ module pcc_ahb_slave (
           ki_shift <= hwdata[20:16];
         end
         REGISTER_IRQ_ENABLE: begin
-          irq_enable <= hwdata[1:0];
+          irq_enable <= hwdata[2:0];
         end
         REGISTER_TAP_COMMAND: begin
           command_index <= hwdata[9:0];
@@ -209,7 +214,7 @@ module pcc_ahb_slave (
   end
 
   assign bank_write = write_phase & (write_index >= REGISTER_CONTROL) & (write_index <= REGISTER_GAINS);
-  assign status_clear = (write_phase & (write_index == REGISTER_STATUS)) ? hwdata[1:0] : 2'd0;
+  assign status_clear = (write_phase & (write_index == REGISTER_STATUS)) ? {hwdata[4], hwdata[1:0]} : 3'd0;
   assign tap_command = write_phase & (write_index == REGISTER_TAP_COMMAND);
   assign tap_command_index = hwdata[9:0];
   assign tap_command_write = hwdata[16];
@@ -251,12 +256,13 @@ module pcc_ahb_slave (
       REGISTER_NCO_FREQ: read_value = {16'd0, nco_freq};
       REGISTER_GAINS: read_value = {11'd0, ki_shift, 3'd0, kp_shift, 1'b0, err_shift, mu_shift};
       REGISTER_CLOCK_SELECT: read_value = {30'd0, busy, select_a};
-      REGISTER_STATUS: read_value = {28'd0, status};
-      REGISTER_IRQ_ENABLE: read_value = {30'd0, irq_enable};
+      REGISTER_STATUS: read_value = {27'd0, saturated, status};
+      REGISTER_IRQ_ENABLE: read_value = {29'd0, irq_enable};
       REGISTER_OVERRUNS: read_value = {16'd0, overruns};
       REGISTER_TAP_COMMAND: read_value = {tap_pending, 14'd0, command_write, 6'd0, command_index};
       REGISTER_TAP_WRITE_DATA: read_value = tap_write_data;
       REGISTER_TAP_READ_DATA: read_value = tap_result;
+      REGISTER_SATURATIONS: read_value = {16'd0, saturations};
       default: read_value = 32'd0;
     endcase
   end
@@ -268,7 +274,7 @@ module pcc_ahb_slave (
     if (!reset_n) begin
       irq <= 1'b0;
     end else begin
-      irq <= |(status[1:0] & irq_enable);
+      irq <= |(status[1:0] & irq_enable[1:0]) | (saturated & irq_enable[2]);
     end
   end
 

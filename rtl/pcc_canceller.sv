@@ -16,6 +16,7 @@ module pcc_canceller
 
   output logic                          sample_accept,
   output logic                          overrun_event,
+  output logic                          saturation_event,
   output logic signed [SAMPLE_BITS-1:0] residual_i,
   output logic signed [SAMPLE_BITS-1:0] residual_q,
 
@@ -94,6 +95,11 @@ module pcc_canceller
       end
     end
   end
+
+  // a difference outside the sample range is clipped below
+  assign saturation_event = difference_valid &
+                            ((difference_i[SAMPLE_BITS] != difference_i[SAMPLE_BITS-1]) |
+                             (difference_q[SAMPLE_BITS] != difference_q[SAMPLE_BITS-1]));
 
   // saturate
   logic signed [SAMPLE_BITS-1:0] saturated_i;

@@ -12,7 +12,7 @@ module pcc_config_cdc (
   input  logic [4:0]  kp_shift,
   input  logic [4:0]  ki_shift,
   input  logic        bank_write,
-  input  logic [1:0]  status_clear,
+  input  logic [2:0]  status_clear,
   input  logic        tap_command,
   input  logic [9:0]  tap_command_index,
   input  logic        tap_command_write,
@@ -20,6 +20,8 @@ module pcc_config_cdc (
   output logic        core_ready,
   output logic [3:0]  status,
   output logic [15:0] overruns,
+  output logic        saturated,
+  output logic [15:0] saturations,
   output logic        tap_pending,
   output logic [31:0] tap_result,
 
@@ -28,6 +30,7 @@ module pcc_config_cdc (
   input  logic        rst_n,
   input  logic        slot_idle,
   input  logic        overrun_event,
+  input  logic        saturation_event,
   input  logic        overflow_event,
   input  logic        active,
   input  logic        taps_cleared,
@@ -71,7 +74,7 @@ module pcc_config_cdc (
     ki_shift: 5'd28
   };
 
-  localparam int STATUS_BITS = 4 + 16;
+  localparam int STATUS_BITS = 4 + 16 + 1 + 16;
 
   typedef enum logic [1:0] {
     TAP_IDLE,
@@ -86,12 +89,12 @@ module pcc_config_cdc (
 
   // configuration bank
   logic       bank_pending;
-  logic [1:0] clear_pending;
+  logic [2:0] clear_pending;
   logic       bank_request;
   logic       bank_acknowledge_hclk;
   logic       bank_acknowledged;
   bank_t      bank_send;
-  logic [1:0] clear_send;
+  logic [2:0] clear_send;
   logic       bank_start;
 
   logic       bank_request_core;
@@ -117,17 +120,17 @@ module pcc_config_cdc (
   always_ff @(posedge ahb_clock or negedge link_reset_n) begin
     if (!link_reset_n) begin
       bank_pending <= 1'b1;
-      clear_pending <= 2'd0;
+      clear_pending <= 3'd0;
       bank_request <= 1'b0;
       bank_acknowledged <= 1'b0;
     end else begin
       if (bank_start) begin
         bank_request <= 1'b1;
         clear_pending <= status_clear;
-        bank_pending <= bank_write | (status_clear != 2'd0);
+        bank_pending <= bank_write | (status_clear != 3'd0);
       end else begin
         clear_pending <= clear_pending | status_clear;
-        bank_pending <= bank_pending | bank_write | (status_clear != 2'd0);
+        bank_pending <= bank_pending | bank_write | (status_clear != 3'd0);
       end
 
       if (bank_request & bank_acknowledge_hclk) begin
@@ -141,7 +144,7 @@ module pcc_config_cdc (
   always_ff @(posedge ahb_clock or negedge ahb_core_reset_n) begin
     if (!ahb_core_reset_n) begin
       bank_send <= BANK_RESET;
-      clear_send <= 2'd0;
+      clear_send <= 3'd0;
     end else if (bank_start) begin
       bank_send <= {control, delay, step, nco_freq, mu_shift, err_shift, kp_shift, ki_shift};
       clear_send <= clear_pending;
@@ -199,6 +202,8 @@ module pcc_config_cdc (
   logic                   overrun_sticky;
   logic                   overflow_sticky;
   logic [15:0]            overrun_count;
+  logic                   saturated_sticky;
+  logic [15:0]            saturation_count;
   logic [STATUS_BITS-1:0] status_now;
   logic [STATUS_BITS-1:0] status_send;
   logic                   status_force;
@@ -215,16 +220,22 @@ module pcc_config_cdc (
       overrun_sticky <= 1'b0;
       overflow_sticky <= 1'b0;
       overrun_count <= 16'd0;
+      saturated_sticky <= 1'b0;
+      saturation_count <= 16'd0;
     end else begin
       overrun_sticky <= (overrun_sticky & ~(bank_capture & clear_send[0])) | overrun_event;
       overflow_sticky <= (overflow_sticky & ~(bank_capture & clear_send[1])) | overflow_event;
+      saturated_sticky <= (saturated_sticky & ~(bank_capture & clear_send[2])) | saturation_event;
       if (overrun_event & (overrun_count != 16'hFFFF)) begin
         overrun_count <= overrun_count + 16'd1;
+      end
+      if (saturation_event & (saturation_count != 16'hFFFF)) begin
+        saturation_count <= saturation_count + 16'd1;
       end
     end
   end
 
-  assign status_now = {overrun_count, taps_cleared, active, overflow_sticky, overrun_sticky};
+  assign status_now = {saturation_count, saturated_sticky, overrun_count, taps_cleared, active, overflow_sticky, overrun_sticky};
 
   pcc_sync #(
     .RESET_VALUE(1'b1)
@@ -272,8 +283,10 @@ module pcc_config_cdc (
       status_valid <= 1'b0;
       status <= 4'd0;
       overruns <= 16'd0;
+      saturated <= 1'b0;
+      saturations <= 16'd0;
     end else if (status_request_hclk) begin
-      {overruns, status} <= status_send;
+      {saturations, saturated, overruns, status} <= status_send;
       status_valid <= 1'b1;
     end
   end

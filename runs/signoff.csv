@@ -15,19 +15,3 @@ deutzia_pcc,setup_slack_ns,0
 deutzia_pcc,synth_cells,34377
 deutzia_pcc,timed_endpoints,51725
 deutzia_pcc,wire_length_um,3.3601e+06
-deutzia_pcc_eco,bench_cycles_per_sample,34
-deutzia_pcc_eco,bench_latency_cycles,3
-deutzia_pcc_eco,bench_overruns,0
-deutzia_pcc_eco,cell_area_um2,756725
-deutzia_pcc_eco,core_area_um2,8.75547e+06
-deutzia_pcc_eco,die_area_um2,9.018e+06
-deutzia_pcc_eco,excepted_endpoints,11966
-deutzia_pcc_eco,exceptions,14
-deutzia_pcc_eco,hold_slack_ns,0.061098
-deutzia_pcc_eco,max_delays_ns,102.805
-deutzia_pcc_eco,period_ns,11.764
-deutzia_pcc_eco,power_mw,21.2225
-deutzia_pcc_eco,setup_slack_ns,0
-deutzia_pcc_eco,synth_cells,34538
-deutzia_pcc_eco,timed_endpoints,52211
-deutzia_pcc_eco,wire_length_um,3.40096e+06

@@ -1,6 +1,10 @@
-include = "signoff/deutzia_pcc.limits.toml"
+include = ["signoff/deutzia_pcc.limits.toml", "signoff/decks_$decks.toml"]
 design = "design.json"
-patience = 3
+patience = 8
+
+# -D decks=full runs the kit's extra DRC rules as well
+[vars]
+decks = "release"
 
 [files]
 synth = "build/flow/results/synth.v"
@@ -109,8 +113,3 @@ scheme = "other"
 from = ["u_clock_mux.late_second_b"]
 to = ["u_clock_mux.enable_a"]
 reason = "a core reset taken on clk_b clears the A side's enable asynchronously, for a clk_a that is stopped low; it falls a clk_b cycle or more after a running clk_a has cleared the enable, and rises while the A side's first flip-flop is still clear, so the enable holds 0 across it; the clock switch test runs core resets with clk_a stopped and running"
-
-# The kit's extra DRC rules took over an hour on this 9 mm2 core and are left
-# out, as a release run of a block of this size does.
-[decks]
-extra_rules = false
