@@ -6,7 +6,9 @@ SoC: the routed database and GDS at the frozen outline of 3,340 x 2,700 um,
 the constraints of func_A, func_B and shift, and the views listed below. These
 notes cover what the chip level provides and what it receives. The ports and
 registers are specified in :doc:`interface`, and figures measured on the
-final layout are in the README with the run that gave them.
+final layout are in the README with the run that gave them. Figures below that
+come from a layout are marked with the release they were measured on, since
+release 2.0 is laid out afresh.
 
 Pins
 ----
@@ -56,18 +58,62 @@ The block uses Metal1 to Metal5 for signals and its own grid, and TopMetal1
 for its supply straps and ring. The abstract blocks Metal1 to Metal5 over the
 whole die and shows VDD and VSS on TopMetal1. TopMetal2 is left empty for the
 chip's grid, which must connect to every TopMetal1 strap with TopVia2 arrays.
-The block is filled with filler cells but carries no metal fill, so the chip's
-fill and density steps cover it. The kit's extra DRC rules and its density
-rules were not run on the block.
+Fill is left to the chip (see `Fill`_). The kit's extra DRC rules are not part
+of the block's sign-off run. On release 1.2 they ran once outside it and found
+nothing in 862 rules.
+
+Fill
+----
+
+The block carries no metal fill and no Activ or GatPoly fill, only filler
+cells in its rows. The chip integrator fills the block's area together with
+the rest of the die at the top level. The kit's density rules, both the
+global minimum and maximum of each layer and the windowed rules, then apply to
+the filled chip and are judged there, not on the block. The block's own DRC
+runs without them. The block's extraction holds no fill, so the capacitance
+that the chip's fill adds to its wires is not in its sign-off timing or its
+SPEF views.
+
+.. list-table:: Density rules of the kit's KLayout deck
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Layer
+     - Whole chip
+     - Any 800 x 800 um window
+   * - Activ
+     - AFil.g at least 35%, AFil.g1 at most 55%
+     - AFil.g2 at least 25%, AFil.g3 at most 65%
+   * - GatPoly
+     - GFil.g at least 15%
+     - none in the deck
+   * - Metal1
+     - M1.j at least 35%, M1.k at most 60%
+     - M1Fil.h at least 25%, M1Fil.k at most 75%
+   * - Metal2 to Metal5
+     - M2.j to M5.j at least 35%, M2.k to M5.k at most 60%
+     - M2Fil.h to M5Fil.h at least 25%, M2Fil.k to M5Fil.k at most 75%
+   * - TopMetal1
+     - TM1.c at least 25%, TM1.d at most 70%
+     - none in the deck
+   * - TopMetal2
+     - TM2.c at least 25%, TM2.d at most 70%
+     - none in the deck
+
+Each rule counts a layer's drawn shapes and its fill together, less metal
+slits. The names and their sections (5.6, 5.9, 5.16 to 5.18, 5.22 and 5.25)
+are those of the IHP SG13G2 layout rules, and the values are those that the
+kit's deck applies.
 
 Power
 -----
 
 The static IR drop inside the block, from its TopMetal1 straps to the cells,
-is 0.041% on VDD and 0.035% on VSS (sign-off of commit cecf25a, mode A workload at 21.0 mW, typical corner). Of the
-3% per rail, the rest is left to the chip's grid and bumps, whose drop adds
-to the block's. The sign-off command fed the grid at every strap; the chip
-must deliver the supply to the straps within that remainder.
+is 0.041% on VDD and 0.035% on VSS in release 1.2 (mode A workload at 21.2 mW,
+typical corner), as in release 1.1. Of the 3% per rail, the rest is left to
+the chip's grid and bumps, whose drop adds to the block's. The sign-off
+command fed the grid at every strap; the chip must deliver the supply to the
+straps within that remainder.
 
 Clocks
 ------
@@ -101,7 +147,7 @@ a clock switch and the clock stop during a core reset. The port budgets of
 :doc:`interface` count from the mean clock arrival at the block's registers,
 which core_clk_out leads by the tree below the root:
 
-.. list-table:: Lead of core_clk_out over the mean register arrival
+.. list-table:: Lead of core_clk_out over the mean register arrival, release 1.1
    :header-rows: 1
 
    * - Mode
@@ -114,10 +160,12 @@ which core_clk_out leads by the tree below the root:
      - 1.059
      - 0.486
 
-The neighbours place their capture of cancel and their launch of rx and tx
-with that lead added to the port budgets. core_clk_out passes the forwarded
-clock's buffers after the mux and has a duty cycle within 49.5 to 50.5% (its
-phases are at least 5.823 ns in mode A).
+The records of release 1.2 give no lead of their own, so the table keeps that
+of the release 1.1 layout (commit cecf25a). The neighbours place their capture
+of cancel and their launch of rx and tx with that lead added to the port
+budgets. core_clk_out passes the forwarded clock's buffers after the mux and
+has a duty cycle within 49.5 to 50.5% (its phases are at least 5.823 ns in
+mode A).
 
 Resets and clock select
 -----------------------
@@ -141,12 +189,11 @@ software must program the block again.
 4. Enable the interrupts in IRQ_ENABLE. Clear the sticky bits by writing ones
    to STATUS.
 
-Release 1.2 reads ID 0x5043_0002 and adds the sticky SATURATED status
-(STATUS[4]), its enable IRQ_ENABLE[2] and the SATURATIONS count at 0x034
-(see :doc:`interface`). Software written for release 1.1 must write zero to
-the unused bits of IRQ_ENABLE, or it enables an interrupt that it never
-clears. On SATURATED, the firmware can lower the receive gain or restart
-adaptation.
+The sticky SATURATED status (STATUS[4]), its enable IRQ_ENABLE[2] and the
+SATURATIONS count at 0x034 show when the cancelled output clips. On SATURATED,
+the firmware can lower the receive gain or restart adaptation. Software
+written for release 1.1 (ID 0x5043_0001) must write zero to the unused bits of
+IRQ_ENABLE, or it enables an interrupt that it never clears.
 
 Scan
 ----
@@ -161,26 +208,27 @@ scan_out[i], with scan data launched and captured on the rising edge:
 
    * - Chains
      - Registers
-     - Length
+     - Length in release 1.2
    * - 0 to 6
      - core_clk registers
-     - 734 flip-flops each, chain 1 768 in release 1.2
+     - 734 flip-flops each, 768 in chain 1
    * - 7
      - hclk registers
-     - 333 flip-flops, 353 in release 1.2
+     - 353 flip-flops
 
 No chain mixes the two trees, so none needs a lockup latch. The flip-flops of
 the clock mux are not in the chains. The flow writes the chain lengths, and
 the scan shift simulation shifts a pattern through every chain of the routed
-netlist. The ECO of release 1.2 put its 34 new core_clk flip-flops into chain
-1 and its 20 new hclk flip-flops into chain 7.
+netlist. The chains of release 1.1 held 734 flip-flops each and 333 in chain
+7, and the ECO of release 1.2 added its 34 core_clk flip-flops to chain 1 and
+its 20 hclk flip-flops to chain 7.
 
 Hand-off views
 --------------
 
-``make views`` writes the views from the final routed database of the ECO
-revision, which release 1.2 hands off, and ``make check-views`` reads each
-back in a fresh session.
+``make views`` writes the views from the final routed database of the current
+layout, and ``make check-views`` reads each back in a fresh session. The views
+of release 1.2 came from its ECO database and are rebuilt at its commit.
 
 .. list-table::
    :header-rows: 1

@@ -179,6 +179,16 @@ overrun. ``cancel_valid`` is high for one cycle, three rising edges
 after the edge that sampled ``rx_valid``, and ``cancel_i`` and ``cancel_q``
 hold their value until the next strobe. Samples keep their order.
 
+A cancelled sample in which ``sat12`` of the cancellation (see :doc:`plan`,
+Cancellation) clips the I or the Q component, or both, is a *saturation*.
+Saturations let the demodulator's firmware see when the output clips, as it
+does when the echo estimate diverges or the receive gain is set too high.
+Every cancelled sample that clips sets the sticky SATURATED status and counts
+in SATURATIONS, an overrun sample as much as a sample that starts a slot, so
+the bit and the count follow one rule. A sample cancelled with a zero estimate
+cannot clip. A saturation reaches the sticky bit and the count two core cycles
+after the edge that samples its ``rx_valid``, as an overrun does.
+
 A symbol is offered by holding ``tx_symbol``, ``tx_sof``, ``tx_modcod`` with
 ``tx_valid`` high for one rising edge. Symbols must be at least 94 core cycles
 apart in mode A and 100 in mode B; the writer itself accepts one on every
@@ -198,7 +208,8 @@ register's value after the clock edge that ends the address phase, so a read
 right after a write to the same register returns the written value. Every other access gets the
 two-cycle ERROR response and has no effect:
 
-- an address with no register, or ``haddr[1:0]`` not zero;
+- an address with no register (0x038 up to the end of the block's space), or
+  ``haddr[1:0]`` not zero;
 - ``hsize`` other than 2;
 - a write to a read-only register;
 - an access to a core-state register (marked core in the table) while the
@@ -235,7 +246,7 @@ Registers
      - ID
      - RO
      - hclk
-     - 0x5043_0001
+     - 0x5043_0002
      - Block identifier
    * - 0x004
      - CONTROL
@@ -281,13 +292,14 @@ Registers
      - core
      - 0
      - [0] OVERRUN, sticky. [1] FRAME_OVERFLOW, sticky. [2] ACTIVE. [3]
-       TAPS_CLEARED. A one written to bit 0 or 1 clears it
+       TAPS_CLEARED. [4] SATURATED, sticky, set by every saturation. A one
+       written to bit 0, 1 or 4 clears that bit
    * - 0x020
      - IRQ_ENABLE
      - RW
      - hclk
      - 0
-     - [0] OVERRUN, [1] FRAME_OVERFLOW
+     - [0] OVERRUN, [1] FRAME_OVERFLOW, [2] SATURATED
    * - 0x024
      - OVERRUNS
      - RO
@@ -312,62 +324,6 @@ Registers
      - core
      - 0
      - [15:0] I, [31:16] Q of the last tap read
-
-The fields of GAINS are unsigned shift counts. Unused bits read as zero and
-ignore writes.
-
-``irq`` is ``|(STATUS[1:0] & IRQ_ENABLE[1:0])`` registered in hclk, with
-STATUS as last transferred to hclk.
-
-ECO revision: saturation status
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.2 is an ECO revision of release 1.1 that lets the demodulator's
-firmware see when the cancelled output clips, as it does when the echo
-estimate diverges or the receive gain is set too high. Everything in this
-document holds for both revisions except what this section changes; ports,
-modes, clocks, the clock mux, every other register and every latency are
-unchanged.
-
-A *saturation* is a cancelled sample in which ``sat12`` of the cancellation
-(see :doc:`plan`, Cancellation) clips the I or the Q component, or both. Every
-sample taken in at the sample port gives one cancelled sample, and each that
-clips counts: an overrun sample as much as a sample that starts a slot, so the
-sticky bit and the count follow one rule. A sample cancelled with a zero
-estimate cannot clip. A saturation reaches the
-sticky bit and the count two core cycles after the edge that samples its
-``rx_valid``, as an overrun does.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 8 16 8 8 14 46
-
-   * - Offset
-     - Name
-     - Access
-     - Side
-     - Reset
-     - Fields in the ECO revision
-   * - 0x000
-     - ID
-     - RO
-     - hclk
-     - 0x5043_0002
-     - Block identifier of the ECO revision (0x5043_0001 in release 1.1)
-   * - 0x01C
-     - STATUS
-     - RO, W1C
-     - core
-     - 0
-     - [0] OVERRUN, [1] FRAME_OVERFLOW, [2] ACTIVE, [3] TAPS_CLEARED as in
-       release 1.1. [4] SATURATED, sticky: set by every saturation. A one
-       written to bit 0, 1 or 4 clears that bit
-   * - 0x020
-     - IRQ_ENABLE
-     - RW
-     - hclk
-     - 0
-     - [0] OVERRUN, [1] FRAME_OVERFLOW, [2] SATURATED
    * - 0x034
      - SATURATIONS
      - RO
@@ -375,39 +331,11 @@ sticky bit and the count two core cycles after the edge that samples its
      - 0
      - [15:0] saturations since the core reset, saturating at 0xFFFF
 
-In the ECO revision:
+The fields of GAINS are unsigned shift counts. Unused bits read as zero and
+ignore writes.
 
-- SATURATED follows the rules of OVERRUN: it is sent to hclk with the status
-  bank, a W1C write of bit 4 is sent with the next bank transfer and clears it
-  when the core takes that bank, and a saturation in the same core cycle wins
-  over the clear. With C the core edge that takes the bank, a saturation
-  sampled at C - 2 reaches the bit at C and leaves it set, one sampled earlier
-  is cleared, and one sampled later sets it again. Clearing one sticky bit
-  leaves the others as they are.
-- SATURATIONS follows the rules of OVERRUNS: core-state and read-only, read
-  from the hclk copy of the status bank, sent whenever it changes, and
-  cleared only by a core reset. Once at 0xFFFF it stays there. Writing it is
-  an error.
-- ``irq`` is ``|(STATUS[1:0] & IRQ_ENABLE[1:0]) | (STATUS[4] &
-  IRQ_ENABLE[2])`` registered in hclk, with STATUS as last transferred to
-  hclk.
-- The registers end at 0x034: an address from 0x038 up to the end of the
-  block's space gets the ERROR response. In release 1.1, 0x034 got it too.
-- A core reset clears SATURATED and SATURATIONS in the core. Either reset
-  clears the hclk copy of the whole status bank once it reaches hclk, so
-  ``irq`` falls one hclk cycle later and both registers answer ERROR until the
-  status sent after the first bank arrives. An AHB reset clears IRQ_ENABLE[2]
-  and leaves the core's sticky bit and count as they are, and the status sent
-  after the bank that follows the reset brings them back to hclk.
-- A W1C of bit 4 whose bank has not started when hresetn falls is lost. Once
-  the bank is on its way the core still takes it and clears the bit.
-- The status change row of `Crossing latencies`_ holds for SATURATED and
-  SATURATIONS, counted from the edge that samples the sample behind the
-  saturation, and the registers then read the new value or a later one. The
-  W1C row holds for SATURATED, counted from the data phase of the write.
-- A driver written for release 1.1 that writes ones to the unused bits of
-  IRQ_ENABLE enables SATURATED on this revision. Software should write zero
-  to unused bits, and enable bit 2 only where ID reads 0x5043_0002.
+``irq`` is ``|(STATUS[1:0] & IRQ_ENABLE[1:0]) | (STATUS[4] &
+IRQ_ENABLE[2])`` registered in hclk, with STATUS as last transferred to hclk.
 
 Configuration bank
 ~~~~~~~~~~~~~~~~~~
@@ -424,12 +352,26 @@ DELAY differs from the one in use restarts the sample pipeline.
 Status bank
 ~~~~~~~~~~~
 
-STATUS and OVERRUNS are read from an hclk copy of the core's status, which is
-sent whenever it changes, and once after the core takes each bank, so that the
-copy is filled again after either reset. A W1C write is sent to the core with the next bank
-transfer and clears the sticky bit when the core takes that bank. A status
-event in the same core cycle wins over the clear. A read that follows a W1C
-write by less than the bound in `Crossing latencies`_ may still show the bit.
+STATUS, OVERRUNS and SATURATIONS are read from an hclk copy of the core's
+status, which is sent whenever it changes, and once after the core takes each
+bank, so that the copy is filled again after either reset. A W1C write is sent
+to the core with the next bank transfer and clears the sticky bit when the
+core takes that bank. Clearing one sticky bit leaves the others as they are.
+A status event in the same core cycle wins over the clear. For SATURATED, with
+C the core edge that takes the bank, a saturation sampled at C - 2 reaches the
+bit at C and leaves it set, one sampled earlier is cleared, and one sampled
+later sets it again. A read that follows a W1C write by less than the bound in
+`Crossing latencies`_ may still show the bit.
+
+OVERRUNS and SATURATIONS are cleared only by a core reset, and once at 0xFFFF
+each stays there. A core reset also clears the sticky bits in the core. Either
+reset clears the hclk copy of the whole status bank once it reaches hclk, so
+``irq`` falls one hclk cycle later and STATUS, OVERRUNS and SATURATIONS answer
+ERROR until the status sent after the first bank arrives. An AHB reset clears
+IRQ_ENABLE and leaves the core's sticky bits and counts as they are, and the
+status sent after the bank that follows the reset brings them back to hclk. A
+W1C of bit 4 whose bank has not started when hresetn falls is lost. Once the
+bank is on its way the core still takes it and clears the bit.
 
 Clock select
 ~~~~~~~~~~~~
@@ -485,7 +427,7 @@ reset rises, the first edge on which it accepts traffic.
      - 2 + 5
      - 3 + 6
    * - Status change
-     - STATUS and OVERRUNS read the new value
+     - STATUS, OVERRUNS and SATURATIONS read the new value
      - 7 + 8
      - 8 + 9
    * - W1C of a sticky bit
@@ -509,6 +451,10 @@ lane). After a core reset it lasts until the tap clear ends (see
 :doc:`plan`). Samples closer than one slot restart the filter reads and can
 hold a request for as long as they come.
 
+When the status change is a saturation, SATURATED and SATURATIONS read the
+new value or a later one from the bound on, because further saturations can
+arrive within it.
+
 The worst cases follow from the handshakes. A synchronizer takes two cycles
 of the receiving clock, the first of which covers the phase between the
 clocks, and a registered request or acknowledge is acted on one cycle after
@@ -518,7 +464,7 @@ acknowledge and 1 to drop the request, and the same again on the way back to
 idle, so the next request rises 6 hclk and 4 core cycles after the data
 phase. The core synchronizes it in 2 core cycles, captures the bank in the
 third and applies it at the end of the fourth if no slot is in progress. A
-status change reaches the sticky bits and the count 2 core cycles after the
+status change reaches the sticky bits and the counts 2 core cycles after the
 sampling edge and then takes the same handshake in the other direction, 7
 hclk and 6 core cycles when the previous status is still being sent. A W1C
 clear acts when the core captures the bank, at worst 6 hclk and 7 core cycles
@@ -570,3 +516,17 @@ Requests that meet
    * - Start of frame with 64 table entries in use
      - Frame overflow: not stored, newest entry marked lost, status and
        interrupt set
+
+Revisions
+---------
+
+Release 1.1 reads ID 0x5043_0001 and has no SATURATED, IRQ_ENABLE[2] or
+SATURATIONS, and an access to 0x034 gets the ERROR response there. Release 1.2
+added them by an ECO on the release 1.1 layout. Release 2.0 has them in the
+RTL, with the same register map and ID as release 1.2. Ports, modes, clocks,
+the clock mux, every other register and every latency are the same in all
+three.
+
+A driver written for release 1.1 that writes ones to the unused bits of
+IRQ_ENABLE enables SATURATED on release 1.2 and 2.0. Software should write
+zero to unused bits, and enable bit 2 only where ID reads 0x5043_0002.

@@ -75,7 +75,7 @@ Units
    * - ``pcc_canceller``
      - core_clk
      - Received-sample register, subtraction, saturation, cancelled-sample
-       register, overrun detection
+       register, overrun and saturation detection
    * - ``pcc_updater``
      - core_clk
      - Residual back-rotation, 6-bit error, LMS lanes, tap clear
@@ -170,15 +170,15 @@ Cancellation
 
 The residual ``r(n)`` is ``out(n)``.
 
-In the ECO revision (release 1.2), a cancelled sample in which ``sat12``
-clips either component is a saturation. The canceller stores the difference
-``rx - est`` in 13 bits on the edge after the one that samples ``rx_valid``,
-and flags a saturation from that register while it holds a new difference
-(out of range exactly when its two top bits differ). The status bank sets the
-sticky ``SATURATED`` status and counts the saturation in ``SATURATIONS`` on
-the next edge, two core cycles after the sampling edge, as it sets and counts
-an overrun. Overrun samples are cancelled samples and count; a sample
-cancelled with a zero estimate cannot clip.
+A cancelled sample in which ``sat12`` clips either component is a
+saturation. The canceller stores the difference ``rx - est`` in 13 bits on the
+edge after the one that samples ``rx_valid``, and flags a saturation from that
+register while it holds a new difference (out of range exactly when its two
+top bits differ). The status bank sets the sticky ``SATURATED`` status and
+counts the saturation in ``SATURATIONS`` on the next edge, two core cycles
+after the sampling edge, as it sets and counts an overrun. Overrun samples are
+cancelled samples and count as well. A sample cancelled with a zero estimate
+cannot clip.
 
 Update
 ~~~~~~
@@ -872,35 +872,6 @@ location after global placement. No chain ends on a synchronizer's first
 stage. Clock gates are sg13g2_slgcp_1 behind ``pcc_clock_gate``, with
 ``scan_en`` on the test enable. ``scan_en`` gets a buffer tree.
 
-ECO revision
-------------
-
-Release 1.2 adds the saturation status of :doc:`interface`, section ECO
-revision: saturation status, by an ECO on the routed database of release 1.1,
-not by a new layout. The RTL and testbench changes stand as patches in
-``eco/``, which the build applies to a copy of the sources.
-
-The patched RTL is synthesized as the release was. The logic patch then
-compares each register input and output port of the two netlists: where
-random register states tell them apart, or a solver finds them different,
-the new cone is copied into the routed database, and any net of the new cone
-that equals a net already in the database is taken from there. Only the bus
-slave, the crossing and the canceller are searched by the solver, since the
-change touches no other RTL. The patch adds 54 registers and 306 gates and
-feeds 21 endpoints from them (five register inputs and hrdata[15:0]).
-
-The layout step adds these cells with every start cell locked, puts each new
-flip-flop on a nearby leaf of its own clock tree and of the reset and scan
-enable trees, with a new leaf buffer on the same parent where no leaf in reach
-has room under the fanout limit of 8, and inserts it into the nearest chain
-of its tree. Gates that feed nothing afterwards are removed, fill is put back
-around the new cells, and only the touched nets are routed again. The clock
-mux group and its loads are not touched. The equivalence checker proves the
-routed ECO netlist equal to the patched RTL with scan held off, and a second
-sign-off configuration judges the ECO layout, with a frozen table that keeps
-the pins, their order, the outline, every start cell's place and the clock
-tree, and lists each exception.
-
 Size
 ----
 
@@ -927,3 +898,19 @@ needs a reason from a report, a review or a failing test.
      - 43,351 at the first placement
    * - Utilization at the start of placement
      - 56.2%
+
+Revisions
+---------
+
+Release 1.2 added the saturation status to the routed database of release 1.1
+(the layout of commit cecf25a) by an ECO, not by a new layout. The build
+applied the RTL and testbench changes as patches to a copy of the sources in
+the build folder and synthesized them as the release was. A logic patch script
+compared the two netlists and gave 54 registers and 306 gates, which an ECO
+stage placed and routed on the routed database with every start cell locked
+and the clock mux group untouched. A second sign-off configuration held the
+layout to a frozen table of the pins, their order, the outline, every start
+cell's place and the clock tree. These scripts have left main, and run records
+r15 and r16 describe the ECO and its sign-off. Release 2.0 has the saturation
+status in the RTL and is laid out afresh at the die, core, pins and pin order
+of release 1.2.
