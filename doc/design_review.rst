@@ -182,9 +182,10 @@ The specification change of the ECO revision (release 1.2) was reviewed
 before its RTL was written, by working concrete cases through it: a W1C
 meeting a saturation, the count at its limit, a bank or status transfer in
 flight at either reset, and the ``irq`` term. Each finding below came with a
-failing case and changed the text of :doc:`interface`, section ECO revision:
-saturation status. The tests named are runs of the ECO testbench, which pass
-on the patched sources (run record r15).
+failing case and changed the text of :doc:`interface` (in release 2.0, its
+sections Registers and Status bank). The tests named are runs of the
+testbench, which passed on the patched sources of release 1.2 (run record
+r15) and pass on the RTL of release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -211,8 +212,11 @@ on the patched sources (run record r15).
      - Either reset clears the hclk copy of the status bank once it reaches
        hclk, so ``irq`` falls one hclk cycle later.
      - Run ``core_reset`` checks ``irq`` against the model in every hclk
-       cycle, except from a core reset until its first status can arrive. The
-       fall itself is not checked.
+       cycle, and from a core reset until its first status can arrive it
+       checks that ``irq`` holds until the reset meets an hclk edge and is
+       low from the second edge on, with ``irq`` up before each of the three
+       core resets (SATURATED, OVERRUN, SATURATED with clk_a stopped). A fall
+       on the first or the second hclk edge is accepted.
    * - ECO-3
      - After an AHB reset with no traffic nothing said that the status is
        sent again, so STATUS and SATURATIONS could stay in error.
@@ -250,9 +254,15 @@ on the patched sources (run record r15).
      - A W1C of bit 4 whose bank was pending or in flight at an AHB reset had
        no stated outcome.
      - low
-     - Lost if the bank has not started, done once it is on its way.
-     - Not covered by a test: no run places an AHB reset across a W1C
-       transfer.
+     - Lost if no core edge has taken the bank's request, done once one has
+       (the wording was made exact in release 2.0, where the test showed
+       that the reset drops a request the core has not yet taken).
+     - Run ``ahb_reset`` places hresetn at 44 offsets across a W1C of bit 4
+       in each mode, alone and behind a bank in flight, and checks STATUS,
+       SATURATIONS and ``irq`` after the bank sent again. The test accepts
+       either outcome from the data phase to one core cycle after the
+       latest start of the bank, a wider window than the one core cycle of
+       the interface.
    * - ECO-8
      - A release 1.1 driver that writes ones to the unused bits of
        IRQ_ENABLE now enables SATURATED, whose bit it never clears.

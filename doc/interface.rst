@@ -370,8 +370,11 @@ reset clears the hclk copy of the whole status bank once it reaches hclk, so
 ERROR until the status sent after the first bank arrives. An AHB reset clears
 IRQ_ENABLE and leaves the core's sticky bits and counts as they are, and the
 status sent after the bank that follows the reset brings them back to hclk. A
-W1C of bit 4 whose bank has not started when hresetn falls is lost. Once the
-bank is on its way the core still takes it and clears the bit.
+W1C of bit 4 whose bank request no core edge has taken when hresetn falls is
+lost, because the reset drops the request. Once a core edge has taken the
+request the bank is on its way, and the core still takes it and clears the
+bit. The request is asynchronous to the core clock, so within a core cycle of
+its rise either outcome can occur.
 
 Clock select
 ~~~~~~~~~~~~
