@@ -19,6 +19,10 @@ foreach inst $held {
   $inst setPlacementStatus FIRM
 }
 
+# spare cells, locked in their clusters before the stitch takes in their flip-flops
+# The script shares its variables with its procs, so it runs at the top level.
+uplevel #0 [list source $::env(FLOW_DIR)/spare_cells.tcl]
+
 # clock source of a flop, through buffers, inverters and clock gates
 # The tie cell that held a scan output low, and the buffers that synthesis put
 # after it, are left driving a net that nothing reads once the port moves to its
