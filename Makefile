@@ -92,7 +92,7 @@ $(eval $(call stamp,floorplan,$(RESULTS)/1_synth.odb flow/floorplan.tcl flow/pin
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.md5
 	$(ORFS) do-floorplan
 
-$(eval $(call stamp,place,$(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/pin_edge_registers.tcl flow/pin_edge_release.tcl flow/pins.tcl flow/control_trees.tcl))
+$(eval $(call stamp,place,$(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/spare_cells.tcl flow/pin_edge_registers.tcl flow/pin_edge_release.tcl flow/pins.tcl flow/control_trees.tcl))
 $(RESULTS)/3_place.odb: $(STAMPS)/place.md5
 	$(ORFS) do-place
 
@@ -129,6 +129,12 @@ $(SIGNOFF_RESULTS)/final.def: $(STAMPS)/signoff_files.md5
 	cp $(RESULTS)/6_final.v $(SIGNOFF_RESULTS)/final.v
 	cp $(RESULTS)/6_final.gds $(SIGNOFF_RESULTS)/final.gds
 	cp $(NETLIST) $(SIGNOFF_RESULTS)/synth.v
+
+# the die, rows, pins and macros of a released layout, for the frozen check of the next
+.PHONY: pin-record
+pin-record:
+	test -n "$(RECORD_DEF)" && test -n "$(RECORD_SOURCE)"
+	scripts/pin_record.py $(RECORD_DEF) --source "$(RECORD_SOURCE)" > signoff/release_1_2_pins.def
 
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
@@ -187,6 +193,21 @@ clock-report: $(CLOCK_DEF)
 	      > $$report 2>&1 || status=1; \
 	    sed -n '/^clock report/,$$p' $$report; \
 	  done; \
+	done; \
+	exit $$status
+
+# the spare cells of the routed layout: their table, reach and share, then the slack
+# of the likeliest units against a detour to the nearest cluster in both modes
+SPARE_MAP = $(CHECK_RESULTS)/spare_map.csv
+.PHONY: spare-map
+spare-map: $(CHECK_RESULTS)/final.def
+	@mkdir -p $(CHECK_VERIF)/spare_map
+	@status=0; \
+	for mode in map func_A func_B; do \
+	  log=$(CHECK_VERIF)/spare_map/$$mode.log; \
+	  MODE=$$mode ROUTED_DEF=$(CHECK_RESULTS)/final.def ROUTED_SPEF=$(CHECK_RUN)/6_final.spef SPARE_MAP=$(SPARE_MAP) \
+	    openroad -exit -no_splash scripts/spare_map.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^(pass|FAIL) |^spare map' $$log || { echo "spare-map: $$mode gave no result"; status=1; }; \
 	done; \
 	exit $$status
 
@@ -261,6 +282,8 @@ views:
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
 	cp $(SIGNOFF_RESULTS)/final.gds $(VIEWS)/$(TOP).gds
+	MODE=map ROUTED_DEF=$(SIGNOFF_RESULTS)/final.def SPARE_MAP=$(VIEWS)/$(TOP).spares.csv openroad -exit -no_splash scripts/spare_map.tcl \
+	  > $(VIEWS)/spares.log 2>&1 || { tail -5 $(VIEWS)/spares.log; exit 1; }
 	for corner in $(VIEW_CORNERS); do \
 	  CORNER=$$corner VIEWS=$(VIEWS) VIEW_PARASITICS=1 ROUTED_DEF=$(SIGNOFF_RESULTS)/final.def \
 	    openroad -threads $(VIEW_THREADS) -exit -no_splash scripts/write_views.tcl \
@@ -368,7 +391,7 @@ coupling-report: $(CHECK_RESULTS)/final.def
 # whole sign-off of the routed layout, with every own check beside it; all run, and
 # any miss fails the target (SIGNOFF_ARGS=--record or --release pass through)
 OWN_CHECKS = clock-switch reset-x lanes1-throughput check-floorplan scan-shift clock-switch-netlist clock-duty \
-  coupling-report overflow-long lms-rounding mutant-proofs antenna-strict
+  coupling-report overflow-long lms-rounding mutant-proofs antenna-strict spare-map
 SIGNOFF_LOG = $(BUILD)/signoff.log
 own-%:
 	@mkdir -p $(CHECK_VERIF)

@@ -443,6 +443,134 @@ while {[llength $pending]} {
 result scan-enable [expr {$widest <= 8 && $reached == [llength $scan_flops]}] \
   "$tree_nets nets, at most $widest loads on one, $reached of [llength $scan_flops] scan flops and $gates clock gates reached"
 
+# spare cells
+# Every cluster holds the whole mix, every standard cell lies within the reach of a
+# cluster, the spares are 1 to 2% of the standard cells, and no cluster stands in a
+# halo, a queue capture band, a tap bus or the clock mux group (DEUTZIA-PCC
+# specification, section Spare cells).
+set spare_mix {
+  sg13g2_inv_1 1 sg13g2_inv_4 1 sg13g2_buf_2 1 sg13g2_buf_4 1 sg13g2_nand2_1 1 sg13g2_nand2_2 1
+  sg13g2_nor2_1 1 sg13g2_nor2_2 1 sg13g2_a21oi_1 1 sg13g2_a21oi_2 1 sg13g2_mux2_1 1 sg13g2_mux2_2 1
+  sg13g2_xor2_1 1 sg13g2_a22oi_1 1 sg13g2_tielo 4
+}
+set spare_reach 440.0
+set clusters {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(\d+)_} [$inst getName] -> index]} {
+    dict lappend clusters $index $inst
+  }
+}
+set incomplete {}
+set spare_centres {}
+set spare_count 0
+set spare_flops {core 0 ahb 0}
+dict for {index members} $clusters {
+  set found {}
+  set flops 0
+  set xs {}
+  set ys {}
+  foreach inst $members {
+    set cell [[$inst getMaster] getName]
+    dict incr found $cell
+    if {[string match sg13g2_sdf* $cell]} {
+      incr flops
+      dict incr spare_flops [expr {[dict get $domain [$inst getName]] eq $core_source ? "core" : "ahb"}]
+    }
+    set box [$inst getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  incr spare_count [llength $members]
+  set whole [expr {$flops == 2}]
+  dict for {cell count} $spare_mix {
+    if {![dict exists $found $cell] || [dict get $found $cell] != $count} {
+      set whole 0
+    }
+  }
+  if {!$whole} {
+    lappend incomplete $index
+  }
+  dict set spare_centres $index [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+result spare-clusters [expr {[dict size $clusters] > 0 && [llength $incomplete] == 0}] \
+  "[dict size $clusters] clusters, $spare_count cells, [dict get $spare_flops core] flip-flops on core_clk and [dict get $spare_flops ahb] on hclk, [llength $incomplete] without the whole mix [lrange $incomplete 0 4]"
+
+source [file join [file dirname [info script]] spare_reach.tcl]
+set reach_map [spare_distances $block [dict values $spare_centres]]
+set farthest 0.0
+set standard 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller] || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  incr standard
+  set box [$inst getBBox]
+  set farthest [expr {max($farthest, [spare_distance_at $block $reach_map \
+    [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]])}]
+}
+result spare-reach [expr {$farthest <= $spare_reach}] \
+  [format "every standard cell within %.0f um of a cluster round the macros (at most %.0f)" $farthest $spare_reach]
+result spare-share [expr {$spare_count >= 0.01 * $standard && $spare_count <= 0.02 * $standard}] \
+  [format "%.2f%% of %d standard cells (1 to 2%%)" [expr {100.0 * $spare_count / max($standard, 1)}] $standard]
+
+set areas {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend areas [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] halo]
+}
+set queue_bottom {}
+set queue_top {}
+set tap_boxes {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[string match RM_IHPSG13_1P_* [[$inst getMaster] getName]]} {
+    if {[$inst getOrient] eq "MX"} {
+      lappend queue_bottom [$box yMax]
+    } else {
+      lappend queue_top [$box yMin]
+    }
+  } else {
+    lappend tap_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set band [expr {110 * $dbu}]
+set south_edge [tcl::mathfunc::max {*}$queue_bottom]
+set north_edge [tcl::mathfunc::min {*}$queue_top]
+lappend areas [list [$core xMin] $south_edge [$core xMax] [expr {$south_edge + $band}] "capture band"]
+lappend areas [list [$core xMin] [expr {$north_edge - $band}] [$core xMax] $north_edge "capture band"]
+if {[llength $tap_boxes] == 2} {
+  lassign [lsort -integer -index 1 $tap_boxes] lower upper
+  set tap_right [expr {max([lindex $lower 2], [lindex $upper 2]) + 10 * $dbu}]
+  lappend areas [list [$core xMin] [lindex $lower 3] $tap_right [expr {[lindex $lower 3] + 60 * $dbu}] "tap bus"]
+  lappend areas [list [$core xMin] [expr {[lindex $upper 1] - 60 * $dbu}] $tap_right [lindex $upper 1] "tap bus"]
+}
+set mux_x {}
+set mux_y {}
+foreach inst [$block getInsts] {
+  if {[string match u_clock_mux.* [$inst getName]]} {
+    set box [$inst getBBox]
+    lappend mux_x [$box xMin] [$box xMax]
+    lappend mux_y [$box yMin] [$box yMax]
+  }
+}
+lappend areas [list [tcl::mathfunc::min {*}$mux_x] [tcl::mathfunc::min {*}$mux_y] [tcl::mathfunc::max {*}$mux_x] [tcl::mathfunc::max {*}$mux_y] "clock mux group"]
+set intruders {}
+dict for {index members} $clusters {
+  foreach inst $members {
+    set box [$inst getBBox]
+    foreach area $areas {
+      lassign $area x1 y1 x2 y2 what
+      if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+        lappend intruders "[$inst getName] in $what"
+        break
+      }
+    }
+  }
+}
+result spare-places [expr {[llength $intruders] == 0}] \
+  "[llength $intruders] spare cells in a halo, capture band, tap bus or the clock mux group [lrange $intruders 0 2]"
+
 # supplies and macro legality
 set unconnected {}
 foreach inst [$block getInsts] {

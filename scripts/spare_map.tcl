@@ -1,0 +1,269 @@
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set macros {RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist}
+set mode $::env(MODE)
+set reach 440.0
+set likely_units {u_ahb u_cdc u_canceller u_tracker}
+
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach macro $macros {
+  read_lef $sram/lef/$macro.lef
+}
+if {$mode ne "map"} {
+  read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  foreach macro $macros {
+    read_liberty $sram/lib/${macro}_slow_1p08V_125C.lib
+  }
+}
+read_def $::env(ROUTED_DEF)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+
+proc um { value } {
+  expr {double($value) / $::dbu}
+}
+proc result { name ok text } {
+  puts [format "%-5s %-22s %s" [expr {$ok ? "pass" : "FAIL"}] $name $text]
+  if {!$ok} {
+    incr ::failures
+  }
+}
+
+# delay added by a detour to a spare at distance d behind the weakest common driver
+# (DEUTZIA-PCC specification, section Spare cells)
+proc detour { d } {
+  expr {0.04 + 3.96e-3 * $d}
+}
+
+# clusters and their centres
+set clusters {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(\d+)_} [$inst getName]] && ![[$inst getMaster] isFiller]} {
+    regexp {^spare_(\d+)_} [$inst getName] -> index
+    dict lappend clusters $index $inst
+  }
+}
+if {[dict size $clusters] == 0} {
+  puts "spare map: no spare cells in $::env(ROUTED_DEF)"
+  exit 1
+}
+set centres {}
+dict for {index members} $clusters {
+  set xs {}
+  set ys {}
+  foreach inst $members {
+    set box [$inst getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  dict set centres $index [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+source [file join [file dirname [info script]] spare_reach.tcl]
+set reach_map [spare_distances $block [dict values $centres]]
+proc nearest { x y } {
+  spare_distance_at $::block $::reach_map $x $y
+}
+
+proc net_name { iterm } {
+  set net [$iterm getNet]
+  expr {$net eq "NULL" ? "-" : [$net getName]}
+}
+
+# the driver of a net, as instance and cell
+proc driver_of { net } {
+  if {$net eq "NULL"} {
+    return "-"
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return [expr {[llength [$net getBTerms]] ? "port [[lindex [$net getBTerms] 0] getName]" : "-"}]
+  }
+  return "[[$driver getInst] getName] ([[[$driver getInst] getMaster] getName])"
+}
+
+# the root of a reset tree, through its buffers
+proc reset_root { net } {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [expr {[llength [$net getBTerms]] ? "port [[lindex [$net getBTerms] 0] getName]" : [$net getName]}]
+    }
+    if {![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
+      return "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return "-"
+}
+
+# the scan flip-flop that a Q net reaches, through buffers and inverter pairs
+proc next_in_chain { net } {
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set cell [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        return [$inst getName]
+      }
+      if {[regexp {^sg13g2_(buf|inv)_} $cell]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      return "port [$bterm getName]"
+    }
+  }
+  return "-"
+}
+
+if {$mode eq "map"} {
+  set map [open $::env(SPARE_MAP) w]
+  puts $map "cluster,instance,cell,x_um,y_um,orient,inputs,output,clock_leaf,reset_net,scan_from,scan_to"
+  set unloaded 0
+  set untied {}
+  set off_tree {}
+  set cells {}
+  dict for {index members} $clusters {
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $members] {
+      set cell [[$inst getMaster] getName]
+      dict incr cells $cell
+      lassign [$inst getLocation] x y
+      set inputs {}
+      set output "-"
+      set clock_leaf "-"
+      set reset "-"
+      set scan_from "-"
+      set scan_to "-"
+      foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+          continue
+        }
+        if {[$iterm isOutputSignal]} {
+          set output "$pin=[net_name $iterm]"
+          continue
+        }
+        switch -- $pin {
+          CLK {
+            set clock_leaf "[net_name $iterm] from [driver_of [$iterm getNet]]"
+            if {![regexp {sg13g2_buf_} [driver_of [$iterm getNet]]]} {
+              lappend off_tree [$inst getName]
+            }
+          }
+          RESET_B {
+            set reset "[net_name $iterm] from [reset_root [$iterm getNet]]"
+          }
+          SCD {
+            set scan_from [driver_of [$iterm getNet]]
+          }
+          SCE {
+          }
+          default {
+            lappend inputs "$pin=[net_name $iterm]"
+            if {![string match spare_*_tie_net_* [net_name $iterm]]} {
+              lappend untied "[$inst getName]/$pin"
+            }
+          }
+        }
+      }
+      if {[string match sg13g2_sdf* $cell]} {
+        set scan_to [next_in_chain [[$inst findITerm Q] getNet]]
+      } elseif {![string match sg13g2_tie* $cell] && [regexp {=-$} $output]} {
+        incr unloaded
+      }
+      puts $map [join [list $index [$inst getName] $cell [format %.2f [um $x]] [format %.2f [um $y]] [$inst getOrient] \
+        [join $inputs " "] $output $clock_leaf $reset $scan_from $scan_to] ,]
+    }
+  }
+  close $map
+  set spare_count [tcl::mathop::+ {*}[dict values $cells]]
+  puts "spare map: [dict size $clusters] clusters, $spare_count cells, written to $::env(SPARE_MAP)"
+  puts "spare map: [lsort -stride 2 -index 0 $cells]"
+
+  # every standard cell within reach of a cluster
+  set farthest 0.0
+  set farthest_cell ""
+  set standard 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    incr standard
+    set box [$inst getBBox]
+    set distance [nearest [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {$distance > $farthest} {
+      set farthest $distance
+      set farthest_cell [$inst getName]
+    }
+  }
+  result spare-reach [expr {$farthest <= $reach}] \
+    [format "every standard cell within %.0f um of a cluster round the macros (limit %.0f), farthest %s" $farthest $reach $farthest_cell]
+  result spare-share [expr {$spare_count >= 0.01 * $standard && $spare_count <= 0.02 * $standard}] \
+    [format "%d spare cells, %.2f%% of %d standard cells (1 to 2%%)" $spare_count [expr {100.0 * $spare_count / $standard}] $standard]
+  result spare-inputs [expr {[llength $untied] == 0 && $unloaded == [dict size $clusters] * 14}] \
+    "[llength $untied] data inputs off a tie net [lrange $untied 0 3], $unloaded gate outputs unloaded"
+  result spare-clock-leaves [expr {[llength $off_tree] == 0}] \
+    "[llength $off_tree] spare flip-flops not on a clock tree buffer [lrange $off_tree 0 3]"
+} else {
+  # setup slack of the likeliest units' registers against the detour to their nearest cluster
+  set ::clock_tree_built 1
+  read_sdc constraints/$mode.sdc
+  set_propagated_clock [all_clocks]
+  read_spef $::env(ROUTED_SPEF)
+  set checked 0
+  set untimed 0
+  set unresolved {}
+  set short {}
+  set tightest ""
+  set tightest_margin 1e9
+  foreach unit $likely_units {
+    foreach inst [$block getInsts] {
+      if {![string match "$unit.*" [$inst getName]] || ![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set pin [get_pins -quiet "[$inst getName]/D"]
+      if {$pin eq ""} {
+        lappend unresolved [$inst getName]
+        continue
+      }
+      set slack [get_property $pin slack_max]
+      if {$slack eq "" || $slack eq "INF" || $slack > 1e20} {
+        incr untimed
+        continue
+      }
+      set box [$inst getBBox]
+      set distance [nearest [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      set needed [detour $distance]
+      incr checked
+      if {$slack - $needed < $tightest_margin} {
+        set tightest_margin [expr {$slack - $needed}]
+        set tightest [format "%s (slack %.3f ns, %.0f um, detour %.3f ns)" [$inst getName] $slack $distance $needed]
+      }
+      if {$slack < $needed} {
+        lappend short [$inst getName]
+      }
+    }
+  }
+  result spare-margin-$mode [expr {$checked > 0 && [llength $short] == 0 && [llength $unresolved] == 0}] \
+    "$checked registers of $likely_units at slow ($untimed untimed, [llength $unresolved] not found [lrange $unresolved 0 2]), [llength $short] with less slack than the detour [lrange $short 0 2]; tightest $tightest"
+}
+
+if {$failures} {
+  puts "spare map: $failures checks failed"
+  exit 1
+}
+puts "spare map: all checks passed"
