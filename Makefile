@@ -88,11 +88,11 @@ $(RESULTS)/1_synth.odb: $(STAMPS)/netlist.md5
 	cp constraints/flow.sdc $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 
-$(eval $(call stamp,floorplan,$(RESULTS)/1_synth.odb flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl flow/clock_mux_place.tcl flow/tapcell.tcl flow/pdn.tcl flow/make_tracks.tcl))
+$(eval $(call stamp,floorplan,$(RESULTS)/1_synth.odb flow/floorplan.tcl flow/pins.tcl flow/pins_release_1_2.def flow/scan_swap.tcl flow/clock_mux_place.tcl flow/tapcell.tcl flow/pdn.tcl flow/make_tracks.tcl))
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.md5
 	$(ORFS) do-floorplan
 
-$(eval $(call stamp,place,$(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/spare_cells.tcl flow/pin_edge_registers.tcl flow/pin_edge_release.tcl flow/pins.tcl flow/control_trees.tcl))
+$(eval $(call stamp,place,$(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/spare_cells.tcl flow/pin_edge_registers.tcl flow/pin_edge_release.tcl flow/pins.tcl flow/pins_release_1_2.def flow/control_trees.tcl))
 $(RESULTS)/3_place.odb: $(STAMPS)/place.md5
 	$(ORFS) do-place
 
@@ -134,7 +134,7 @@ $(SIGNOFF_RESULTS)/final.def: $(STAMPS)/signoff_files.md5
 .PHONY: pin-record
 pin-record:
 	test -n "$(RECORD_DEF)" && test -n "$(RECORD_SOURCE)"
-	scripts/pin_record.py $(RECORD_DEF) --source "$(RECORD_SOURCE)" > signoff/release_1_2_pins.def
+	scripts/pin_record.py $(RECORD_DEF) --source "$(RECORD_SOURCE)" > flow/pins_release_1_2.def
 
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
@@ -215,6 +215,20 @@ spare-map: $(CHECK_RESULTS)/final.def
 .PHONY: layout-image
 layout-image: $(STAGE_DIR)/6_final.def
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE=$(BUILD)/layout.png openroad -exit -no_splash scripts/layout_image.tcl
+
+# placement density of the rows around the crossing and the bus slave
+DENSITY_DEF ?= $(SIGNOFF_RESULTS)/final.def
+.PHONY: bin-density
+bin-density:
+	for unit in u_cdc u_ahb; do \
+	  scripts/bin_density.py $(DENSITY_DEF) --unit $$unit --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	    $(foreach macro,$(MACROS),--lef $(SRAM_DIR)/lef/$(macro).lef) || exit 1; \
+	done
+
+# the spare clusters on the final layout, for its run record
+.PHONY: spare-image
+spare-image: $(SIGNOFF_RESULTS)/final.def
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE=$(BUILD)/spares.png IMAGE_WIDTH=900 openroad -exit -no_splash scripts/spare_image.tcl
 
 # a stage's timing in one mode and corner, on the router's own database
 STAGE ?= 5_1_grt

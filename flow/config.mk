@@ -27,6 +27,8 @@ export DIE_AREA = 0 0 3340 2700
 export CORE_AREA = 20 20 3320 2680
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
+# The pins keep the places of release 1.2 (flow/pins.tcl).
+export PIN_RECORD = $(FLOW_DIR)/pins_release_1_2.def
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2 Metal4
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks

@@ -2,6 +2,45 @@ global block dbu
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# pins of a released layout
+# The chip's top level holds release 1.2, so every signal pin takes its place from
+# that release's pin record, and the placer gets no pin to move. The constraints
+# below serve a layout without a record.
+proc record_pins { path } {
+  set stream [open $path]
+  set text [read $stream]
+  close $stream
+  set start [string first "\nPINS " $text]
+  set end [string first "\nEND PINS" $text]
+  if {$start < 0 || $end < 0 || ![regexp {UNITS DISTANCE MICRONS (\d+)} $text -> units]} {
+    error "pins: no PINS section or units in $path"
+  }
+  set pins {}
+  foreach entry [lrange [split [string map [list "\n    - " \x01] [string range $text $start $end]] \x01] 1 end] {
+    regexp {^(\S+) } $entry -> name
+    if {[regexp {\+ USE (POWER|GROUND)} $entry]} {
+      continue
+    }
+    if {![regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $entry -> layer x1 y1 x2 y2] ||
+        ![regexp {\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N } $entry -> x y]} {
+      error "pins: cannot read the pin $name in $path"
+    }
+    lappend pins [list $name $layer [expr {($x + ($x1 + $x2) / 2.0) / $units}] [expr {($y + ($y1 + $y2) / 2.0) / $units}] \
+      [expr {double($x2 - $x1) / $units}] [expr {double($y2 - $y1) / $units}]]
+  }
+  return $pins
+}
+
+if {[info exists ::env(PIN_RECORD)] && $::env(PIN_RECORD) ne ""} {
+  set recorded [record_pins $::env(PIN_RECORD)]
+  foreach pin $recorded {
+    lassign $pin name layer x y width height
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+  }
+  puts "pins: [llength $recorded] pins placed from $::env(PIN_RECORD)"
+  return
+}
+
 # macro edges in um, found by master
 proc macro_boxes { pattern } {
   set boxes {}

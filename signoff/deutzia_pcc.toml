@@ -14,7 +14,7 @@ gds = "build/flow/results/final.gds"
 # The chip's top level takes release 2.0 in place of release 1.2, so its die, core,
 # pins and pin order must be those of release 1.2.
 [frozen]
-start = "signoff/release_1_2_pins.def"
+start = "flow/pins_release_1_2.def"
 keep = ["pins", "pin_order", "outline"]
 reason = "release 2.0 is laid out afresh at the die, core and pins of release 1.2, which the chip's top level already holds"
 
