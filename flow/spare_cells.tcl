@@ -141,20 +141,34 @@ foreach inst [$block getInsts] {
   dict incr bins [list [expr {$x / $bin}] [expr {$y / $bin}]]
 }
 
-# Every placeable bin counts as well, since buffers come later where no cell was.
+# Every bin with room for a cell counts as well, since buffers come later where no
+# cell was; a bin at the edge of a halo has room at its corners.
+set inset [expr {$dbu}]
 for {set column [expr {[$core xMin] / $bin}]} {$column * $bin < [$core xMax]} {incr column} {
   for {set row [expr {[$core yMin] / $bin}]} {$row * $bin < [$core yMax]} {incr row} {
-    set x [expr {$column * $bin + $bin / 2}]
-    set y [expr {$row * $bin + $bin / 2}]
-    set blocked 0
-    foreach blockage [$block getBlockages] {
-      set box [$blockage getBBox]
-      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-        set blocked 1
+    set x1 [expr {$column * $bin + $inset}]
+    set y1 [expr {$row * $bin + $inset}]
+    set x2 [expr {($column + 1) * $bin - $inset}]
+    set y2 [expr {($row + 1) * $bin - $inset}]
+    set room 0
+    foreach {x y} [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}] $x1 $y1 $x1 $y2 $x2 $y1 $x2 $y2] {
+      if {$x <= [$core xMin] || $x >= [$core xMax] || $y <= [$core yMin] || $y >= [$core yMax]} {
+        continue
+      }
+      set inside 0
+      foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+          set inside 1
+          break
+        }
+      }
+      if {!$inside} {
+        set room 1
         break
       }
     }
-    if {!$blocked && $x > [$core xMin] && $x < [$core xMax] && $y > [$core yMin] && $y < [$core yMax]} {
+    if {$room} {
       dict incr bins [list $column $row]
     }
   }
