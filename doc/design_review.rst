@@ -270,3 +270,147 @@ r15) and pass on the RTL of release 2.0.
      - The interface asks software to write zero to unused bits and to
        enable bit 2 only where ID reads 0x5043_0002.
      - Run ``registers``: IRQ_ENABLE reads back 0x7 after all ones.
+
+Release 2.0 plan
+----------------
+
+The plan of release 2.0 was read against the requirements before the work
+began, and the five fixes below are part of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-01
+     - The extra DRC rules could be chosen only in the ECO's configuration,
+       which leaves main with release 2.0.
+     - medium
+     - The block's configuration includes ``signoff/decks_$decks.toml``,
+       with ``decks = "release"`` and ``-D decks=full`` for the whole deck.
+     - The extra-rule DRC run on the release 2.0 layout (run record r18),
+       with its rule count.
+   * - R2-02
+     - Patches left in eco/ after the RTL change would no longer apply, and
+       the base build would no longer be release 1.1.
+     - medium
+     - The patches went into rtl/, tb/ and the model in the commit that
+       removed eco/, the ECO configuration, its make rules, its CI step and
+       its own checks.
+     - ``make ci`` and the sign-off testbench, coverage and mutants on the
+       merged RTL (run record r17).
+   * - R2-03
+     - Spare flip-flops added after the stitch or after the control trees
+       would be on no chain, or would need new leaf buffers, as the release
+       1.2 ECO needed 14.
+     - high
+     - They are made as scan flip-flops before the stitch, on their
+       domain's clock, reset and scan-enable nets, so that the chains and
+       the trees take them in.
+     - The floorplan check's scan-chain and scan-enable items, ``make
+       scan-shift`` at the new chain lengths and the clock-leaf item of
+       ``make spare-map`` (run record r17).
+   * - R2-04
+     - The LEF view check compares a view with its own layout, so it cannot
+       show that release 2.0 keeps the pins of release 1.2.
+     - medium
+     - The sign-off's frozen check keeps pins, pin order and outline
+       against a DEF of release 1.2's die, rows and pins, written from its
+       final DEF by ``scripts/pin_record.py``. The check refuses a start
+       with no cell, so the record also holds the ten macros at their
+       places.
+     - Sign-off frozen, 3 of 3 items (run record r17). Moved by 10 um in a
+       copy of the record, one pin failed the check.
+   * - R2-05
+     - A metal-only change can size nothing, so spares of one strength or
+       spares placed without regard to the margin could not meet timing.
+     - medium
+     - Two drive strengths of every function that has two, and a reach
+       derived from the margin of the likeliest path (DEUTZIA-PCC
+       specification, section Spare cells).
+     - The floorplan check's spare items and ``make spare-map`` (run
+       record r17).
+
+Spare cells
+-----------
+
+The spare-cell section of the specification was reviewed after its first
+layout, by working three fixes through it: a decode term in the status bank,
+a new hclk register bit read back on the bus and a polarity change on a core
+enable. The findings below changed the section and the scripts before the
+layout of run record r17. The case of the status bank worked as planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SP-1
+     - Reach was a straight Manhattan distance through the macros, and the
+       tap band was kept free of clusters, so canceller registers in the
+       lane band had no cluster within reach by any route (327 um straight,
+       about 1,040 um round the lower tap macro).
+     - medium
+     - Reach is measured in 40 um steps round the macros and halos, and
+       only 60 um strips along the tap macros' pin edges are kept free.
+     - The floorplan check's spare-reach item and ``make spare-map`` on
+       the routed layout.
+   * - SP-2
+     - The detour formula assumed a nand2_1 driver. An o21ai_1 or a22oi_1
+       driver, common in the read mux, adds 1.7 to 1.9 ns at 500 um, not
+       1.3 ns.
+     - medium
+     - The formula takes the worst common driver (o21ai_1) and a slew that
+       grows with the distance, the reach falls to 440 um, and the slack of
+       every register of the likeliest units is checked against it.
+     - The spare-margin items of ``make spare-map`` in func_A and func_B.
+   * - SP-3
+     - Repair buffers stood up to 613 um from a cluster, where the first
+       placement had no cell.
+     - medium
+     - Free sites count in the cover as well as cells.
+     - The spare-reach items of the floorplan check and of ``make
+       spare-map``.
+   * - SP-4
+     - Every hclk spare was on the bus reset, but the crossing's bank side
+       and handshake have resets of their own, so a new bank bit on a spare
+       would be cleared by a bus reset.
+     - medium
+     - The crossing's two clusters take their hclk spare on the bank side's
+       reset and on the handshake's reset. The spare map gives the root of
+       each reset tree.
+     - The spare map's reset column (run record r17).
+   * - SP-5
+     - The text said that the library's scan flip-flops only reset to zero,
+       but sg13g2_sdfbbp_1 can be set too.
+     - low
+     - The text gives the real reason for the inverter pair.
+     - Text only.
+   * - SP-6
+     - No spare can serve the clock mux, and the section did not say so.
+     - low
+     - The section states that a mux fix needs a base-layer change.
+     - Text only.
+   * - SP-7
+     - A long new wire on a gate input can break the antenna rule, and a
+       metal-only change can add no diode.
+     - low
+     - The section asks for such a wire to climb to the highest free metal
+       next to the gate.
+     - Not covered by a check until a metal-only change is made.
+   * - SP-8
+     - The text gave clusters of one flip-flop of each strength and rows of
+       40 um, where the layout had two sdfrbpq_1 in mixed clusters and rows
+       of about 22 um, and it named no OR-AND spare.
+     - low
+     - The text follows the layout, and an OR-AND term is made of a NOR and
+       a NAND.
+     - Text only.

@@ -208,27 +208,42 @@ scan_out[i], with scan data launched and captured on the rising edge:
 
    * - Chains
      - Registers
-     - Length in release 1.2
+     - Length in release 2.0
    * - 0 to 6
      - core_clk registers
-     - 734 flip-flops each, 768 in chain 1
+     - 747 flip-flops, 748 in chains 3 and 6
    * - 7
      - hclk registers
-     - 353 flip-flops
+     - 360 flip-flops
 
 No chain mixes the two trees, so none needs a lockup latch. The flip-flops of
-the clock mux are not in the chains. The flow writes the chain lengths, and
-the scan shift simulation shifts a pattern through every chain of the routed
-netlist. The chains of release 1.1 held 734 flip-flops each and 333 in chain
-7, and the ECO of release 1.2 added its 34 core_clk flip-flops to chain 1 and
-its 20 hclk flip-flops to chain 7.
+the clock mux are not in the chains. The chains hold the 66 spare flip-flops
+too (59 on core_clk, 7 on hclk), stitched by location like the rest. The flow
+writes the chain lengths, and the scan shift simulation shifts a pattern
+through every chain of the routed netlist. The chains of release 1.1 held 734
+flip-flops each and 333 in chain 7, and the ECO of release 1.2 added its 34
+core_clk flip-flops to chain 1 and its 20 hclk flip-flops to chain 7.
+
+Spare cells
+-----------
+
+Release 2.0 carries 660 spare cells in 33 clusters for a later change in the
+metal and via layers alone (DEUTZIA-PCC specification, section Spare cells).
+``make views`` hands off their table, ``deutzia_pcc.spares.csv``, written from
+the routed layout by ``make spare-map``. It gives for every spare its
+cluster, instance, cell, place and orientation, the tie net on each data
+input, and for a flip-flop its clock leaf, its reset net with the root of
+that tree, and the cells before and after it on its scan chain. A change
+cuts an input from its tie net and connects it to the logic, and must keep
+every chain whole.
 
 Hand-off views
 --------------
 
-``make views`` writes the views from the final routed database of the current
-layout, and ``make check-views`` reads each back in a fresh session. The views
-of release 1.2 came from its ECO database and are rebuilt at its commit.
+``make views`` writes the views from the final routed database of release
+2.0, one session for each corner, and ``make check-views`` reads each back in
+a fresh session. The views of release 1.2 came from its ECO database and are
+rebuilt at its commit.
 
 .. list-table::
    :header-rows: 1
@@ -266,3 +281,7 @@ of release 1.2 came from its ECO database and are rebuilt at its commit.
        the reason above every exception
      - a script that reads each SDC with no variables, expressions or
        sourced files and finds a reason for every exception
+   * - Spare table
+     - ``scripts/spare_map.tcl`` on the routed DEF
+     - the reach, tie-net, clock-leaf and slack items of ``make spare-map``
+       on the same layout

@@ -872,6 +872,209 @@ location after global placement. No chain ends on a synchronizer's first
 stage. Clock gates are sg13g2_slgcp_1 behind ``pcc_clock_gate``, with
 ``scan_en`` on the test enable. ``scan_en`` gets a buffer tree.
 
+Spare cells
+-----------
+
+Release 2.0 carries spare cells, so that a later fix can be made in the metal
+and via layers alone, with every base layer kept. Such a change can only
+rewire cells that are already placed: it can neither add a cell nor resize
+one. The spares are therefore planned here, placed in clusters before the
+main placement, clocked and reset like the logic around them, and listed in
+a spare map for the change to read.
+
+Mix
+~~~
+
+The mix follows the cells that the ECO of release 1.2 (run record r15) added,
+counted by function, and the fixes that a metal-only change is expected to
+make: a decode term, a polarity, a reset value and one more register bit.
+That ECO was larger than such a fix, since it added a 16-bit count and its
+copy.
+
+.. list-table:: Cells of the release 1.2 ECO by function
+   :header-rows: 1
+
+   * - Function
+     - Cells
+     - Count
+   * - AND-OR and OR-AND
+     - a22oi, a221oi, a21oi, o21ai, a21o
+     - 125
+   * - Inverters
+     - inv
+     - 55
+   * - NAND and NOR
+     - nand2 to nand4, nor2 to nor4, with inverted inputs
+     - 83
+   * - XOR and XNOR
+     - xor2, xnor2
+     - 33
+   * - AND and OR
+     - and2, and4, or2
+     - 10
+   * - Buffers (fanout and tree leaves)
+     - buf_2, buf_4, buf_8
+     - 48
+   * - Scan flip-flops
+     - sdfrbpq_1
+     - 54
+
+A decode term takes a NAND, a NOR or an AND-OR gate, a polarity an inverter or
+an XOR, and one more register bit a flip-flop with a load mux and a term in
+the read mux. An OR-AND term is made of a NOR and a NAND. Because a
+metal-only change can size nothing, every function comes in two drive
+strengths where the library has two, with buffers beside them for a longer
+detour. The library has xor2 and a22oi in one strength only.
+
+.. list-table:: One cluster
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cells
+     - Count
+     - Use
+   * - inv_1, inv_4
+     - 2
+     - polarity, a reset value of one, drive
+   * - buf_2, buf_4
+     - 2
+     - a longer detour or more loads
+   * - nand2_1, nand2_2, nor2_1, nor2_2
+     - 4
+     - decode terms, OR-AND terms
+   * - a21oi_1, a21oi_2
+     - 2
+     - a decode term with an enable
+   * - mux2_1, mux2_2
+     - 2
+     - the load mux of a new register bit, a select
+   * - xor2_1
+     - 1
+     - a polarity under control, one bit of a compare
+   * - a22oi_1
+     - 1
+     - a term of a read mux
+   * - tielo
+     - 4
+     - holds every data input low, at most eight loads each
+   * - scan flip-flops
+     - 2
+     - new register bits, on the clocks and resets below
+
+A cluster holds 20 cells, about 320 um\ :sup:`2`. Its two flip-flops follow
+the registers near it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Cluster
+     - Flip-flops
+   * - The two of the crossing (``u_cdc``)
+     - one sdfrbpq_1 on core_clk and one on hclk, the first on the reset of
+       the bank side (``u_cdc.bank_send``), the second on the reset of the
+       handshake (``u_cdc.bank_request``)
+   * - Both trees with registers within 400 um
+     - one sdfrbpq_1 on core_clk and one on hclk with the bus reset, as
+       ``u_ahb.irq_enable``
+   * - Only hclk registers within 400 um
+     - sdfrbpq_1 and sdfrbpq_2 on hclk with the bus reset
+   * - Elsewhere
+     - sdfrbpq_1 and sdfrbpq_2 on core_clk with the core reset
+
+A reset value of one is made from a reset-to-zero flip-flop with an inverter
+on its D and one on its Q, which takes both inverters of a cluster. The
+library's sdfbbp_1 has a set pin as well, but a second reset net would then
+have to reach it. No spare can serve the clock mux: its group, its nets and
+their loads are held equal for the duty bound (section Clock mux), so a fix
+there needs a change of the base layers.
+
+Reach
+~~~~~
+
+A fix that puts a spare gate into a path adds the detour to the spare and
+back. Distance *d* is measured in 40 um steps from bin to bin that go round
+the macros and their halos, since wires over a macro only have Metal5. With
+the spare at *d* from the path, routed on Metal2 and Metal3 (0.17 fF and 2.5
+ohm per um), the delay added at the slow corner is at most
+
+::
+
+   Delta(d) = 0.04 + 3.96e-3 d ns
+
+with *d* in um, for d from 200 to 500 um. It is fitted to the Liberty tables
+of the worst common driver, an o21ai_1 (10.8 ps/fF on its rising output, so
+1.84 ps/um of added wire), which drives the spare's input with a slew of up
+to 1.4 ns. The spare is a nand2_2 (3.7 ps/fF), which drives the wire back to
+the sink. The fit holds the wire's own RC both ways and the sink's delay from
+the slower slew. At 440 um it gives 1.78 ns. A nand2_1 driver gives 1.52 ns
+at 500 um.
+
+The reach comes from the margin of the likeliest paths. The tightest known
+figure is the haddr path into ``u_ahb.read_phase`` in func_B, which arrived
+at 18.65 ns at slow in run record r15, +2.35 ns of slack with the ECO's
+gates unsized. The reach *R* is set to 440 um, where the detour takes
+Delta(440) = 1.78 ns, and the remaining 0.57 ns is left to the fix's own logic
+(two gate levels at slow). Every standard cell must lie within 440 um of a
+cluster that holds the whole mix, measured on the routed layout. Every
+register of the likeliest units (``u_ahb``, ``u_cdc``, ``u_canceller`` and
+``u_tracker``) must also have setup slack at slow, in func_A and func_B, of
+at least Delta of its distance to the nearest cluster, so that a fix behind
+the weakest driver still fits there. The clusters are planned at 400 um on
+the first global placement, a step less, because cells move and buffers are
+added before routing.
+
+A new wire of several hundred um on a gate input can break the antenna rule,
+and a metal-only change can add no diode. Such a wire must climb to the
+highest free metal next to the gate that it feeds, which the router's
+antenna repair also does.
+
+Count and places
+~~~~~~~~~~~~~~~~
+
+The clusters are placed by the stitch hook of the placement, on the first
+global placement, before the scan stitch:
+
+#. Each of ``u_ahb``, ``u_cdc``, ``u_canceller`` and ``u_tracker`` gets two
+   clusters, at the centres of the two halves of its registers, split along
+   the longer side. These are the bus slave, the crossing and status bank,
+   the canceller and the tracker's loop controls, where a change is
+   likeliest, so the clusters are densest there.
+#. The rest of the core is covered one cluster at a time: each next cluster
+   goes to the free point of a 40 um grid (and of the middle line of each
+   port gap) that brings the most cells and free sites within 400 um, until
+   no free point brings more. Free sites count as well as cells, because
+   repair and the clock tree later add buffers where no cell stood.
+
+A cluster's centre keeps 25 um from the macros with their halos, from the
+capture bands of 110 um along each queue strip's pin edge, from the tap buses
+along the tap macros' pin edges (60 um each) and from the clock mux group,
+whose wires these areas keep. The lane band between the tap buses may hold
+clusters, since the estimator, updater and canceller lie there. A cluster's
+20 cells stand side by side in four rows of about 22 um, so that a cluster
+fits a port gap, and are locked. Run record r17 gives the clusters, the
+count and the share of the standard cells, which is planned at 1 to 2%.
+
+Spare gates and tie cells carry dont_touch, so that repair neither sizes nor
+removes them, and their outputs stay unconnected. The spare flip-flops are
+made as scan flip-flops before the stitch, on the clock, reset and scan-enable
+nets of their reference register (table above). The stitch puts them on their
+domain's chains, the reset and scan-enable trees take them in when they are
+built, and the tree builder gives each a leaf of its own clock tree, so that
+they are balanced, counted in skew and insertion and can be used without a
+new clock buffer. dont_touch is left off the flip-flops, because the tree
+builder refuses a sink that carries it. Their D pins are tied low.
+
+Spare map
+~~~~~~~~~
+
+``make spare-map`` writes the table of every spare from the routed layout:
+cluster, instance, cell, place, the net on each input (a tie net), and for a
+flip-flop its clock leaf, its reset net with the root of that tree, and its
+chain neighbours. It also checks the reach and the slack rule above. The
+floorplan check counts the clusters, the cells of each against the mix, the
+share of the standard cells and the keep-outs.
+
 Size
 ----
 
