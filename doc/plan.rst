@@ -804,8 +804,8 @@ Sizes and margins on the final layout
 
 The main sizes and margins of this specification are derived in the sections
 above. The table sets each beside the figure measured on the final database
-of commit cecf25a (the sign-off run, the clock report at the slow corner
-in mode A, and the floorplan check).
+of release 2.0 (commit 628a66c, run record r17: the sign-off run, the clock
+report at the slow corner in mode A, and the floorplan check).
 
 .. list-table::
    :header-rows: 1
@@ -817,8 +817,8 @@ in mode A, and the floorplan check).
    * - Outline
      - 4.889 mm\ :sup:`2` of instances at 56% gives 8.73 mm\ :sup:`2`; core
        3,300 x 2,660 um
-     - 56.4% at the start of placement, 703,521 um\ :sup:`2` of cells and
-       4,234,369 um\ :sup:`2` of macros
+     - 56.6% at the start of placement with the spares, 722,559 um\ :sup:`2`
+       of cells and 4,234,369 um\ :sup:`2` of macros
    * - Channel between the queue strips
      - core height less two 626.7 um strips, about 1,400 um
      - 1,399.4 um
@@ -830,19 +830,19 @@ in mode A, and the floorplan check).
      - 80 um
    * - Clock pin to mux output
      - 0.15 + 0.35 ns
-     - 0.34 ns
+     - 0.33 ns
    * - Trunk to the taps
      - 0.90 ns
-     - 0.85 to 1.46 ns, the later taps with delay buffers
+     - 0.84 to 1.36 ns, the later taps with delay buffers
    * - Trees below the taps
      - 0.80 ns
-     - 0.6 to 1.2 ns (the mean register arrival less each tap's arrival)
+     - 0.7 to 1.2 ns (the mean register arrival less each tap's arrival)
    * - Insertion and its margin
      - 3.0 ns with 0.80 ns of margin
-     - 2.23 to 2.46 ns, 0.54 ns left
+     - 2.24 to 2.44 ns, 0.56 ns left
    * - Skew
      - 0.6 ns
-     - 0.23 ns (0.12 ns at fast)
+     - 0.20 ns (0.09 ns at fast)
    * - Received to cancelled latency
      - 3 registers after the sampling edge, budget 5 cycles
      - 3 cycles in every testbench run
@@ -852,7 +852,7 @@ in mode A, and the floorplan check).
      - 3 cycles, held by the tap memory's assertion in every run
    * - Static IR drop
      - 3% per rail for block and chip together
-     - 0.041% (VDD) and 0.035% (VSS) in the block
+     - 0.044% (VDD) and 0.048% (VSS) in the block
 
 Power grid
 ----------

@@ -195,3 +195,14 @@ the placed design.
        31 rules); LVS clean
      - 43,216
      - 4.99
+   * - :doc:`r17_spares`
+     - 628a66c
+     - release 2.0 layout with spare cells and the pins of release 1.2;
+       sign-off with the record
+     - 0.000 (latch), +1.25 (registers)
+     - 0.000
+     - +0.061 (shift, fast)
+     - 0
+     - 0 (deck, 590 rules); LVS clean
+     - 44,002
+     - 5.01
