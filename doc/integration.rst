@@ -109,8 +109,8 @@ Power
 -----
 
 The static IR drop inside the block, from its TopMetal1 straps to the cells,
-is 0.041% on VDD and 0.035% on VSS in release 1.2 (mode A workload at 21.2 mW,
-typical corner), as in release 1.1. Of the 3% per rail, the rest is left to
+is 0.044% on VDD and 0.048% on VSS in release 2.0 (mode A workload at 21.4 mW,
+typical corner). Of the 3% per rail, the rest is left to
 the chip's grid and bumps, whose drop adds to the block's. The sign-off
 command fed the grid at every strap; the chip must deliver the supply to the
 straps within that remainder.
@@ -147,21 +147,21 @@ a clock switch and the clock stop during a core reset. The port budgets of
 :doc:`interface` count from the mean clock arrival at the block's registers,
 which core_clk_out leads by the tree below the root:
 
-.. list-table:: Lead of core_clk_out over the mean register arrival, release 1.1
+.. list-table:: Lead of core_clk_out over the mean register arrival, release 2.0
    :header-rows: 1
 
    * - Mode
      - Slow (ns)
      - Fast (ns)
    * - func_A, from clk_a
-     - 1.059
-     - 0.486
+     - 1.027
+     - 0.471
    * - func_B, from clk_b
-     - 1.059
-     - 0.486
+     - 1.027
+     - 0.471
 
-The records of release 1.2 give no lead of their own, so the table keeps that
-of the release 1.1 layout (commit cecf25a). The neighbours place their capture
+The lead of release 1.1 was 1.059 ns at slow and 0.486 ns at fast. The
+neighbours place their capture
 of cancel and their launch of rx and tx with that lead added to the port
 budgets. core_clk_out passes the forwarded clock's buffers after the mux and
 has a duty cycle within 49.5 to 50.5% (its phases are at least 5.823 ns in
