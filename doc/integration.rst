@@ -59,8 +59,8 @@ for its supply straps and ring. The abstract blocks Metal1 to Metal5 over the
 whole die and shows VDD and VSS on TopMetal1. TopMetal2 is left empty for the
 chip's grid, which must connect to every TopMetal1 strap with TopVia2 arrays.
 Fill is left to the chip (see `Fill`_). The kit's extra DRC rules are not part
-of the block's sign-off run. On release 1.2 they ran once outside it and found
-nothing in 862 rules.
+of the block's sign-off run. On release 2.0 they ran once outside it and found
+nothing in 862 rules (run record r18).
 
 Fill
 ----

@@ -206,3 +206,15 @@ the placed design.
      - 0 (deck, 590 rules); LVS clean
      - 44,002
      - 5.01
+   * - :doc:`r18_release`
+     - 70eed3c
+     - release run of release 2.0: make signoff under the release bars from
+       a clean checkout; the kit's extra DRC rules on the same layout
+     - 0.000 (latch), +1.25 (registers)
+     - 0.000
+     - +0.061 (shift, fast)
+     - 0
+     - 0 (deck, 590 rules; with the extra rules, 862; stricter antenna deck,
+       31 rules); LVS clean
+     - 44,002
+     - 5.01
