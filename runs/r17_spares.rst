@@ -76,8 +76,11 @@ Runs that decided
      -
 
 The same frozen check failed on a copy of the record with one pin moved by
-10 um (``fail pins: 1 changes: cancel_i[0]``), and the floorplan check and
-the spare map failed on the layouts above, so each is seen to fail.
+10 um (``fail pins: 1 changes: cancel_i[0]``). The reach items of the
+floorplan check and of the spare map failed on the layouts above, and the
+slack item of the spare map failed in func_A on a copy of the final DEF in
+which only cluster 0 kept its spares (18 registers with less slack than the
+detour, the farthest 1,560 um from it), so each is seen to fail.
 
 Spares
 ------
