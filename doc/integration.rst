@@ -195,6 +195,15 @@ the firmware can lower the receive gain or restart adaptation. Software
 written for release 1.1 (ID 0x5043_0001) must write zero to the unused bits of
 IRQ_ENABLE, or it enables an interrupt that it never clears.
 
+Release 2.1 adds SAT_HOLD, CONTROL[2], and reads ID 0x5043_0003. With
+SAT_HOLD set, a sample whose own output clips updates no tap, so a burst of
+clipping samples leaves the taps where they were instead of biasing them. The
+firmware can set it together with ADAPT in step 3 above; a change takes effect
+from a later slot, as for every bank register. Drivers written for release 2.0
+or earlier must write CONTROL[2] as 0, because they may write ones to the
+unused bits of CONTROL, and with SAT_HOLD at 0 the block behaves as release
+2.0 did.
+
 Scan
 ----
 

@@ -246,14 +246,16 @@ Registers
      - ID
      - RO
      - hclk
-     - 0x5043_0002
-     - Block identifier
+     - 0x5043_0003
+     - Block identifier (0x5043_0002 in release 1.2 and 2.0)
    * - 0x004
      - CONTROL
      - RW
      - hclk
      - 0
-     - [0] ADAPT, taps update. [1] TRACK, tracker loop closed
+     - [0] ADAPT, taps update. [1] TRACK, tracker loop closed. [2]
+       SAT_HOLD, a sample whose own output clips updates no tap (release
+       2.1, see below)
    * - 0x008
      - DELAY
      - RW
@@ -348,6 +350,17 @@ than one transfer are sent together, so the core may never see the first
 alone. After either reset the bank is sent again once both domains are
 released, and the slot in progress finishes with the old bank. A bank whose
 DELAY differs from the one in use restarts the sample pipeline.
+
+SAT_HOLD (CONTROL[2]) is a member of the bank: it crosses and takes effect
+with the rest of it, so a slot uses the SAT_HOLD of the bank that it uses.
+While the core's applied copy is 1, an accepted sample whose own cancelled
+output ``cancel_i`` or ``cancel_q`` clips withholds the tap update that its
+residual drives (the taps of its branch in its slot stay as they are). Only
+the accepted sample's own clip counts: an overrun sample that clips sets
+SATURATED and counts in SATURATIONS as before, but withholds no update, and
+an overrun sample that does not clip lets the update of a clipping accepted
+sample stay withheld. ADAPT still gates every update. The tracker, the
+estimate, the outputs and the status are the same with SAT_HOLD at 1 or 0.
 
 Status bank
 ~~~~~~~~~~~
@@ -530,6 +543,15 @@ RTL, with the same register map and ID as release 1.2. Ports, modes, clocks,
 the clock mux, every other register and every latency are the same in all
 three.
 
+Release 2.1 adds SAT_HOLD, CONTROL[2], and reads ID 0x5043_0003. It is a
+metal-only change of the release 2.0 layout: its base layers, pins, outline
+and clock tree are those of release 2.0, and with SAT_HOLD at 0 every output,
+status bit and tap equals release 2.0's, cycle for cycle. On release 2.0 and
+earlier, CONTROL[2] reads zero and ignores writes.
+
 A driver written for release 1.1 that writes ones to the unused bits of
-IRQ_ENABLE enables SATURATED on release 1.2 and 2.0. Software should write
-zero to unused bits, and enable bit 2 only where ID reads 0x5043_0002.
+IRQ_ENABLE enables SATURATED on release 1.2 and later. A driver written for
+release 2.0 or earlier that writes ones to the unused bits of CONTROL sets
+SAT_HOLD on release 2.1. Software should write zero to unused bits, enable
+IRQ_ENABLE[2] only where ID reads 0x5043_0002 or later, and set CONTROL[2]
+only where ID reads 0x5043_0003 or later.

@@ -183,9 +183,10 @@ cannot clip.
 Update
 ~~~~~~
 
-When the pipeline is active, ``ADAPT`` is set and none of the symbols
-``s[p(n) - 31]`` to ``s[p(n)]`` carries a freeze flag, sample n updates the 32
-taps of branch ``b(n)``::
+When the pipeline is active, ``ADAPT`` is set, none of the symbols
+``s[p(n) - 31]`` to ``s[p(n)]`` carries a freeze flag, and sample n did not
+clip while ``SAT_HOLD`` is set (release 2.1, section Revisions), sample n
+updates the 32 taps of branch ``b(n)``::
 
     C, S   = COS[theta(n)[15:7]], SIN[theta(n)[15:7]]
     u_i    = (r_i*C + r_q*S) >>> 11
@@ -1117,3 +1118,167 @@ cell's place and the clock tree. These scripts have left main, and run records
 r15 and r16 describe the ECO and its sign-off. Release 2.0 has the saturation
 status in the RTL and is laid out afresh at the die, core, pins and pin order
 of release 1.2.
+
+Release 2.1: SAT_HOLD
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 adds ``SAT_HOLD``, bit 2 of ``CONTROL`` (DEUTZIA-PCC interface,
+sections Registers and Configuration bank), and reads ID 0x5043_0003. A
+residual that clipped is not the true error, so the taps that it updates are
+biased towards the clip. With ``SAT_HOLD`` set, an accepted sample whose own
+cancelled output clips updates no tap. The change is made on the routed
+database of release 2.0 in the metal and via layers alone, with its spare
+cells (section Spare cells), and main's RTL and flow stay those of release
+2.0. The RTL, model and testbench changes are patches in ``eco/``, applied to
+a copy of the sources in the build folder, and the patched RTL, written as an
+all-layer design would be, is the reference for the equivalence check.
+
+Timing. ``SAT_HOLD`` is one more bit of the configuration bank: the bus
+register ``u_ahb.control[2]`` (hclk, bus reset), the held copy
+``u_cdc.bank_send[77]`` (hclk, bank-side reset), and the core copies
+``u_cdc.bank_hold[77]`` and ``u_cdc.bank_applied[77]`` (core_clk, core
+reset). It crosses and is applied with the rest of the bank, between slots
+(section Configuration transfer), so it never changes inside a slot.
+
+The clip is taken in cycle 1 of the slot of accepted sample n, from the
+difference register, exactly as the saturation status takes it (section
+Cancellation): the register ``u_canceller.accepted_clipped`` loads on the edge
+that ends cycle 1 when the sample in the difference register is the accepted
+one, and holds otherwise, so an overrun sample neither sets it nor clears it.
+The update is decided in cycle 16 of the slot (32 with one lane), on the edge
+that starts the update reads (section Slot): the update of sample n starts
+only if ``~(SAT_HOLD & accepted_clipped)`` besides the conditions of section
+Update. The next accepted sample reaches the difference register in cycle 1
+of the next slot at the earliest, so the flag that the decision reads is
+always sample n's own. A withheld update leaves every tap of branch ``b(n)``
+as it was; the error, the tracker and the outputs are computed as before.
+
+Patch plan
+^^^^^^^^^^
+
+The functions of the change, each on a spare of the release 2.0 spare map.
+The clusters are those of run record r17: 0 beside the bus slave's read mux,
+3 beside the crossing's core registers, 2 between the crossing and the tap
+updater, and 7 on the way from the canceller to cluster 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 26 64
+
+   * - Cluster
+     - Spare
+     - Function and connections
+   * - 0
+     - spare_0_ahb_flop_1
+     - ``u_ahb.control[2]``, hclk, bus reset (as ``u_ahb.control[1]``); D
+       from spare_0_mux2_1
+   * - 0
+     - spare_0_mux2_1
+     - load mux: A0 ``u_ahb.control[2]``, A1 hwdata[2] after its input
+       buffer, S the CONTROL write enable of bits 1:0
+   * - 0
+     - spare_0_nor2_1, spare_0_inv_1
+     - ID bit 0: the old hrdata[0] term OR the ID read select (read phase
+       and read index 0), into the hrdata[0] port buffer
+   * - 0
+     - spare_0_nand2_1, spare_0_nor2_2
+     - CONTROL read select: read index 1 (low bits 01, bit 2 low) and the
+       read phase with bit 3 low
+   * - 0
+     - spare_0_mux2_2
+     - hrdata[2]: the old term, or ``u_ahb.control[2]`` while CONTROL is
+       read, into the hrdata[2] port buffer
+   * - 2
+     - spare_2_ahb_core_flop_1
+     - ``u_cdc.bank_send[77]``, hclk, bank-side reset (as
+       ``u_cdc.bank_send[76]``); D from spare_2_mux2_1
+   * - 2
+     - spare_2_mux2_1
+     - load mux: A0 ``u_cdc.bank_send[77]``, A1 ``u_ahb.control[2]``, S the
+       bank start of ``u_cdc.bank_send[76]``
+   * - 3
+     - spare_3_core_flop_0
+     - ``u_cdc.bank_hold[77]``, core_clk, core reset; D from spare_3_mux2_1
+   * - 3
+     - spare_3_mux2_1
+     - load mux: A0 ``u_cdc.bank_send[77]``, A1 ``u_cdc.bank_hold[77]``, S
+       the hold select of ``u_cdc.bank_hold[76]`` (1 holds)
+   * - 2
+     - spare_2_core_flop_0
+     - ``u_cdc.bank_applied[77]``, core_clk, core reset; D from
+       spare_7_mux2_2
+   * - 7
+     - spare_7_mux2_2
+     - load mux: A0 ``u_cdc.bank_hold[77]``, A1 ``u_cdc.bank_applied[77]``,
+       S the hold select of ``u_cdc.bank_applied[75]`` (1 holds)
+   * - 7
+     - spare_7_core_flop_0
+     - ``u_canceller.accepted_clipped``, core_clk, core reset; D from
+       spare_7_mux2_1
+   * - 7
+     - spare_7_mux2_1
+     - load mux: A0 ``u_canceller.accepted_clipped``, A1 the saturation
+       event after its buffer, S ``u_canceller.difference_accepted``
+   * - 2
+     - spare_2_inv_1, spare_2_a21oi_1
+     - ADAPT & ~(SAT_HOLD & clipped): the inverter takes ADAPT
+       (``u_cdc.bank_applied[75]``), the a21oi takes ``u_cdc.bank_applied[77]``
+       and ``u_canceller.accepted_clipped`` on A1 and A2 and the inverted
+       ADAPT on B1, and drives the ADAPT input of the update-start gate in
+       place of ADAPT itself
+
+Five flip-flops and twelve gates: 17 of the 660 spares, in four clusters.
+The flip-flops are on their clock's leaves already, and on the reset tree of
+the reference register named in the table, which the ECO stage checks by
+tracing each reset net to its root. Their D pins leave their tie nets; their
+scan inputs and outputs stay on the chains, so the chains keep their
+lengths. The ADAPT gate is placed at cluster 2 because ADAPT, the update-start
+gate and the flip-flops that feed it lie within 400 um of it.
+
+The release 2.0 router ran other nets over spare outputs, which were
+unconnected. The output of spare_1_mux2_1 lies under a scan-enable tree
+wire, and those of spare_1_mux2_2 and spare_2_mux2_2 under signal wires, so
+the applied copy takes its load mux from cluster 7 and the clip flag its
+flip-flop and mux from there, though clusters 1 and 2 are nearer (run record
+r19). The CONTROL read decode takes bit 2 of the read index from the copy
+that the read mux already buffers, because the router found no clean way
+into one load of the first copy with its neighbour's wire held.
+
+Tie nets freed: every input of the 17 cells leaves its tie net, so the tie
+nets 0 to 3 of clusters 0 and 2 and the tie nets 2 and 3 of clusters 3 and 7
+lose loads; each tie cell keeps its other loads.
+
+Nets that the patch adds or changes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - Kind
+     - Count
+     - Nets
+   * - New, driven by a used spare gate
+     - 12
+     - the five load-mux outputs, the ID and CONTROL read terms (four),
+       the two hrdata outputs and the inverted and gated ADAPT
+   * - Flip-flop outputs, renamed after their register and loaded
+     - 5
+     - ``u_ahb.control[2]``, ``u_cdc.bank_send[77]``,
+       ``u_cdc.bank_hold[77]``, ``u_cdc.bank_applied[77]``,
+       ``u_canceller.accepted_clipped``
+   * - Old nets that gain or lose a load
+     - 14
+     - hwdata[2] after its buffer, the CONTROL write enable, the ID read
+       select, three read-index decodes, the two old hrdata terms, the bank
+       start, the two hold selects, ADAPT, the buffered saturation event and
+       ``u_canceller.difference_accepted``
+   * - Tie nets that lose loads
+     - 12
+     - four of cluster 0, four of cluster 2, two of cluster 3, two of
+       cluster 7
+   * - Total
+     - 43
+     - the bound of the ECO configuration's nets_rerouted goal
+
+Every other net keeps its wiring: the ECO stage routes these 43 nets alone,
+with the rest held as fixed shapes (design review R21-01).
