@@ -1276,9 +1276,15 @@ Nets that the patch adds or changes:
      - 12
      - four of cluster 0, four of cluster 2, two of cluster 3, two of
        cluster 7
+   * - Old names of the renamed outputs
+     - 5
+     - the scan-chain nets of the five flip-flops under their spare names,
+       which leave the layout when the nets take their registers' names
    * - Total
-     - 43
+     - 48
      - the bound of the ECO configuration's nets_rerouted goal
 
-Every other net keeps its wiring: the ECO stage routes these 43 nets alone,
-with the rest held as fixed shapes (design review R21-01).
+Every other net keeps its wiring: the ECO stage routes the 43 nets of the
+patch alone, with the rest held as fixed shapes (design review R21-01). The
+frozen check compares nets by name, so it counts a renamed net once under
+each name.

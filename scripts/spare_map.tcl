@@ -214,8 +214,137 @@ if {$mode eq "map"} {
     [format "every standard cell within %.0f um of a cluster round the macros (limit %.0f), farthest %s" $farthest $reach $farthest_cell]
   result spare-share [expr {$spare_count >= 0.01 * $standard && $spare_count <= 0.02 * $standard}] \
     [format "%d spare cells, %.2f%% of %d standard cells (1 to 2%%)" $spare_count [expr {100.0 * $spare_count / $standard}] $standard]
-  result spare-inputs [expr {[llength $untied] == 0 && $unloaded == [dict size $clusters] * 14}] \
-    "[llength $untied] data inputs off a tie net [lrange $untied 0 3], $unloaded gate outputs unloaded"
+  if {![info exists ::env(USED_SPARES)]} {
+    result spare-inputs [expr {[llength $untied] == 0 && $unloaded == [dict size $clusters] * 14}] \
+      "[llength $untied] data inputs off a tie net [lrange $untied 0 3], $unloaded gate outputs unloaded"
+  } else {
+    # after a metal-only change: exactly the listed spares are untied and loaded
+    set listed {}
+    set patch [open $::env(USED_SPARES)]
+    while {[gets $patch line] >= 0} {
+      if {[regexp {^\S+\t(spare_[0-9]+_\S+)\t} $line -> name] && [lsearch -exact $listed $name] < 0} {
+        lappend listed $name
+      }
+    }
+    close $patch
+    set unlisted {}
+    set idle {}
+    set used_cells {}
+    dict for {index members} $clusters {
+      foreach inst $members {
+        set name [$inst getName]
+        set cell [[$inst getMaster] getName]
+        if {[string match sg13g2_tie* $cell]} {
+          continue
+        }
+        set tied 0
+        set free 0
+        set loaded 0
+        foreach iterm [$inst getITerms] {
+          if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+            continue
+          }
+          set pin [[$iterm getMTerm] getName]
+          if {[$iterm isOutputSignal]} {
+            set net [$iterm getNet]
+            set sinks [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+            if {[string match sg13g2_sdf* $cell]} {
+              incr sinks -1
+            }
+            set loaded [expr {$sinks > 0}]
+          } elseif {$pin ni {CLK RESET_B SCD SCE}} {
+            if {[string match spare_*_tie_net_* [net_name $iterm]]} {
+              incr tied
+            } else {
+              incr free
+            }
+          }
+        }
+        set in_use [expr {$free > 0 || $loaded}]
+        if {$in_use} {
+          dict lappend used_cells $cell $name
+        }
+        if {[lsearch -exact $listed $name] >= 0} {
+          if {$tied > 0 || !$loaded} {
+            lappend idle $name
+          }
+        } elseif {$in_use} {
+          lappend unlisted $name
+        }
+      }
+    }
+    set missing {}
+    foreach name $listed {
+      if {[$block findInst $name] eq "NULL"} {
+        lappend missing $name
+      }
+    }
+    set used_count [llength [concat {*}[dict values $used_cells]]]
+    result spare-used [expr {[llength $unlisted] == 0 && [llength $idle] == 0 && [llength $missing] == 0 && $used_count == [llength $listed]}] \
+      "[llength $listed] spares listed, $used_count untied or loaded; in use but not listed [lrange $unlisted 0 3], listed but tied or unloaded [lrange $idle 0 3], not found [lrange $missing 0 3]"
+
+    # reach of each kind of spare that is left, gates by cell and flip-flops by clock and reset
+    set kinds {}
+    set taken {}
+    dict for {index members} $clusters {
+      foreach inst $members {
+        set name [$inst getName]
+        set cell [[$inst getMaster] getName]
+        if {[string match sg13g2_tie* $cell]} {
+          continue
+        }
+        if {[string match sg13g2_sdf* $cell]} {
+          set clock [reset_root [[$inst findITerm CLK] getNet]]
+          set reset [reset_root [[$inst findITerm RESET_B] getNet]]
+          set kind "flip-flop on $clock, reset $reset"
+        } else {
+          set kind $cell
+        }
+        if {[lsearch -exact $listed $name] >= 0} {
+          dict incr taken $kind
+          continue
+        }
+        set box [$inst getBBox]
+        dict lappend kinds $kind [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+      }
+    }
+    set placed {}
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master isFiller] || [string match spare_* [$inst getName]]} {
+        continue
+      }
+      set box [$inst getBBox]
+      lappend placed [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set beyond {}
+    foreach kind [lsort [dict keys $kinds]] {
+      set distances [spare_distances $block [dict get $kinds $kind]]
+      set farthest 0.0
+      set outside 0
+      foreach point $placed {
+        set distance [spare_distance_at $block $distances {*}$point]
+        set farthest [expr {max($farthest, $distance)}]
+        if {$distance > $reach} {
+          incr outside
+        }
+      }
+      puts [format "spare left: %-52s %3d left, farthest cell %4.0f um, %5d cells beyond %.0f um" \
+        $kind [llength [dict get $kinds $kind]] $farthest $outside $reach]
+      if {$farthest > $reach} {
+        lappend beyond $kind
+      }
+    }
+    set gone {}
+    foreach kind [lsort [dict keys $taken]] {
+      if {![dict exists $kinds $kind]} {
+        puts [format "spare left: %-52s   0 left, %d used" $kind [dict get $taken $kind]]
+        lappend gone $kind
+      }
+    }
+    puts "spare left: [llength $beyond] kinds beyond $reach um somewhere: [join $beyond {; }]"
+    puts "spare left: [llength $gone] kinds all used: [join $gone {; }]"
+  }
   result spare-clock-leaves [expr {[llength $off_tree] == 0}] \
     "[llength $off_tree] spare flip-flops not on a clock tree buffer [lrange $off_tree 0 3]"
 } else {
