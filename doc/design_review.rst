@@ -405,7 +405,8 @@ layout of run record r17. The case of the status bank worked as planned.
      - low
      - The section asks for such a wire to climb to the highest free metal
        next to the gate.
-     - Not covered by a check until a metal-only change is made.
+     - Sign-off antenna and ``make antenna-strict CHECK=eco`` on the release
+       2.1 GDS, the first metal-only change (R21-07, run record r19).
    * - SP-8
      - The text gave clusters of one flip-flop of each strength and rows of
        40 um, where the layout had two sdfrbpq_1 in mixed clusters and rows
@@ -414,3 +415,153 @@ layout of run record r17. The case of the status bank worked as planned.
      - The text follows the layout, and an OR-AND term is made of a NOR and
        a NAND.
      - Text only.
+
+Release 2.1
+-----------
+
+The SAT_HOLD change and its patch plan (DEUTZIA-PCC specification, section
+Revisions) were read before the layout by a reviewer who had not worked on
+them, with the routed release 2.0 netlist, its spare map and the ECO stage's
+scripts at hand. The findings R21-01 to R21-04 were known before that
+reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R21-01
+     - The router's incremental mode rips up and moves neighbouring nets and
+       the clock trunks to clear its own violations, whatever their wire
+       type or dont_touch, so a metal-only change would rewire nets that the
+       patch never names.
+     - high
+     - The ECO stage routes the patch's nets in a session of their own, in
+       which every other net's wiring is held as fixed special shapes, and
+       splices only their wiring into the edited layout.
+     - The frozen check's nets_rerouted figure against the plan's 48 nets,
+       and base_layers with the power grid's top metals (run record r19).
+   * - R21-02
+     - The spare map of release 2.0 counts every untied input as a fault, so
+       on release 2.1 it either fails on the used spares or, relaxed, cannot
+       tell a used spare from one that the patch forgot to tie off or
+       connect.
+     - medium
+     - With the patch's table, the spare map expects exactly the listed
+       spares to be untied and loaded, and recomputes the reach of each kind
+       of spare that is left, gates by cell and flip-flops by clock and
+       reset.
+     - ``make spare-map CHECK=eco``, and ``make spare-map-bad``, which drops
+       one used spare from the list and must fail (run record r19).
+   * - R21-03
+     - An overrun sample is cancelled and can clip, setting SATURATED. If the
+       clip flag followed every cancelled sample, a clipping overrun would
+       withhold the update of a clean accepted sample, and a clean overrun
+       would release a withheld one.
+     - medium
+     - The flag loads only when the sample in the difference register is the
+       accepted one and holds through overruns.
+     - Testbench runs of clipping overruns at offsets 1 to 15 behind clean
+       accepted samples and clean overruns behind clipping ones.
+   * - R21-04
+     - A release 2.0 driver that writes ones to the unused bits of CONTROL
+       sets SAT_HOLD on release 2.1 and changes how the taps adapt.
+     - low
+     - The interface and the integration notes tell drivers to write
+       CONTROL[2] as 0 unless ID reads 0x5043_0003 or later.
+     - Text only.
+   * - R21-05
+     - The held wiring was read with the path iterator, which skips the
+       patches (RECT) of the DEF wiring, about 49,700 on 26,750 nets. The
+       router never saw them: it reported no violation, while the spliced
+       layout had a Metal3 short between hwdata[2] and
+       ``u_ahb.read_index[3]`` and six Metal2 gaps of 0.175 um against 0.21.
+     - high
+     - The patches are read from the DEF and held as well. The ECO stage
+       checks the spliced layout again with the router's checker over the
+       box of every routed net, and fails on any violation.
+     - ``eco drc: 0 violations`` in the ECO stage's log; sign-off routing and
+       DRC (run record r19).
+   * - R21-06
+     - The plan bounded nets_rerouted at 43, but the frozen check compares
+       nets by name and counts each renamed flip-flop output under its old
+       name as well: 48.
+     - medium
+     - The plan counts the five old names, and the bound is 48.
+     - Sign-off goals, nets_rerouted (run record r19).
+   * - R21-07
+     - The saturation event's new branch into the clip flag's load mux broke
+       the antenna rule on Metal3 (ratio 256, at most 200), and a metal-only
+       change can add no diode.
+     - high
+     - The ECO stage lets the global router put jumpers where a wire would
+       break the rule, and fails if the router's antenna check finds any
+       violation after detailed routing.
+     - Sign-off antenna and ``make antenna-strict CHECK=eco`` on the ECO GDS
+       (run record r19). The jumper step found nothing to do on the final
+       route, whose wires pass by themselves.
+   * - R21-08
+     - The interface said that the tracker, the estimate, the outputs and
+       the status were the same with SAT_HOLD at 1 or 0, and that with
+       SAT_HOLD at 0 every output equals release 2.0's. After a withheld
+       update the taps differ, and so does everything that they feed; ID
+       and CONTROL read data differ in any case.
+     - medium
+     - The interface limits the statement to the slot of the withheld
+       update and excepts the ID and CONTROL reads; the specification's
+       Update section names the applied copy of SAT_HOLD.
+     - Testbench runs of a saturating workload with SAT_HOLD on and off,
+       against the model.
+   * - R21-09
+     - The release 2.0 text told drivers to enable IRQ_ENABLE[2] only where
+       ID reads 0x5043_0002, so a driver that tests the ID for equality
+       leaves the interrupt off on release 2.1 or rejects the block.
+     - low
+     - The interface defines the low half of ID as a revision to compare
+       with greater than or equal.
+     - Text only.
+   * - R21-10
+     - A bank bit needs four flip-flops on three resets and four load muxes.
+       Release 2.0 has one hclk spare on the bank-side reset, now used, so a
+       second bank bit cannot be made in metal. Cluster 0 has no mux left,
+       and the muxes of cluster 1 cannot be reached (R21-11).
+     - medium
+     - Left for the next all-layer revision: kits for one bank bit each in
+       the clusters of the bus slave and the crossing (specification,
+       section Spare cells).
+     - ``make spare-map CHECK=eco`` lists the kinds that are used up or out
+       of reach.
+   * - R21-11
+     - Spare outputs were unconnected, so the release 2.0 router ran other
+       wires over them: the outputs of spare_1_mux2_1, spare_1_mux2_2 and
+       spare_2_mux2_2 could not be reached with the neighbours held, and the
+       change had to take its muxes from cluster 7. The spare map still
+       counts those three as free.
+     - medium
+     - Left for the next all-layer revision: a keep-out or a stub over each
+       spare output, and a spare-map item that every output has a free
+       access point.
+     - Not covered by a check; run record r19 names the three spares.
+   * - R21-12
+     - The splice accepted a changed net with no wiring if its DEF entry
+       took one line, so an unrouted two-pin net would have passed to the
+       final stage as an open.
+     - low
+     - The splice requires wiring for every changed net with two or more
+       pins.
+     - Seen to fail on a routed DEF with one net's wiring removed (run
+       record r19).
+   * - R21-13
+     - Held clock wires kept only the LEF's spacing from the new wires, not
+       their non-default rule's: hrdata[0]'s new branch ran 0.22 um from a
+       queue clock on Metal3, and the CONTROL write enable 0.28 um from the
+       hclk tree on Metal4, where the rule asks for 0.44.
+     - low
+     - Each held wire under a non-default rule carries a blockage grown by
+       the rule's extra spacing.
+     - The ECO stage's log counts the blockages; sign-off routing holds only
+       the LEF's spacing, so the rule's is not checked after the stage.

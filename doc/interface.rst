@@ -359,8 +359,10 @@ residual drives (the taps of its branch in its slot stay as they are). Only
 the accepted sample's own clip counts: an overrun sample that clips sets
 SATURATED and counts in SATURATIONS as before, but withholds no update, and
 an overrun sample that does not clip lets the update of a clipping accepted
-sample stay withheld. ADAPT still gates every update. The tracker, the
-estimate, the outputs and the status are the same with SAT_HOLD at 1 or 0.
+sample stay withheld. ADAPT still gates every update. In the slot of a
+withheld update the error, the tracker, the estimate, the outputs and the
+status are computed as with SAT_HOLD at 0. Later slots differ, because the
+taps that they use differ.
 
 Status bank
 ~~~~~~~~~~~
@@ -546,8 +548,15 @@ three.
 Release 2.1 adds SAT_HOLD, CONTROL[2], and reads ID 0x5043_0003. It is a
 metal-only change of the release 2.0 layout: its base layers, pins, outline
 and clock tree are those of release 2.0, and with SAT_HOLD at 0 every output,
-status bit and tap equals release 2.0's, cycle for cycle. On release 2.0 and
-earlier, CONTROL[2] reads zero and ignores writes.
+status bit and tap equals release 2.0's, cycle for cycle, except the ID and
+CONTROL read data. On release 2.0 and earlier, CONTROL[2] reads zero and
+ignores writes.
+
+The low half of ID is the revision, and a later revision keeps every
+register and field of an earlier one. Software should compare it with
+greater than or equal: a driver that requires ID 0x5043_0002 exactly, as the
+text of release 2.0 could be read, rejects release 2.1 or leaves its
+saturation interrupt off.
 
 A driver written for release 1.1 that writes ones to the unused bits of
 IRQ_ENABLE enables SATURATED on release 1.2 and later. A driver written for

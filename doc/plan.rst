@@ -184,9 +184,10 @@ Update
 ~~~~~~
 
 When the pipeline is active, ``ADAPT`` is set, none of the symbols
-``s[p(n) - 31]`` to ``s[p(n)]`` carries a freeze flag, and sample n did not
-clip while ``SAT_HOLD`` is set (release 2.1, section Revisions), sample n
-updates the 32 taps of branch ``b(n)``::
+``s[p(n) - 31]`` to ``s[p(n)]`` carries a freeze flag, and either ``SAT_HOLD``
+(the copy applied in the slot of sample n) is clear or sample n did not clip
+(release 2.1, section Revisions), sample n updates the 32 taps of branch
+``b(n)``::
 
     C, S   = COS[theta(n)[15:7]], SIN[theta(n)[15:7]]
     u_i    = (r_i*C + r_q*S) >>> 11
@@ -1076,6 +1077,51 @@ chain neighbours. It also checks the reach and the slack rule above. The
 floorplan check counts the clusters, the cells of each against the mix, the
 share of the standard cells and the keep-outs.
 
+After release 2.1
+~~~~~~~~~~~~~~~~~
+
+Release 2.1 used 17 spares in clusters 0, 2, 3 and 7 (section Revisions).
+``make spare-map CHECK=eco`` on its layout finds exactly those untied and
+loaded, and measures the reach of each kind that is left from the clusters
+that still hold one:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 12 44
+
+   * - Kind
+     - Left
+     - Reach
+   * - each gate of the mix
+     - 29 to 33
+     - every standard cell within 440 um
+   * - flip-flop on core_clk, core reset
+     - 56
+     - every standard cell within 440 um
+   * - flip-flop on hclk, bus reset
+     - 4
+     - clusters 1, 6, 7 and 20
+   * - flip-flop on hclk, handshake reset
+     - 1
+     - cluster 3
+   * - flip-flop on hclk, bank-side reset
+     - 0
+     - none
+
+The next all-layer revision must close these gaps (design review R21-10 and
+R21-11):
+
+- A new bank bit takes four flip-flops on three resets and four load muxes,
+  not one flip-flop and one mux as the mix assumed. The clusters of the bus
+  slave and the crossing need such a kit each, with at least two hclk
+  flip-flops on the bank-side reset and two on the handshake reset.
+- Spare outputs were left unconnected, and the router ran other wires over
+  three of the six mux outputs in clusters 1 and 2, which the change could
+  then not reach with every other wire held. Each spare output needs a
+  keep-out or a short stub that holds its access point free, and the spare
+  map an item that finds an output with no free access. The reach above
+  still counts those three muxes.
+
 Size
 ----
 
@@ -1151,7 +1197,8 @@ only if ``~(SAT_HOLD & accepted_clipped)`` besides the conditions of section
 Update. The next accepted sample reaches the difference register in cycle 1
 of the next slot at the earliest, so the flag that the decision reads is
 always sample n's own. A withheld update leaves every tap of branch ``b(n)``
-as it was; the error, the tracker and the outputs are computed as before.
+as it was. In that slot the error, the tracker and the outputs are computed
+as with ``SAT_HOLD`` clear; later slots use the taps that were not updated.
 
 Patch plan
 ^^^^^^^^^^

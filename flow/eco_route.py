@@ -47,6 +47,7 @@ if missing:
 layers = {layer.getName(): layer for layer in block.getTech().getLayers()}
 held = 0
 shapes = 0
+blockages = 0
 for net in block.getNets():
     if net.isSpecial() or net.getName() in routed:
         continue
@@ -69,6 +70,18 @@ for net in block.getNets():
                 odb.dbSBox_create(swire, shape.getTechLayer(), shape.xMin(), shape.yMin(),
                                   shape.xMax(), shape.yMax(), "NONE")
             shapes += 1
+    # a wire under a non-default rule keeps that rule's spacing from new wires
+    rule = net.getNonDefaultRule()
+    if rule is not None:
+        for box in swire.getWires():
+            layer = box.getTechLayer()
+            if box.isVia() or layer is None or rule.getLayerRule(layer) is None:
+                continue
+            grow = max(0, rule.getLayerRule(layer).getSpacing() - layer.getSpacing())
+            if grow > 0:
+                odb.dbObstruction_create(block, layer, box.xMin() - grow, box.yMin() - grow,
+                                         box.xMax() + grow, box.yMax() + grow)
+                blockages += 1
     for layer, x1, y1, x2, y2 in patches.get(net.getName(), []):
         odb.dbSBox_create(swire, layers[layer], x1, y1, x2, y2, "NONE")
         shapes += 1
@@ -76,7 +89,7 @@ for net in block.getNets():
     net.setSpecial()
     net.setWildConnected()
     held += 1
-print(f"eco route: {held} nets held as {shapes} fixed shapes, {len(routed)} nets to route")
+print(f"eco route: {held} nets held as {shapes} fixed shapes, {blockages} blockages for their non-default spacing, {len(routed)} nets to route")
 
 threads = os.environ.get("NUM_CORES", "8")
 design.evalTclString(f"set_thread_count {threads}")

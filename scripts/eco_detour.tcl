@@ -42,18 +42,30 @@ proc pin_name { iterm } {
 }
 
 set used {}
+set rewired {}
 set patch [open $::env(USED_SPARES)]
 while {[gets $patch line] >= 0} {
+  if {[regexp {^connect\t(\S+)\t(\S+)\t} $line -> name pin] && ![string match spare_* $name]} {
+    lappend rewired $name/$pin
+  }
   if {[regexp {^\S+\t(spare_[0-9]+_\S+)\t} $line -> name] && [lsearch -exact $used $name] < 0} {
     lappend used $name
   }
 }
 close $patch
 
+# the old pins that the change rewires, timed alike on either layout
+foreach pin $rewired {
+  puts [format "eco detour: setup slack at %-16s %.3f ns" $pin [get_property [get_pins $pin] slack_max]]
+}
+if {[info exists ::env(REWIRED_ONLY)]} {
+  exit 0
+}
+
 # The detour of a spare gate is the time from its inputs' drivers to its farthest
 # load; that of a flip-flop, from its clock pin to its farthest load. Distance is
 # the longest straight Manhattan distance from the spare to a cell on its nets.
-puts [format "%-26s %-18s %8s %10s %10s %10s" spare cell d_um detour_ns bound_ns margin_ns]
+puts [format "%-26s %-18s %8s %10s %10s %10s %10s" spare cell d_um detour_ns bound_ns margin_ns slack_ns]
 set worst 1e9
 foreach name $used {
   set inst [$block findInst $name]
@@ -109,6 +121,15 @@ foreach name $used {
   set detour [expr {$end - $start}]
   set margin [expr {[bound $distance] - $detour}]
   set worst [expr {min($worst, $margin)}]
-  puts [format "%-26s %-18s %8.0f %10.3f %10.3f %10.3f" $name $cell $distance $detour [bound $distance] $margin]
+
+  # setup slack of the worst path through the spare (into D for a flip-flop)
+  set through [expr {$flop ? "$name/D" : [pin_name [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]]}]
+  set slack [get_property [get_pins $through] slack_max]
+  if {$flop} {
+    foreach pin [list $name/Q] {
+      set slack [expr {min($slack, [get_property [get_pins $pin] slack_max])}]
+    }
+  }
+  puts [format "%-26s %-18s %8.0f %10.3f %10.3f %10.3f %10.3f" $name $cell $distance $detour [bound $distance] $margin $slack]
 }
 puts [format "eco detour: %d spares at slow in %s, smallest margin to Delta(d) %.3f ns" [llength $used] $::env(MODE) $worst]

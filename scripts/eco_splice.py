@@ -49,7 +49,8 @@ def main():
     for name in changed:
         if name not in old_nets or name not in new_nets:
             sys.exit(f"eco splice: net {name} is missing")
-        if not any("ROUTED" in line for line in new_nets[name]) and len(new_nets[name]) > 1:
+        text = "".join(new_nets[name])
+        if len(re.findall(r"\( \S+ \S+ \)", text.split("+")[0])) >= 2 and "ROUTED" not in text:
             sys.exit(f"eco splice: net {name} has no wiring")
         old_nets[name] = new_nets[name]
 

@@ -304,8 +304,7 @@ if {$mode eq "map"} {
           dict incr taken $kind
           continue
         }
-        set box [$inst getBBox]
-        dict lappend kinds $kind [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+        dict lappend kinds $kind [dict get $centres $index]
       }
     }
     set placed {}
@@ -319,7 +318,7 @@ if {$mode eq "map"} {
     }
     set beyond {}
     foreach kind [lsort [dict keys $kinds]] {
-      set distances [spare_distances $block [dict get $kinds $kind]]
+      set distances [spare_distances $block [lsort -unique [dict get $kinds $kind]]]
       set farthest 0.0
       set outside 0
       foreach point $placed {
@@ -331,6 +330,11 @@ if {$mode eq "map"} {
       }
       puts [format "spare left: %-52s %3d left, farthest cell %4.0f um, %5d cells beyond %.0f um" \
         $kind [llength [dict get $kinds $kind]] $farthest $outside $reach]
+      # hclk logic lies only round the bus slave and the crossing, so the reach of an
+      # hclk spare over every cell says little and is printed, not listed
+      if {[string match "flip-flop*" $kind] && ![string match "*u_core_select*" $kind]} {
+        continue
+      }
       if {$farthest > $reach} {
         lappend beyond $kind
       }
