@@ -210,7 +210,7 @@ mask-list: $(SIGNOFF_RESULTS)/final.def $(ECO_SIGNOFF)/final.def
 .PHONY: eco-image
 eco-image: $(ECO_SIGNOFF)/final.def
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< USED_SPARES=eco/spare_patch.tsv ROUTED_NETS=$(ECO_LAYOUT)/routed_nets.txt \
-	  IMAGE=$(ECO)/eco_region.png IMAGE_WIDTH=900 openroad -exit -no_splash scripts/eco_image.tcl
+	  IMAGE=$(ECO)/eco_region.png IMAGE_WIDTH=700 openroad -exit -no_splash scripts/eco_image.tcl
 
 .PHONY: eco-layout eco
 eco-layout: $(ECO_RESULTS)/6_1_fill.odb

@@ -381,7 +381,9 @@ later sets it again. A read that follows a W1C write by less than the bound in
 OVERRUNS and SATURATIONS are cleared only by a core reset, and once at 0xFFFF
 each stays there. A core reset also clears the sticky bits in the core. Either
 reset clears the hclk copy of the whole status bank once it reaches hclk, so
-``irq`` falls one hclk cycle later and STATUS, OVERRUNS and SATURATIONS answer
+``irq`` falls on the first rising hclk edge after the reset is asserted (an
+edge at the very instant of the assertion may go either way) and STATUS,
+OVERRUNS and SATURATIONS answer
 ERROR until the status sent after the first bank arrives. An AHB reset clears
 IRQ_ENABLE and leaves the core's sticky bits and counts as they are, and the
 status sent after the bank that follows the reset brings them back to hclk. A
@@ -389,7 +391,10 @@ W1C of bit 4 whose bank request no core edge has taken when hresetn falls is
 lost, because the reset drops the request. Once a core edge has taken the
 request the bank is on its way, and the core still takes it and clears the
 bit. The request is asynchronous to the core clock, so within a core cycle of
-its rise either outcome can occur.
+its rise either outcome can occur. The request of a W1C rises on the first
+hclk edge after its data phase, or behind a transfer in flight on the hclk
+edge after that transfer's handshake is back at idle (`Crossing
+latencies`_).
 
 Clock select
 ~~~~~~~~~~~~
