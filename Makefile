@@ -169,7 +169,7 @@ MACRO_LEFS = $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 ECO_THREADS = 4
 ECO_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(PROJECT_ROOT)/flow MACRO_LEFS="$(MACRO_LEFS)" ECO_DIR=$(ECO_LAYOUT) NUM_CORES=$(ECO_THREADS)
 
-$(eval $(call stamp,eco_layout,$(RESULTS)/6_final.odb eco/spare_patch.tsv flow/eco_spares.tcl flow/eco_route.py flow/eco_drc.tcl flow/eco_database.tcl flow/global_route.tcl scripts/eco_splice.py))
+$(eval $(call stamp,eco_layout,$(RESULTS)/6_final.odb eco/spare_patch.tsv flow/eco_spares.tcl flow/eco_route.tcl flow/eco_drc.tcl flow/eco_database.tcl flow/global_route.tcl scripts/eco_splice.py))
 $(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/eco_layout.md5
 	rm -rf $(ECO_LAYOUT)
 	mkdir -p $(ECO_LAYOUT) $(ECO_RESULTS) $(ECO_LOGS)
@@ -177,11 +177,11 @@ $(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/eco_layout.md5
 	  $(PNR_EXE) -exit -no_splash flow/eco_spares.tcl > $(ECO_LOGS)/6_0_eco_edit.log 2>&1 \
 	  || (tail -20 $(ECO_LOGS)/6_0_eco_edit.log; exit 1)
 	grep '^eco: ' $(ECO_LOGS)/6_0_eco_edit.log
-	$(ECO_ENV) openroad -python -no_splash -exit flow/eco_route.py > $(ECO_LOGS)/6_0_eco_route.log 2>&1 \
+	$(ECO_ENV) openroad -exit -no_splash flow/eco_route.tcl > $(ECO_LOGS)/6_0_eco_route.log 2>&1 \
 	  || (tail -20 $(ECO_LOGS)/6_0_eco_route.log; exit 1)
 	grep -E '^eco route|DRT-0199' $(ECO_LOGS)/6_0_eco_route.log
 	scripts/eco_splice.py $(ECO_LAYOUT)/edited.def $(ECO_LAYOUT)/routed.def $(ECO_LAYOUT)/routed_nets.txt $(ECO_LAYOUT)/eco.def
-	$(ECO_ENV) openroad -exit -no_splash flow/eco_drc.tcl > $(ECO_LOGS)/6_0_eco_drc.log 2>&1 \
+	$(ECO_ENV) $(PNR_EXE) -exit -no_splash flow/eco_drc.tcl > $(ECO_LOGS)/6_0_eco_drc.log 2>&1 \
 	  || (tail -20 $(ECO_LOGS)/6_0_eco_drc.log; exit 1)
 	grep '^eco drc' $(ECO_LOGS)/6_0_eco_drc.log
 	$(ECO_ENV) ECO_DEF=$(ECO_LAYOUT)/eco.def ECO_ODB=$@ $(PNR_EXE) -exit -no_splash flow/eco_database.tcl \

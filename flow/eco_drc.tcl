@@ -27,8 +27,8 @@ close $routed
 set xs [lsort -integer $xs]
 set ys [lsort -integer $ys]
 set margin 20000
-drt::check_drc_cmd $::env(ECO_DIR)/eco_drc.rpt [expr {[lindex $xs 0] - $margin}] [expr {[lindex $ys 0] - $margin}] \
-  [expr {[lindex $xs end] + $margin}] [expr {[lindex $ys end] + $margin}] eco
+drt::check_drc -output_file $::env(ECO_DIR)/eco_drc.rpt -box [list [expr {[lindex $xs 0] - $margin}] \
+  [expr {[lindex $ys 0] - $margin}] [expr {[lindex $xs end] + $margin}] [expr {[lindex $ys end] + $margin}]]
 set violations 0
 if {[file exists $::env(ECO_DIR)/eco_drc.rpt]} {
   set report [open $::env(ECO_DIR)/eco_drc.rpt]
