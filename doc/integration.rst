@@ -246,6 +246,21 @@ that tree, and the cells before and after it on its scan chain. A change
 cuts an input from its tie net and connects it to the logic, and must keep
 every chain whole.
 
+Release 2.1
+-----------
+
+Release 2.1 changes only metal and via layers of release 2.0: its cells,
+their places, the fill, the pins, the outline, the clock tree and the power
+grid's TopMetal1 and TopMetal2 are those of release 2.0. A chip that holds
+release 2.0 takes it by new masks for Metal1 to Metal5 and Via1 to Via4
+(nine layers, ``make mask-list``); Metal1 changes only by the landing pads of
+new and removed Via1 cuts. The views are written again from the release 2.1
+database (``make views CHECK=eco``). Its LEF abstract equals release 2.0's
+line for line once the lines are sorted. The timing models differ where the
+change lengthens a port's path: the data of hrdata[0] and hrdata[2] leave up
+to 0.2 ns later at slow (run record r19). Its spare table marks the 17 spares that the
+change used: their inputs are no longer on tie nets.
+
 Hand-off views
 --------------
 

@@ -1221,8 +1221,8 @@ updater, and 7 on the way from the canceller to cluster 2.
        from spare_0_mux2_1
    * - 0
      - spare_0_mux2_1
-     - load mux: A0 ``u_ahb.control[2]``, A1 hwdata[2] after its input
-       buffer, S the CONTROL write enable of bits 1:0
+     - load mux: A0 ``u_ahb.control[2]``, A1 hwdata[2] after the bus
+       slave's fanout buffer, S the CONTROL write enable of bits 1:0
    * - 0
      - spare_0_nor2_1, spare_0_inv_1
      - ID bit 0: the old hrdata[0] term OR the ID read select (read phase
@@ -1289,7 +1289,11 @@ the applied copy takes its load mux from cluster 7 and the clip flag its
 flip-flop and mux from there, though clusters 1 and 2 are nearer (run record
 r19). The CONTROL read decode takes bit 2 of the read index from the copy
 that the read mux already buffers, because the router found no clean way
-into one load of the first copy with its neighbour's wire held.
+into one load of the first copy with its neighbour's wire held. Every bus tap
+is taken on the bus slave's side of the port buffers: hwdata[2] from the
+fanout buffer beside the slave, not from the input buffer, which stands in
+the clock mux group at the foot of the south gap, and hrdata[0] and hrdata[2]
+at the inputs of their port buffers.
 
 Tie nets freed: every input of the 17 cells leaves its tie net, so the tie
 nets 0 to 3 of clusters 0 and 2 and the tie nets 2 and 3 of clusters 3 and 7
@@ -1315,7 +1319,7 @@ Nets that the patch adds or changes:
        ``u_canceller.accepted_clipped``
    * - Old nets that gain or lose a load
      - 14
-     - hwdata[2] after its buffer, the CONTROL write enable, the ID read
+     - hwdata[2] after its fanout buffer, the CONTROL write enable, the ID read
        select, three read-index decodes, the two old hrdata terms, the bank
        start, the two hold selects, ADAPT, the buffered saturation event and
        ``u_canceller.difference_accepted``

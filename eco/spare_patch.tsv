@@ -5,7 +5,7 @@
 flop	spare_0_ahb_flop_1	-	u_ahb.control[1]$_DFFE_PP0P_
 rename	spare_0_ahb_flop_1	Q	u_ahb.control[2]
 connect	spare_0_mux2_1	A0	u_ahb.control[2]
-connect	spare_0_mux2_1	A1	net3947
+connect	spare_0_mux2_1	A1	net4071
 connect	spare_0_mux2_1	S	_01304_
 connect	spare_0_mux2_1	X	eco_control_load
 connect	spare_0_ahb_flop_1	D	eco_control_load

@@ -218,3 +218,14 @@ the placed design.
        31 rules); LVS clean
      - 44,002
      - 5.01
+   * - :doc:`r19_eco`
+     - 391e71e
+     - release 2.1: SAT_HOLD on 17 spares of the release 2.0 database, 43
+       nets routed again with every other wire held
+     - 0.000 (latch), +1.25 (registers)
+     - 0.000
+     - +0.061 (shift, fast)
+     - 0
+     - 0 (router's checker over the change; deck in run record r20)
+     - 44,002
+     - 5.01
