@@ -8,7 +8,7 @@ section Revisions). ``make`` still rebuilds release 2.0 as before; ``make
 eco`` applies the patch table ``eco/spare_patch.tsv`` to its final database
 and routes the changed nets. The layout described here is the one that
 ``make eco`` builds from the committed files, on 4 threads for the routing
-session, in about 8 minutes.
+session, in about 3 minutes with the final stage.
 
 .. image:: r19_eco_region.png
    :width: 640
@@ -18,8 +18,7 @@ The picture (``make eco-image``) shows the used spares in red and the 43
 nets that were routed again in magenta, over the routed layout between the
 crossing (right) and the tracker (left). Clusters 0 and 3 sit beside the
 bus slave and the crossing, cluster 2 in the middle and cluster 7 on the
-left. The long nets leave the picture: hwdata[2] to its port buffer at the
-south edge and the saturation event to the canceller in the west.
+left. The saturation event leaves the picture to the canceller in the west.
 
 Stage
 -----
@@ -46,10 +45,10 @@ The stage has four steps, each with its log in the flow's log folder:
 ::
 
    eco: 17 spares used, 3 other cells rewired (output4030, output4052, _32165_), 43 nets to route
-   eco route: 44172 nets held as 746423 fixed shapes, 1622 blockages for their non-default spacing, 43 nets to route
+   eco route: 44172 nets held as 746469 fixed shapes, 1622 blockages for their non-default spacing, 43 nets to route
    eco route: 0 violations after detailed routing, 0 antenna violations
    eco splice: 43 nets routed again, 45062 nets kept, 0 vias added
-   eco drc: 0 violations over 839 x 1268 um
+   eco drc: 0 violations over 770 x 636 um
 
 Runs that decided
 -----------------
@@ -102,7 +101,18 @@ Runs that decided
    * - Review findings R21-12 and R21-13
      - clean, but new wires ran 0.22 um from a queue clock and 0.28 um from
        the hclk tree, where their non-default rule asks for 0.44 um
-     - blockages for the rule's extra spacing; the layout of this record
+     - blockages for the rule's extra spacing
+   * - The same in the router's own Tcl session
+     - 3,804 violations after no round of repair, then no DEF (the tools
+       folder gives the log)
+     - the session runs in OpenROAD, whose route equals the earlier one
+       byte for byte
+   * - hwdata[2] taken from its input buffer
+     - clean, but the input buffer stands in the clock mux group at the foot
+       of the south gap, so the whole hwdata[2] net, 790 um up the gap, was
+       routed again beside the mux
+     - hwdata[2] from the fanout buffer beside the bus slave; the layout of
+       this record
 
 The new check of the spliced layout failed on a copy with one segment of a
 neighbour's wire added to a new net (``eco drc: 3 violations``, a Metal2
@@ -136,7 +146,7 @@ The other 45,062 nets of the final DEF equal release 2.0's, text for text.
    gds xor: 9 of 34 layers differ: Metal1.drawing (8/0), Metal2.drawing (10/0), Via1.drawing (19/0), Via2.drawing (29/0), Metal3.drawing (30/0), Via3.drawing (49/0), Metal4.drawing (50/0), Via4.drawing (66/0), Metal5.drawing (67/0)
 
 Metal1 changes only by the landing pads of the new and removed Via1 cuts
-(27 polygons, 0.35 um\ :sup:`2`). Every base layer, the pin and text
+(30 polygons, 0.35 um\ :sup:`2`). Every base layer, the pin and text
 layers and the two top metals of the grid are unchanged, so the revision
 takes nine masks.
 
@@ -174,10 +184,10 @@ on each layout):
      - Release 2.1
    * - hrdata[0] port buffer input
      - +5.587
-     - +5.410
+     - +5.344
    * - hrdata[2] port buffer input
      - +6.021
-     - +5.830
+     - +5.840
    * - ADAPT input of the update-start gate
      - +4.903
      - +4.092
@@ -207,39 +217,39 @@ Spare cells). The bound is a fit to the Liberty tables for d from 200 to
      - Setup slack through it (ns)
    * - spare_0_ahb_flop_1
      - 314
-     - 0.680
+     - 0.682
      - 1.283
-     - 7.303
+     - 7.276
    * - spare_0_mux2_1
-     - 1,010
-     - 0.539
-     - 4.039
-     - 8.160
+     - 327
+     - 0.310
+     - 1.333
+     - 8.082
    * - spare_0_nor2_1
      - 77
-     - 0.164
+     - 0.166
      - 0.345
-     - 5.410
+     - 5.344
    * - spare_0_inv_1
      - 263
-     - 0.283
+     - 0.327
      - 1.083
-     - 5.410
+     - 5.344
    * - spare_0_nand2_1
      - 93
-     - 0.202
+     - 0.207
      - 0.406
-     - 6.553
+     - 6.515
    * - spare_0_nor2_2
      - 82
-     - 0.152
+     - 0.153
      - 0.366
-     - 6.553
+     - 6.515
    * - spare_0_mux2_2
      - 332
-     - 0.428
+     - 0.438
      - 1.353
-     - 5.830
+     - 5.840
    * - spare_2_ahb_core_flop_1
      - 235
      - 0.569
@@ -252,14 +262,14 @@ Spare cells). The bound is a fit to the Liberty tables for d from 200 to
      - 16.258
    * - spare_3_core_flop_0
      - 434
-     - 0.618
+     - 0.617
      - 1.757
-     - 8.760
+     - 8.761
    * - spare_3_mux2_1
      - 428
      - 0.288
      - 1.735
-     - 8.760
+     - 8.761
    * - spare_2_core_flop_0
      - 196
      - 0.602
@@ -269,7 +279,7 @@ Spare cells). The bound is a fit to the Liberty tables for d from 200 to
      - 434
      - 0.457
      - 1.757
-     - 5.454
+     - 5.455
    * - spare_7_core_flop_0
      - 183
      - 0.534
@@ -279,7 +289,7 @@ Spare cells). The bound is a fit to the Liberty tables for d from 200 to
      - 487
      - 0.425
      - 1.969
-     - 8.744
+     - 8.745
    * - spare_2_inv_1
      - 232
      - 0.120
@@ -291,10 +301,8 @@ Spare cells). The bound is a fit to the Liberty tables for d from 200 to
      - 1.542
      - 4.092
 
-Every detour is within its bound, the closest by 0.181 ns (spare_0_nor2_1
-at 77 um, below the fit's range). spare_0_mux2_1 takes hwdata[2] from its
-input buffer at the die's south edge, 1,010 um away, on a driver that the
-bound does not assume.
+Every detour is within its bound, the closest by 0.179 ns (spare_0_nor2_1
+at 77 um, below the fit's range).
 
 Spares that are left
 --------------------

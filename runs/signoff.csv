@@ -15,3 +15,19 @@ deutzia_pcc,setup_slack_ns,0
 deutzia_pcc,synth_cells,34538
 deutzia_pcc,timed_endpoints,52607
 deutzia_pcc,wire_length_um,3.46783e+06
+deutzia_pcc_eco,bench_cycles_per_sample,34
+deutzia_pcc_eco,bench_latency_cycles,3
+deutzia_pcc_eco,bench_overruns,0
+deutzia_pcc_eco,cell_area_um2,771053
+deutzia_pcc_eco,core_area_um2,8.75547e+06
+deutzia_pcc_eco,die_area_um2,9.018e+06
+deutzia_pcc_eco,excepted_endpoints,12102
+deutzia_pcc_eco,exceptions,14
+deutzia_pcc_eco,hold_slack_ns,0.061004
+deutzia_pcc_eco,max_delays_ns,102.805
+deutzia_pcc_eco,period_ns,11.764
+deutzia_pcc_eco,power_mw,21.4374
+deutzia_pcc_eco,setup_slack_ns,0
+deutzia_pcc_eco,synth_cells,34527
+deutzia_pcc_eco,timed_endpoints,52622
+deutzia_pcc_eco,wire_length_um,3.47162e+06
