@@ -119,6 +119,31 @@ neighbour's wire added to a new net (``eco drc: 3 violations``, a Metal2
 short), and the splice failed on a routed DEF with one net's wiring removed
 (``eco splice: net eco_adapt_n has no wiring``).
 
+Sign-off with the record
+------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit
+dd183fc rebuilt release 2.0 and release 2.1 in an empty build folder and
+judged both, in 53 minutes on 8 threads, with every own check of both
+beside them::
+
+   SIGNOFF PASS deutzia_pcc: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS deutzia_pcc_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Both final DEFs equal those of the working build byte for byte, and the
+figures of ``deutzia_pcc_eco`` went into ``runs/signoff.csv``. Release 2.1
+has 21.44 mW on the workload, as release 2.0, 0.044% and 0.048% of static
+drop, 0 violations in the deck's 590 rules, LVS clean, 98.3% of lines and
+97.7% of branches covered, and 29 of 30 and 19 of 20 mutants caught with the
+survivors 5 and 91 of release 2.0. The clock report of release 2.1 equals
+release 2.0's to the picosecond. The stricter antenna deck found 0 items on
+the release 2.1 GDS.
+
+The kit's extra DRC rules ran once on the same layout, ``signoff run
+signoff/deutzia_pcc_eco.toml -D decks=full --only drc`` with an --out of its
+own: ``PASS drc 3 of 3 items passed, 3268 s``, 862 rules with no marker;
+density was not checked.
+
 Frozen check and mask list
 --------------------------
 
