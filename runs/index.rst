@@ -226,6 +226,19 @@ the placed design.
      - 0.000
      - +0.061 (shift, fast)
      - 0
-     - 0 (router's checker over the change; deck in run record r20)
+     - 0 (router's checker over the change, deck of 590 rules); LVS clean
+     - 44,002
+     - 5.01
+   * - :doc:`r20_release`
+     - e8c909b
+     - release run of release 2.1: make signoff under the release bars from
+       a clean checkout, both releases; the kit's extra DRC rules on the
+       release 2.1 layout
+     - 0.000 (latch), +1.25 (registers)
+     - 0.000
+     - +0.061 (shift, fast)
+     - 0
+     - 0 (deck, 590 rules; with the extra rules, 862; stricter antenna deck,
+       31 rules); LVS clean
      - 44,002
      - 5.01

@@ -1,0 +1,55 @@
+r20: release run of commit e8c909b (release 2.1)
+================================================
+
+Commit e8c909b holds the layouts of run record r19 with their record and
+documents. It was cloned into an empty folder and built with ``make signoff
+SIGNOFF_ARGS=--release`` on 8 threads, in 53 minutes. The run rebuilt
+release 2.0 from the sources, built release 2.1 on its final database and
+judged both, with the sign-off command and every own check side by side.
+Both final DEFs equal those of run record r19 byte for byte.
+
+Verdict
+-------
+
+::
+
+   SIGNOFF PASS deutzia_pcc: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS deutzia_pcc_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The record checks compared 18 figures of each configuration with
+``runs/signoff.csv`` from run record r19 and passed. Every own check of both passed: for release
+2.0 the set of run record r18, and for release 2.1 the clock switch test on
+the patched RTL and on the ECO netlist at three corners, the mux duty, the
+four-state reset, the floorplan check, scan shift through all eight chains,
+the stricter antenna deck on the ECO GDS, the spare map of the used spares
+and the same map with one of them left off, which failed as it must, and
+both clock reports.
+
+``make views CHECK=eco`` and ``make check-views CHECK=eco`` then wrote the
+hand-off views of release 2.1 from its database in the same folder and read
+them back::
+
+VIEWLINES
+
+Extra DRC rules
+---------------
+
+The kit's whole deck ran once on the release 2.1 layout, outside ``make
+signoff``, with ``signoff run signoff/deutzia_pcc_eco.toml -D decks=full
+--only drc`` and an output folder of its own::
+
+   PASS  drc          3 of 3 items passed, 3268 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_2048x64_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+           note: density was not checked
+
+It ran 862 rules with no marker, as on release 2.0.
+
+Not checked
+-----------
+
+- The kit's SRAMs are black boxes to the DRC deck, and its density rules
+  were not run.
+- The SPEF views are estimates from nominal extraction rules scaled for the
+  corners.
+- The non-default spacing of clock wires beside the new wires (design
+  review R21-13).
