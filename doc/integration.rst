@@ -266,8 +266,9 @@ Hand-off views
 
 ``make views`` writes the views from the final routed database of release
 2.0, one session for each corner, and ``make check-views`` reads each back in
-a fresh session. The views of release 1.2 came from its ECO database and are
-rebuilt at its commit.
+a fresh session. With ``CHECK=eco`` both work on the database of release 2.1,
+whose views are the ones handed off. The views of release 1.2 came from its
+ECO database and are rebuilt at its commit.
 
 .. list-table::
    :header-rows: 1

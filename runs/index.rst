@@ -219,7 +219,7 @@ the placed design.
      - 44,002
      - 5.01
    * - :doc:`r19_eco`
-     - 391e71e
+     - dd183fc
      - release 2.1: SAT_HOLD on 17 spares of the release 2.0 database, 43
        nets routed again with every other wire held
      - 0.000 (latch), +1.25 (registers)

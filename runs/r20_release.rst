@@ -29,7 +29,15 @@ both clock reports.
 hand-off views of release 2.1 from its database in the same folder and read
 them back::
 
-VIEWLINES
+   view abstract: deutzia_pcc, 3340.0 x 2700.0 um, 173 signal pins
+   view model slow: 173 pins, 0 differences from the LEF
+   view timing: func_A slow setup 0.000 without latches 1.252 hold 0.326
+   view timing: func_B slow setup 0.000 without latches 3.951 hold 0.326
+   view timing: shift  fast setup 0.000 without latches 18.470 hold 0.061
+
+The typical and fast models and the other modes and corners read back as
+well, with the figures of run record r19. The spare table of the views marks
+the 17 used spares.
 
 Extra DRC rules
 ---------------
