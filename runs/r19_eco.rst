@@ -135,8 +135,9 @@ figures of ``deutzia_pcc_eco`` went into ``runs/signoff.csv``. Release 2.1
 has 21.44 mW on the workload, as release 2.0, 0.044% and 0.048% of static
 drop, 0 violations in the deck's 590 rules, LVS clean, 98.3% of lines and
 97.7% of branches covered, and 29 of 30 and 19 of 20 mutants caught with the
-survivors 5 and 91 of release 2.0. The clock report of release 2.1 equals
-release 2.0's to the picosecond. The stricter antenna deck found 0 items on
+survivors 5 and 91 of release 2.0. The clock report of release 2.1 gives the
+insertion, skew and core_clk_out lead of release 2.0, and the mean register
+arrival moves by 1 ps. The stricter antenna deck found 0 items on
 the release 2.1 GDS.
 
 The kit's extra DRC rules ran once on the same layout, ``signoff run
