@@ -233,7 +233,7 @@ the placed design.
      - e8c909b
      - release run of release 2.1: make signoff under the release bars from
        a clean checkout, both releases; the kit's extra DRC rules on the
-       release 2.1 layout
+       release 2.1 layout; repeated on 9ee0332 with the same verdict
      - 0.000 (latch), +1.25 (registers)
      - 0.000
      - +0.061 (shift, fast)

@@ -52,6 +52,22 @@ signoff``, with ``signoff run signoff/deutzia_pcc_eco.toml -D decks=full
 
 It ran 862 rules with no marker, as on release 2.0.
 
+Repeated on commit 9ee0332
+--------------------------
+
+Commit 9ee0332 changes only documents since e8c909b. On a rebuilt machine
+(sign-off command 1.6d) it was cloned into an empty folder and built with
+``make signoff SIGNOFF_ARGS=--release`` on 8 threads, in 51 minutes, beside
+a CI run::
+
+   SIGNOFF PASS deutzia_pcc: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS deutzia_pcc_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The record checks passed 18 of 18 for each configuration, and every own
+check of both passed, the spare map with one used spare left off failing as
+it must. ``.ci/run`` on another clean clone of the same commit gave ``ci: 9
+passed, 0 failed`` in 31 minutes.
+
 Not checked
 -----------
 
