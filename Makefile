@@ -75,33 +75,6 @@ $(NETLIST): $(STAMPS)/synth.md5
 	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -E 'FLOW-040|FLOW-046' $(SYNTH_DIR)/synth.log || true
 
-# release 2.1: a copy of the release 2.0 sources with the patches of eco/ applied,
-# synthesized as the release is
-ECO = $(PROJECT_ROOT)/build/eco
-ECO_SOURCES = $(ECO)/src
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO_SYNTH_DIR = $(ECO)/synth
-ECO_NETLIST = $(ECO_SYNTH_DIR)/$(TOP).v
-ECO_RTL = $(addprefix $(ECO_SOURCES)/rtl/,$(notdir $(PACKAGE) $(RTL)))
-
-$(eval $(call stamp,eco_sources,$(PACKAGE) $(RTL) $(wildcard tb/* model/*) $(ECO_PATCHES)))
-$(ECO_SOURCES)/applied: $(STAMPS)/eco_sources.md5
-	rm -rf $(ECO_SOURCES)
-	mkdir -p $(ECO_SOURCES)
-	cp -r rtl tb model $(ECO_SOURCES)
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCES) < $$patch || exit 1; done
-	md5sum $(ECO_PATCHES) > $@
-
-$(eval $(call stamp,eco_synth,$(ECO_SOURCES)/applied $(CONSTRAINTS) tools/synth.tcl))
-$(ECO_NETLIST): $(STAMPS)/eco_synth.md5
-	mkdir -p $(ECO_SYNTH_DIR)
-	SYNTH_OUT_DIR=$(ECO_SYNTH_DIR) SYNTH_SOURCES="$(ECO_RTL)" $(SYNTH_RUN) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
-	  || (tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1)
-
-.PHONY: eco-sources eco-synth
-eco-sources: $(ECO_SOURCES)/applied
-eco-synth: $(ECO_NETLIST)
-
 # layout stages on the stock flow, each restarted when its own scripts change
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
   WORK_HOME=$(BUILD) FLOW_VARIANT=$(VARIANT) OPENROAD_EXE=$(PNR_EXE) NETLIST=$(NETLIST)
@@ -157,65 +130,6 @@ $(SIGNOFF_RESULTS)/final.def: $(STAMPS)/signoff_files.md5
 	cp $(RESULTS)/6_final.gds $(SIGNOFF_RESULTS)/final.gds
 	cp $(NETLIST) $(SIGNOFF_RESULTS)/synth.v
 
-# release 2.1: the spares of the routed release 2.0 database rewired, and only the
-# changed nets routed again with every other wire held; then the final stage on it
-ECO_VARIANT = eco
-ECO_RESULTS = $(BUILD)/results/ihp-sg13g2/$(TOP)/$(ECO_VARIANT)
-ECO_LOGS = $(BUILD)/logs/ihp-sg13g2/$(TOP)/$(ECO_VARIANT)
-ECO_LAYOUT = $(ECO)/layout
-ECO_SIGNOFF = $(ECO)/results
-MACRO_LEFS = $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
-# the change routes exactly as recorded at four threads
-ECO_THREADS = 4
-ECO_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(PROJECT_ROOT)/flow MACRO_LEFS="$(MACRO_LEFS)" ECO_DIR=$(ECO_LAYOUT) NUM_CORES=$(ECO_THREADS)
-
-$(eval $(call stamp,eco_layout,$(RESULTS)/6_final.odb eco/spare_patch.tsv flow/eco_spares.tcl flow/eco_route.tcl flow/eco_drc.tcl flow/eco_database.tcl flow/global_route.tcl scripts/eco_splice.py))
-$(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/eco_layout.md5
-	rm -rf $(ECO_LAYOUT)
-	mkdir -p $(ECO_LAYOUT) $(ECO_RESULTS) $(ECO_LOGS)
-	$(ECO_ENV) RELEASE_ODB=$(RESULTS)/6_final.odb ECO_PATCH=eco/spare_patch.tsv \
-	  $(PNR_EXE) -exit -no_splash flow/eco_spares.tcl > $(ECO_LOGS)/6_0_eco_edit.log 2>&1 \
-	  || (tail -20 $(ECO_LOGS)/6_0_eco_edit.log; exit 1)
-	grep '^eco: ' $(ECO_LOGS)/6_0_eco_edit.log
-	$(ECO_ENV) openroad -exit -no_splash flow/eco_route.tcl > $(ECO_LOGS)/6_0_eco_route.log 2>&1 \
-	  || (tail -20 $(ECO_LOGS)/6_0_eco_route.log; exit 1)
-	grep -E '^eco route|DRT-0199' $(ECO_LOGS)/6_0_eco_route.log
-	scripts/eco_splice.py $(ECO_LAYOUT)/edited.def $(ECO_LAYOUT)/routed.def $(ECO_LAYOUT)/routed_nets.txt $(ECO_LAYOUT)/eco.def
-	$(ECO_ENV) $(PNR_EXE) -exit -no_splash flow/eco_drc.tcl > $(ECO_LOGS)/6_0_eco_drc.log 2>&1 \
-	  || (tail -20 $(ECO_LOGS)/6_0_eco_drc.log; exit 1)
-	grep '^eco drc' $(ECO_LOGS)/6_0_eco_drc.log
-	$(ECO_ENV) ECO_DEF=$(ECO_LAYOUT)/eco.def ECO_ODB=$@ $(PNR_EXE) -exit -no_splash flow/eco_database.tcl \
-	  > $(ECO_LOGS)/6_0_eco_database.log 2>&1 || (tail -20 $(ECO_LOGS)/6_0_eco_database.log; exit 1)
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
-
-$(eval $(call stamp,eco_final,$(ECO_RESULTS)/6_1_fill.odb $(ECO_NETLIST)))
-$(ECO_SIGNOFF)/final.def: $(STAMPS)/eco_final.md5
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds
-	mkdir -p $(@D)
-	cp $(ECO_RESULTS)/6_final.def $@
-	cp $(ECO_RESULTS)/6_final.v $(ECO_SIGNOFF)/final.v
-	cp $(ECO_RESULTS)/6_final.gds $(ECO_SIGNOFF)/final.gds
-	cp $(ECO_NETLIST) $(ECO_SIGNOFF)/synth.v
-
-# the GDS layers that release 2.1 changes against release 2.0: its mask list
-PYTHON_EXE ?= python3
-.PHONY: mask-list
-mask-list: $(SIGNOFF_RESULTS)/final.def $(ECO_SIGNOFF)/final.def
-	$(PYTHON_EXE) scripts/gds_xor.py $(SIGNOFF_RESULTS)/final.gds $(ECO_SIGNOFF)/final.gds --top $(TOP) --threads 4 \
-	  | tee $(ECO)/mask_list.txt
-
-# a picture of the region that release 2.1 changed, for its run record
-.PHONY: eco-image
-eco-image: $(ECO_SIGNOFF)/final.def
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< USED_SPARES=eco/spare_patch.tsv ROUTED_NETS=$(ECO_LAYOUT)/routed_nets.txt \
-	  IMAGE=$(ECO)/eco_region.png IMAGE_WIDTH=700 openroad -exit -no_splash scripts/eco_image.tcl
-
-.PHONY: eco-layout eco
-eco-layout: $(ECO_RESULTS)/6_1_fill.odb
-eco: $(ECO_SIGNOFF)/final.def
-
 # the die, rows, pins and macros of a released layout, for the frozen check of the next
 .PHONY: pin-record
 pin-record:
@@ -238,22 +152,12 @@ $(eval $(call stamp,placed_def,$(RESULTS)/3_place.odb))
 $(PLACED_DEF) $(PLACED_NETLIST): $(STAMPS)/placed_def.md5
 	STAGE=3_place STAGE_DEF=$(PLACED_DEF) $(PNR_EXE) -exit -no_splash flow/write_def.tcl
 
-# The own checks run on the release 2.0 layout, and with CHECK=eco on the release
-# 2.1 layout and its patched sources.
-ifeq ($(CHECK),eco)
-CHECK_RESULTS = $(ECO_SIGNOFF)
-CHECK_RUN = $(ECO_RESULTS)
-CHECK_VERIF = $(PROJECT_ROOT)/build/verif/eco
-CHECK_STAGES = $(ECO)/stages
-CHECK_FLOORPLAN_DEF = $(ECO_SIGNOFF)/final.def
-CHECK_USED_SPARES = eco/spare_patch.tsv
-else
+# the own checks read the routed layout and the project's sources
 CHECK_RESULTS = $(SIGNOFF_RESULTS)
 CHECK_RUN = $(RESULTS)
 CHECK_VERIF = $(PROJECT_ROOT)/build/verif
 CHECK_STAGES = $(BUILD)/stages/$(VARIANT)
 CHECK_FLOORPLAN_DEF = $(PLACED_DEF)
-endif
 CHECK_SCAN_LOG = $(BUILD)/logs/ihp-sg13g2/$(TOP)/$(VARIANT)/3_1_place_gp_skip_io.log
 CHECK_RTL = $(CHECK_VERIF)/rtl.list
 
@@ -271,10 +175,6 @@ STAGE_DIR = $(BUILD)/stages/$(VARIANT)
 $(STAGE_DIR)/%.def: $(RESULTS)/%.odb
 	mkdir -p $(@D)
 	STAGE=$* STAGE_DEF=$@ $(PNR_EXE) -exit -no_splash flow/write_def.tcl
-
-$(ECO)/stages/%.def: $(ECO_RESULTS)/%.odb
-	mkdir -p $(@D)
-	RESULTS=$(ECO_RESULTS) STAGE=$* STAGE_DEF=$@ $(PNR_EXE) -exit -no_splash flow/write_def.tcl
 
 # clock tree insertion and skew in both functional modes at both corners
 # An extracted stage is timed in OpenROAD, as sign-off times it. Before routing only
@@ -307,21 +207,10 @@ spare-map: $(CHECK_RESULTS)/final.def
 	for mode in map func_A func_B; do \
 	  log=$(CHECK_VERIF)/spare_map/$$mode.log; \
 	  MODE=$$mode ROUTED_DEF=$(CHECK_RESULTS)/final.def ROUTED_SPEF=$(CHECK_RUN)/6_final.spef SPARE_MAP=$(SPARE_MAP) \
-	    $(if $(CHECK_USED_SPARES),USED_SPARES=$(CHECK_USED_SPARES)) \
 	    openroad -exit -no_splash scripts/spare_map.tcl > $$log 2>&1 || status=1; \
 	  grep -E '^(pass|FAIL) |^spare (map|left)' $$log || { echo "spare-map: $$mode gave no result"; status=1; }; \
 	done; \
 	exit $$status
-
-# the spare map of release 2.1 with one used spare left off its list must fail
-.PHONY: spare-map-bad
-spare-map-bad: $(ECO_SIGNOFF)/final.def
-	@mkdir -p $(VERIF)/spare_map_bad
-	grep -v 'spare_2_a21oi_1' eco/spare_patch.tsv > $(VERIF)/spare_map_bad/patch.tsv
-	@MODE=map ROUTED_DEF=$(ECO_SIGNOFF)/final.def SPARE_MAP=$(VERIF)/spare_map_bad/map.csv USED_SPARES=$(VERIF)/spare_map_bad/patch.tsv \
-	  openroad -exit -no_splash scripts/spare_map.tcl > $(VERIF)/spare_map_bad/map.log 2>&1; \
-	grep -E '^(pass|FAIL) +spare-used' $(VERIF)/spare_map_bad/map.log; \
-	grep -qE '^FAIL +spare-used' $(VERIF)/spare_map_bad/map.log
 
 # a picture of the final layout
 .PHONY: layout-image
@@ -371,10 +260,6 @@ $(VERIF_RTL): design.json $(DESIGN_FILES)
 	mkdir -p $(@D)
 	printf '%s\n' $(abspath $(DESIGN_FILES)) > $@
 
-$(VERIF)/eco/rtl.list: eco/design.json $(ECO_SOURCES)/applied
-	mkdir -p $(@D)
-	printf '%s\n' $(abspath $(shell python3 -c "import json; print(' '.join(json.load(open('eco/design.json'))['files']))")) > $@
-
 clock-switch: $(CHECK_RTL)
 	tests/clock_switch/run.sh --sources $(CHECK_RTL) --out $(CHECK_VERIF)/clock_switch
 
@@ -386,28 +271,22 @@ BENCH_CHECKS = lock,design,bench,coverage,mutants
 bench-signoff:
 	signoff run signoff/$(TOP).toml --only $(BENCH_CHECKS) -j 4 --out build/signoff/function
 
-# the sources of release 2.1: its testbench, coverage and mutants on the patched RTL
-.PHONY: bench-signoff-eco
-bench-signoff-eco: $(ECO_SOURCES)/applied
-	signoff run signoff/$(TOP)_eco.toml --only design,bench,coverage,mutants -j 4 --out build/signoff/function_eco
-
-# continuous integration: sources, then the flow through placement and its checks
-# Coverage and mutants run on the patched sources of release 2.1, which hold every
-# line of release 2.0's, so the release 2.0 sources get the testbench alone.
-CI_STEPS = bench-signoff bench-signoff-eco clock-switch reset-x lanes1-throughput place check-floorplan equivalence early
+# continuous integration: sources with coverage and mutants, then the flow through
+# placement and its checks
+CI_STEPS = bench-signoff clock-switch reset-x lanes1-throughput place check-floorplan equivalence early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step BENCH_CHECKS=lock,design,bench; then passed=$$((passed + 1)); \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# hand-off views from the routed database, of release 2.1 with CHECK=eco
+# hand-off views from the routed database
 # They are made from the files that the final stage left and never start the flow,
 # so a copy of a routed run serves as BUILD too.
-VIEWS = $(if $(filter eco,$(CHECK)),$(ECO)/views,$(BUILD)/views)
+VIEWS = $(BUILD)/views
 VIEW_CORNERS = slow typ fast
 VIEW_MODES = func_A func_B shift
 VIEW_THREADS = 4
@@ -421,7 +300,7 @@ views:
 	mkdir -p $(VIEWS)
 	cp $(CHECK_RESULTS)/final.gds $(VIEWS)/$(TOP).gds
 	MODE=map ROUTED_DEF=$(CHECK_RESULTS)/final.def SPARE_MAP=$(VIEWS)/$(TOP).spares.csv \
-	  $(if $(CHECK_USED_SPARES),USED_SPARES=$(CHECK_USED_SPARES)) openroad -exit -no_splash scripts/spare_map.tcl \
+	  openroad -exit -no_splash scripts/spare_map.tcl \
 	  > $(VIEWS)/spares.log 2>&1 || { tail -5 $(VIEWS)/spares.log; exit 1; }
 	for corner in $(VIEW_CORNERS); do \
 	  CORNER=$$corner VIEWS=$(VIEWS) VIEW_PARASITICS=1 ROUTED_DEF=$(CHECK_RESULTS)/final.def \
@@ -534,25 +413,14 @@ OWN_CHECKS = clock-switch reset-x lanes1-throughput check-floorplan scan-shift c
 SIGNOFF_LOG = $(BUILD)/signoff.log
 own-%:
 	@mkdir -p $(CHECK_VERIF)
-	@$(MAKE) --no-print-directory $* > $(CHECK_VERIF)/$*.log 2>&1 && echo "signoff: $(CHECK) $* passed" \
-	  || { echo "signoff: $(CHECK) $* failed, see $(CHECK_VERIF)/$*.log"; exit 1; }
+	@$(MAKE) --no-print-directory $* > $(CHECK_VERIF)/$*.log 2>&1 && echo "signoff: $* passed" \
+	  || { echo "signoff: $* failed, see $(CHECK_VERIF)/$*.log"; exit 1; }
 
-# Release 2.0 is rebuilt and judged as before, and release 2.1 beside it with its
-# own configuration and the own checks that the change bears on.
-ECO_OWN_CHECKS = clock-switch reset-x check-floorplan scan-shift clock-switch-netlist clock-duty antenna-strict \
-  spare-map spare-map-bad
-ECO_SIGNOFF_LOG = $(BUILD)/signoff_eco.log
-signoff: $(SIGNOFF_RESULTS)/final.def $(ECO_SIGNOFF)/final.def $(VERIF_RTL) $(VERIF)/eco/rtl.list
+signoff: $(SIGNOFF_RESULTS)/final.def $(VERIF_RTL)
 	status=0; \
 	signoff run signoff/$(TOP).toml -j 4 $(SIGNOFF_ARGS) > $(SIGNOFF_LOG) 2>&1 & run=$$!; \
-	signoff run signoff/$(TOP)_eco.toml -j 4 $(SIGNOFF_ARGS) > $(ECO_SIGNOFF_LOG) 2>&1 & eco_run=$$!; \
-	$(MAKE) --no-print-directory -k -j 3 $(addprefix own-,$(OWN_CHECKS)) & own=$$!; \
-	$(MAKE) --no-print-directory -k -j 2 CHECK=eco $(addprefix own-,$(ECO_OWN_CHECKS)) || status=1; \
-	wait $$own || status=1; \
+	$(MAKE) --no-print-directory -k -j 3 $(addprefix own-,$(OWN_CHECKS)) || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=6_final || { echo "signoff: clock-report failed"; status=1; }; \
-	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=6_final CHECK=eco || { echo "signoff: eco clock-report failed"; status=1; }; \
 	wait $$run || status=1; \
-	wait $$eco_run || status=1; \
 	grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF) ' $(SIGNOFF_LOG); \
-	grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF) ' $(ECO_SIGNOFF_LOG); \
 	exit $$status

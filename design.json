@@ -77,17 +77,17 @@
     "seconds": 15,
     "plusargs": [
       "+test=workload",
-      "+test=mode_b",
+      "+test=mode_b,sat_hold",
       "+test=core_reset",
-      "+test=ahb_reset",
+      "+test=ahb_reset,sat_hold_resets",
       "+test=mapping",
       "+test=delay",
       "+test=overflow",
       "+test=host_taps",
-      "+test=registers",
-      "+test=overrun",
+      "+test=registers,sat_hold_registers",
+      "+test=overrun,sat_hold_overrun",
       "+test=queue_wrap",
-      "+test=handshakes"
+      "+test=handshakes,sat_hold_bank"
     ]
   },
   "spec": "doc/plan.rst",

@@ -253,9 +253,9 @@ Release 2.1 changes only metal and via layers of release 2.0: its cells,
 their places, the fill, the pins, the outline, the clock tree and the power
 grid's TopMetal1 and TopMetal2 are those of release 2.0. A chip that holds
 release 2.0 takes it by new masks for Metal1 to Metal5 and Via1 to Via4
-(nine layers, ``make mask-list``); Metal1 changes only by the landing pads of
-new and removed Via1 cuts. The views are written again from the release 2.1
-database (``make views CHECK=eco``). Its LEF abstract equals release 2.0's
+(nine layers, ``make mask-list`` at its commit e8c909b); Metal1 changes only
+by the landing pads of new and removed Via1 cuts. The views are written again
+from the release 2.1 database (``make views CHECK=eco`` at that commit). Its LEF abstract equals release 2.0's
 line for line once the lines are sorted. The timing models differ where the
 change lengthens a port's path: the data of hrdata[0] and hrdata[2] leave up
 to 0.2 ns later at slow (run record r19). Its spare table marks the 17 spares that the
@@ -266,9 +266,9 @@ Hand-off views
 
 ``make views`` writes the views from the final routed database of release
 2.0, one session for each corner, and ``make check-views`` reads each back in
-a fresh session. With ``CHECK=eco`` both work on the database of release 2.1,
-whose views are the ones handed off. The views of release 1.2 came from its
-ECO database and are rebuilt at its commit.
+a fresh session. The views of release 2.1 were written with ``CHECK=eco`` at
+its commit e8c909b, from its ECO database, and the views of release 1.2 from
+its own ECO database at its commit; both are rebuilt there.
 
 .. list-table::
    :header-rows: 1

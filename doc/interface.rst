@@ -247,7 +247,8 @@ Registers
      - RO
      - hclk
      - 0x5043_0003
-     - Block identifier (0x5043_0002 in release 1.2 and 2.0)
+     - Block identifier: the revision of the register map (0x5043_0002 in
+       release 1.2 and 2.0, 0x5043_0003 from release 2.1 on)
    * - 0x004
      - CONTROL
      - RW
@@ -557,8 +558,15 @@ status bit and tap equals release 2.0's, cycle for cycle, except the ID and
 CONTROL read data. On release 2.0 and earlier, CONTROL[2] reads zero and
 ignores writes.
 
-The low half of ID is the revision, and a later revision keeps every
-register and field of an earlier one. Software should compare it with
+Release 3.0 is an all-layer revision of release 2.1 that draws less power.
+Its register map, every field and its behaviour are those of release 2.1,
+and every output equals release 2.1's, cycle for cycle, so it reads ID
+0x5043_0003 too.
+
+ID names the revision of the register map, not of the layout: two releases
+with the same register map and behaviour read the same ID. The low half of
+ID is the revision, and a later revision keeps every register and field of
+an earlier one. Software should compare it with
 greater than or equal: a driver that requires ID 0x5043_0002 exactly, as the
 text of release 2.0 could be read, rejects release 2.1 or leaves its
 saturation interrupt off.

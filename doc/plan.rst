@@ -1174,10 +1174,12 @@ residual that clipped is not the true error, so the taps that it updates are
 biased towards the clip. With ``SAT_HOLD`` set, an accepted sample whose own
 cancelled output clips updates no tap. The change is made on the routed
 database of release 2.0 in the metal and via layers alone, with its spare
-cells (section Spare cells), and main's RTL and flow stay those of release
-2.0. The RTL, model and testbench changes are patches in ``eco/``, applied to
-a copy of the sources in the build folder, and the patched RTL, written as an
-all-layer design would be, is the reference for the equivalence check.
+cells (section Spare cells). At its commit the RTL, model and testbench
+changes were patches applied to a copy of release 2.0's sources, and the
+patched RTL, written as an all-layer design would be, was the reference for
+the equivalence check. From release 3.0 on they are merged into the RTL, the
+model and the testbench themselves, and release 2.1 is rebuilt at its commit
+(README, table Releases).
 
 Timing. ``SAT_HOLD`` is one more bit of the configuration bank: the bus
 register ``u_ahb.control[2]`` (hclk, bus reset), the held copy

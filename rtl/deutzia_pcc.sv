@@ -50,7 +50,7 @@ module deutzia_pcc
   logic ahb_core_reset_n;
 
   // bus registers to the transfer
-  logic [1:0]  control;
+  logic [2:0]  control;
   logic [17:0] delay;
   logic [23:0] step;
   logic [15:0] nco_freq;
@@ -75,6 +75,7 @@ module deutzia_pcc
   // configuration in the core
   logic        cfg_adapt;
   logic        cfg_track;
+  logic        cfg_sat_hold;
   logic [17:0] cfg_delay;
   logic [23:0] cfg_step;
   logic [15:0] cfg_nco_freq;
@@ -125,6 +126,7 @@ module deutzia_pcc
   logic                                 sample_accept;
   logic                                 overrun_event;
   logic                                 saturation_event;
+  logic                                 accepted_clipped;
   logic                                 pipeline_running;
   logic                                 estimate_active;
   logic                                 update_active;
@@ -273,6 +275,7 @@ module deutzia_pcc
     .taps_cleared(taps_cleared),
     .cfg_adapt(cfg_adapt),
     .cfg_track(cfg_track),
+    .cfg_sat_hold(cfg_sat_hold),
     .cfg_delay(cfg_delay),
     .cfg_step(cfg_step),
     .cfg_nco_freq(cfg_nco_freq),
@@ -432,6 +435,7 @@ module deutzia_pcc
     .sample_accept(sample_accept),
     .overrun_event(overrun_event),
     .saturation_event(saturation_event),
+    .accepted_clipped(accepted_clipped),
     .residual_i(residual_i),
     .residual_q(residual_q),
     .cancel_i(cancel_i),
@@ -443,11 +447,13 @@ module deutzia_pcc
     .core_clk(core_clk),
     .rst_n(rst_n),
     .cfg_adapt(cfg_adapt),
+    .cfg_sat_hold(cfg_sat_hold),
     .cfg_mu_shift(cfg_mu_shift),
     .cfg_err_shift(cfg_err_shift),
     .slot_cycle(slot_cycle),
     .residual_i(residual_i),
     .residual_q(residual_q),
+    .accepted_clipped(accepted_clipped),
     .cosine(cosine),
     .sine(sine),
     .update_active(update_active),

@@ -22,7 +22,7 @@ module pcc_ahb_slave (
   input  logic        running_b,
 
   // configuration bank
-  output logic [1:0]  control,
+  output logic [2:0]  control,
   output logic [17:0] delay,
   output logic [23:0] step,
   output logic [15:0] nco_freq,
@@ -66,7 +66,7 @@ module pcc_ahb_slave (
   localparam logic [3:0] REGISTER_TAP_READ_DATA = 4'd12;
   localparam logic [3:0] REGISTER_SATURATIONS = 4'd13;
 
-  localparam logic [31:0] IDENTIFIER = 32'h5043_0002;
+  localparam logic [31:0] IDENTIFIER = 32'h5043_0003;
 
   logic        transfer;
   logic [3:0]  index;
@@ -165,7 +165,7 @@ module pcc_ahb_slave (
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      control <= 2'd0;
+      control <= 3'd0;
       delay <= 18'd2048;
       step <= 24'h80_0000;
       nco_freq <= 16'd0;
@@ -180,7 +180,7 @@ module pcc_ahb_slave (
     end else if (write_phase) begin
       case (write_index)
         REGISTER_CONTROL: begin
-          control <= hwdata[1:0];
+          control <= hwdata[2:0];
         end
         REGISTER_DELAY: begin
           delay <= delay_written;
@@ -250,7 +250,7 @@ module pcc_ahb_slave (
   always_comb begin
     case (read_index)
       REGISTER_ID: read_value = IDENTIFIER;
-      REGISTER_CONTROL: read_value = {30'd0, control};
+      REGISTER_CONTROL: read_value = {29'd0, control};
       REGISTER_DELAY: read_value = {14'd0, delay};
       REGISTER_STEP: read_value = {8'd0, step};
       REGISTER_NCO_FREQ: read_value = {16'd0, nco_freq};

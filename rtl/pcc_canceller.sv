@@ -17,6 +17,7 @@ module pcc_canceller
   output logic                          sample_accept,
   output logic                          overrun_event,
   output logic                          saturation_event,
+  output logic                          accepted_clipped,
   output logic signed [SAMPLE_BITS-1:0] residual_i,
   output logic signed [SAMPLE_BITS-1:0] residual_q,
 
@@ -100,6 +101,17 @@ module pcc_canceller
   assign saturation_event = difference_valid &
                             ((difference_i[SAMPLE_BITS] != difference_i[SAMPLE_BITS-1]) |
                              (difference_q[SAMPLE_BITS] != difference_q[SAMPLE_BITS-1]));
+
+  // SAT_HOLD: whether the last accepted sample clipped, taken from the difference
+  // register in cycle 1 of its slot and held until the next accepted sample, so
+  // that an overrun sample neither sets nor clears it
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accepted_clipped <= 1'b0;
+    end else if (difference_accepted) begin
+      accepted_clipped <= saturation_event;
+    end
+  end
 
   // saturate
   logic signed [SAMPLE_BITS-1:0] saturated_i;

@@ -3,7 +3,7 @@ module pcc_config_cdc (
   input  logic        ahb_clock,
   input  logic        ahb_reset_n,
   input  logic        ahb_core_reset_n,
-  input  logic [1:0]  control,
+  input  logic [2:0]  control,
   input  logic [17:0] delay,
   input  logic [23:0] step,
   input  logic [15:0] nco_freq,
@@ -36,6 +36,7 @@ module pcc_config_cdc (
   input  logic        taps_cleared,
   output logic        cfg_adapt,
   output logic        cfg_track,
+  output logic        cfg_sat_hold,
   output logic [17:0] cfg_delay,
   output logic [23:0] cfg_step,
   output logic [15:0] cfg_nco_freq,
@@ -53,7 +54,7 @@ module pcc_config_cdc (
 );
 
   typedef struct packed {
-    logic [1:0]  control;
+    logic [2:0]  control;
     logic [17:0] delay;
     logic [23:0] step;
     logic [15:0] nco_freq;
@@ -64,7 +65,7 @@ module pcc_config_cdc (
   } bank_t;
 
   localparam bank_t BANK_RESET = '{
-    control: 2'd0,
+    control: 3'd0,
     delay: 18'd2048,
     step: 24'h80_0000,
     nco_freq: 16'd0,
@@ -190,6 +191,7 @@ module pcc_config_cdc (
 
   assign cfg_adapt = bank_applied.control[0];
   assign cfg_track = bank_applied.control[1];
+  assign cfg_sat_hold = bank_applied.control[2];
   assign cfg_delay = bank_applied.delay;
   assign cfg_step = bank_applied.step;
   assign cfg_nco_freq = bank_applied.nco_freq;

@@ -5,12 +5,14 @@ module pcc_updater
   input  logic                             rst_n,
 
   input  logic                             cfg_adapt,
+  input  logic                             cfg_sat_hold,
   input  logic [3:0]                       cfg_mu_shift,
   input  logic [2:0]                       cfg_err_shift,
 
   input  logic [SLOT_COUNT_BITS-1:0]       slot_cycle,
   input  logic signed [SAMPLE_BITS-1:0]    residual_i,
   input  logic signed [SAMPLE_BITS-1:0]    residual_q,
+  input  logic                             accepted_clipped,
   input  logic signed [11:0]               cosine,
   input  logic signed [11:0]               sine,
   input  logic                             update_active,
@@ -98,7 +100,8 @@ module pcc_updater
   logic [WORD_BITS-1:0] read_word;
 
   assign frozen = update_carry ? |window_freeze[TAPS:1] : |window_freeze[TAPS-1:0];
-  assign update_start = update_active & cfg_adapt & ~frozen;
+  // with SAT_HOLD applied, a sample whose own output clipped updates no tap
+  assign update_start = update_active & cfg_adapt & ~frozen & ~(cfg_sat_hold & accepted_clipped);
   assign read_word = slot_cycle[WORD_BITS-1:0];
   assign update_address = {update_branch, read_word};
 
