@@ -170,6 +170,26 @@ early: $(PLACED_DEF)
 equivalence: $(PLACED_NETLIST)
 	$(EQUIVALENCE_RUN) $(BUILD)/equivalence_$(VARIANT) $(PLACED_NETLIST)
 
+# The synthesized netlist against the RTL of release 2.1, which commit 648f6a5 holds
+# as written (run record r21), so that the power changes keep every output.
+# release-equivalence-bad changes the reference's ID and must fail.
+RELEASE_RTL_COMMIT = 648f6a5
+RELEASE_RTL = $(BUILD)/release_rtl
+.PHONY: release-equivalence release-equivalence-bad
+release-equivalence: $(NETLIST)
+	rm -rf $(RELEASE_RTL)
+	mkdir -p $(RELEASE_RTL)
+	git archive $(RELEASE_RTL_COMMIT) rtl | tar -x -C $(RELEASE_RTL)
+	$(if $(BAD),sed -i 's/32'"'"'h5043_0003/32'"'"'h5043_0002/' $(RELEASE_RTL)/rtl/pcc_ahb_slave.sv)
+	SYNTH_SOURCES="$(RELEASE_RTL)/rtl/pcc_pkg.sv $$(ls $(RELEASE_RTL)/rtl/*.sv | grep -v '/pcc_pkg.sv$$')" \
+	  $(EQUIVALENCE_RUN) $(BUILD)/release_equivalence $(NETLIST) > $(BUILD)/release_equivalence.log 2>&1 \
+	  || { tail -3 $(BUILD)/release_equivalence.log; exit 1; }
+	grep -o '"verdict":"[A-Z_]*"' $(BUILD)/release_equivalence/report.json
+
+release-equivalence-bad: $(NETLIST)
+	$(MAKE) --no-print-directory release-equivalence BAD=1 || true
+	grep -q '"verdict":"NOT-EQUIVALENT"' $(BUILD)/release_equivalence/report.json
+
 # a stage's database as DEF, for the checks that run in OpenROAD
 STAGE_DIR = $(BUILD)/stages/$(VARIANT)
 $(STAGE_DIR)/%.def: $(RESULTS)/%.odb
@@ -375,6 +395,12 @@ clock-duty: $(CHECK_RESULTS)/final.def
 	awk -v limit=$(DUTY_LIMIT_PS) 'FNR > 1 { rows++; if ($$5 > limit || $$5 < -limit) bad++ } \
 	  END { if (rows != 2 * 3 || bad) { print "clock-duty: " bad + 0 " of " rows + 0 " rows over " limit " ps"; exit 1 } }' \
 	  $(CHECK_VERIF)/clock_duty/slow.txt $(CHECK_VERIF)/clock_duty/typ.txt $(CHECK_VERIF)/clock_duty/fast.txt
+
+# the steady part of a testbench run, from the tap accesses, for the power window
+POWER_TEST ?= workload
+.PHONY: power-window
+power-window:
+	tests/power_window/run.sh --test $(POWER_TEST) --out $(VERIF)/power_window
 
 # proofs that the two surviving mutants change no output (the equivalence check gave no answer)
 mutant-proofs:

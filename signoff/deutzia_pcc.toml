@@ -6,6 +6,13 @@ patience = 8
 [vars]
 decks = "release"
 
+# Steady part of the workload run: from 160 us to 470 us the two tap macros take
+# 32 reads and 16 writes in every slot (tests/power_window). The run is cycle-exact
+# at the ports, so the window holds for every release of the same function.
+[power]
+from_ns = 160000
+to_ns = 470000
+
 [files]
 synth = "build/flow/results/synth.v"
 def = "build/flow/results/final.def"
@@ -120,3 +127,9 @@ scheme = "other"
 from = ["u_clock_mux.late_second_b"]
 to = ["u_clock_mux.enable_a"]
 reason = "a core reset taken on clk_b clears the A side's enable asynchronously, for a clk_a that is stopped low; it falls a clk_b cycle or more after a running clk_a has cleared the enable, and rises while the A side's first flip-flop is still clear, so the enable holds 0 across it; the clock switch test runs core resets with clk_a stopped and running"
+
+# Release 2.1's database measured with the same window gave 26.717 mW (run record
+# r21), so release 3.0 is held to 90% of it.
+[[goal]]
+figure = "power_mw"
+max = 24.045
