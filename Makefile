@@ -190,6 +190,48 @@ release-equivalence-bad: $(NETLIST)
 	$(MAKE) --no-print-directory release-equivalence BAD=1 || true
 	grep -q '"verdict":"NOT-EQUIVALENT"' $(BUILD)/release_equivalence/report.json
 
+# The units with clock gates against their release 2.1 RTL, register by register.
+# The check above compares outputs only, so it passes a gate that opens more often
+# than the old load condition wherever the group is read under its valid flag.
+# The configuration crossing is left out because its link reset is the AND of two
+# reset inputs, which the register-by-register check refuses.
+# gate-equivalence-bad ties the canceller's difference gate open and must fail.
+GATE_EQUIVALENCE = $(BUILD)/gate_equivalence
+GATE_RELEASE_RTL = $(GATE_EQUIVALENCE)/release_rtl
+GATE_UNITS = pcc_ahb_slave:clock pcc_canceller:core_clk pcc_estimator:core_clk pcc_tracker:core_clk
+GATE_REFERENCE = $(GATE_RELEASE_RTL)/rtl/pcc_pkg.sv $$(ls $(GATE_RELEASE_RTL)/rtl/*.sv | grep -v '/pcc_pkg.sv$$')
+GATE_PLANTED = $(GATE_EQUIVALENCE)/planted
+.PHONY: gate-release-rtl gate-equivalence gate-equivalence-bad
+gate-release-rtl:
+	rm -rf $(GATE_RELEASE_RTL)
+	mkdir -p $(GATE_RELEASE_RTL)
+	git archive $(RELEASE_RTL_COMMIT) rtl | tar -x -C $(GATE_RELEASE_RTL)
+
+gate-equivalence: gate-release-rtl
+	@status=0; \
+	for unit in $(GATE_UNITS); do \
+	  module=$${unit%%:*}; \
+	  REFERENCE_SOURCES="$(GATE_REFERENCE)" SYNTH_SOURCES="$(abspath $(PACKAGE) $(RTL))" \
+	    $(UNIT_EQUIVALENCE_RUN) $(GATE_EQUIVALENCE)/$$module $$module $${unit#*:} \
+	    > $(GATE_EQUIVALENCE)/$$module.log 2>&1 || status=1; \
+	  cat $(GATE_EQUIVALENCE)/$$module/verdict 2>/dev/null \
+	    || echo "$$module: failed before a verdict, see $(GATE_EQUIVALENCE)/$$module.log"; \
+	done; \
+	exit $$status
+
+gate-equivalence-bad: gate-release-rtl
+	rm -rf $(GATE_PLANTED)
+	mkdir -p $(GATE_PLANTED)
+	cp $(PACKAGE) $(RTL) $(GATE_PLANTED)
+	sed -i '/u_difference_gate (/,/);/s/\.enable([^)]*)/.enable(1'"'"'b1)/' $(GATE_PLANTED)/pcc_canceller.sv
+	grep -q "enable(1'b1)" $(GATE_PLANTED)/pcc_canceller.sv
+	REFERENCE_SOURCES="$(GATE_REFERENCE)" \
+	  SYNTH_SOURCES="$(GATE_PLANTED)/pcc_pkg.sv $$(ls $(GATE_PLANTED)/*.sv | grep -v '/pcc_pkg.sv$$')" \
+	  $(UNIT_EQUIVALENCE_RUN) $(GATE_EQUIVALENCE)/planted_canceller pcc_canceller core_clk \
+	  > $(GATE_EQUIVALENCE)/planted_canceller.log 2>&1 || true
+	cat $(GATE_EQUIVALENCE)/planted_canceller/verdict
+	grep -qE '^pcc_canceller: ($(call UNIT_EQUIVALENCE_CAUGHT,u_difference_gate))' $(GATE_EQUIVALENCE)/planted_canceller/verdict
+
 # a stage's database as DEF, for the checks that run in OpenROAD
 STAGE_DIR = $(BUILD)/stages/$(VARIANT)
 $(STAGE_DIR)/%.def: $(RESULTS)/%.odb
@@ -431,6 +473,59 @@ coupling-report: $(CHECK_RESULTS)/final.def
 	mkdir -p $(CHECK_VERIF)/coupling
 	scripts/coupling_report.py $(CHECK_RUN)/6_final.spef --nets '^control_tree_net_' > $(CHECK_VERIF)/coupling/control_trees.txt
 	head -6 $(CHECK_VERIF)/coupling/control_trees.txt; tail -1 $(CHECK_VERIF)/coupling/control_trees.txt
+
+# the sign-off power broken down by macro port, clock part, register and unit
+# (POWER_ARGS=--rst for a list-table)
+POWER_DIR ?= build/signoff/$(TOP)/power
+POWER_ACTIVITY ?= $(POWER_DIR)/../activity/activity.tcl
+POWER_NETLIST ?= $(FINAL_NETLIST)
+.PHONY: power-breakdown power-breakdown-bad
+power-breakdown:
+	scripts/power_breakdown.py --power $(POWER_DIR) --activity $(POWER_ACTIVITY) --netlist $(POWER_NETLIST) $(POWER_ARGS)
+
+# Mode B power: the sign-off power check on the two clk_b legs of the mode_b run,
+# from 410 to 790 us and from 900 to 1280 us (make power-window POWER_TEST=mode_b),
+# each from a copy of the configuration with its own power section, then broken down.
+MODE_B = $(PROJECT_ROOT)/build/power_mode_b
+MODE_B_LEGS = leg1:410000:790000 leg2:900000:1280000
+.PHONY: power-mode-b
+power-mode-b: $(SIGNOFF_RESULTS)/final.def
+	rm -rf $(MODE_B)
+	mkdir -p $(MODE_B)
+	@status=0; \
+	for leg in $(MODE_B_LEGS); do \
+	  name=$${leg%%:*}; window=$${leg#*:}; from=$${window%%:*}; to=$${window#*:}; \
+	  awk -v from=$$from -v to=$$to '/^\[power\]$$/ { print; print "mode = \"func_B\""; print "workload = \"+test=mode_b\""; \
+	    print "from_ns = " from; print "to_ns = " to; skip = 1; next } skip && /^(from|to)_ns/ { next } { skip = 0; print }' \
+	    signoff/$(TOP).toml | sed 's/^patience = /name = "$(TOP)_mode_b_'$$name'"\npatience = /' > signoff/.$(TOP)_mode_b_$$name.toml; \
+	  grep -q 'mode = "func_B"' signoff/.$(TOP)_mode_b_$$name.toml || { echo "power-mode-b: no power section to change"; exit 1; }; \
+	  signoff run signoff/.$(TOP)_mode_b_$$name.toml --only power --out $(MODE_B)/$$name > $(MODE_B)/$$name.log 2>&1 & \
+	done; \
+	wait; \
+	for leg in $(MODE_B_LEGS); do \
+	  name=$${leg%%:*}; \
+	  rm -f signoff/.$(TOP)_mode_b_$$name.toml; \
+	  grep -E '^(PASS|FAIL|ERROR) +power' $(MODE_B)/$$name.log || { echo "power-mode-b: $$name gave no power result"; status=1; continue; }; \
+	  scripts/power_breakdown.py --power $(MODE_B)/$$name/power --activity $(MODE_B)/$$name/activity/activity.tcl \
+	    --netlist $(FINAL_NETLIST) > $(MODE_B)/$$name.breakdown.txt || status=1; \
+	  grep -E 'total|sign-off power_mw' $(MODE_B)/$$name.breakdown.txt; \
+	done; \
+	exit $$status
+
+# the same on a copy of the power folder whose instances.tsv is cut short, which must fail
+POWER_BAD = $(VERIF)/power_breakdown_bad
+power-breakdown-bad:
+	rm -rf $(POWER_BAD)
+	mkdir -p $(POWER_BAD)/power
+	cp $(POWER_DIR)/power.tcl $(POWER_DIR)/clocks.log $(POWER_BAD)/power
+	cp $(POWER_DIR)/../report.json $(POWER_BAD)
+	head -c 4000000 $(POWER_DIR)/instances.tsv > $(POWER_BAD)/power/instances.tsv
+	@if scripts/power_breakdown.py --power $(POWER_BAD)/power --activity $(POWER_ACTIVITY) --netlist $(POWER_NETLIST) \
+	  > $(POWER_BAD)/run.log 2>&1; then \
+	  echo "power-breakdown-bad: the cut instances.tsv passed"; exit 1; \
+	fi
+	@grep 'FAIL: .*instances.tsv' $(POWER_BAD)/run.log \
+	  || { echo "power-breakdown-bad: it failed, but not on instances.tsv (see $(POWER_BAD)/run.log)"; exit 1; }
 
 # whole sign-off of the routed layout, with every own check beside it; all run, and
 # any miss fails the target (SIGNOFF_ARGS=--record or --release pass through)

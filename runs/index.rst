@@ -242,3 +242,14 @@ the placed design.
        31 rules); LVS clean
      - 44,002
      - 5.01
+   * - :doc:`r21_power_baseline`
+     - 648f6a5, 95999d7
+     - release 2.1 merged into the RTL; power window; release 2.1's database
+       measured in the window (26.717 mW) and broken down
+     -
+     -
+     -
+     -
+     -
+     -
+     -
