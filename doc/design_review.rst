@@ -565,3 +565,112 @@ reading.
        the rule's extra spacing.
      - The ECO stage's log counts the blockages; sign-off routing holds only
        the LEF's spacing, so the rule's is not checked after the stage.
+
+Release 3.0
+-----------
+
+The plan of release 3.0 (power recovery at release 2.1's function) was read
+against the requirements, the release 2.1 specification, interface,
+testbench and model, the sign-off configurations, the Makefile, run records
+r17 to r20, the SRAM Liberty and the sign-off command's help, before any
+work. Its findings are R30-01 to R30-05. The clock gates that the power
+breakdown led to (specification, section Clock gating) were then read by a
+reviewer who had not written them, before they were committed; the findings
+of that reading are R30-06 and R30-07.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R30-01
+     - Sign-off's power averaged the whole workload run, whose first 150 us
+       or so have no tap access. The two tap macros draw 9.1 mW while the
+       pipeline runs but much less over the run, so a breakdown would miss
+       its own cross-check by more than the saving sought, and gating the
+       start-up stretch would count towards the goal while saving nothing
+       in use.
+     - high
+     - The block configuration takes power over the steady part of the
+       workload (160 to 470 us, read from the tap accesses), release 2.1
+       is measured again with that window as the baseline, the goal is 90%
+       of it, and the whole-run figure is reported beside it. Clock-tree
+       and hold-buffer changes are judged after the clock tree.
+     - ``make power-window``; windowed power on release 2.1's database,
+       26.717 mW against 21.437 mW over the run (run record r21). Its tap
+       macros give 7.16 mW, not 9.1 mW: sign-off takes the macro's enable
+       pins as independent, while each port's enables are one net. The
+       breakdown's model of the macro repeats sign-off's figure and gives
+       9.15 mW with the enables as one signal.
+   * - R30-02
+     - The locked pending list holds one row ``*``, so any item of the
+       block could be listed while the testbench stays locked.
+     - low
+     - None: the row lets a miss be listed openly, and the release run
+       needs an empty list. The command takes only one of tb/pending and
+       signoff/pending.
+     - ``signoff lock``; the release run, with no pending row (run record
+       r23).
+   * - R30-03
+     - Once the release 2.1 step left CI, no CI step would run coverage or
+       mutants, while new enables are judged against a locked testbench by
+       its mutants.
+     - medium
+     - The merge commit makes the main bench step of CI run coverage and
+       mutants.
+     - CI of commit 648f6a5 and later: the bench step with coverage and
+       both mutant counts.
+   * - R30-04
+     - Downsizing for power spends slack that the spare map's rule needs:
+       the registers of u_ahb, u_cdc, u_canceller and u_tracker must keep
+       setup slack of at least Delta(d), tightest at
+       ``u_tracker.detector[24]`` (1.752 ns at 120 um in run record r17).
+     - medium
+     - Sizing for power keeps every rule of the spare map. Release 3.0
+       resizes nothing for power; its change is clock gates alone.
+     - The spare map's slack item on the release 3.0 layout, in ``make
+       signoff`` (run record r23).
+   * - R30-05
+     - Closing the spare gaps with one more bank-side flip-flop and a
+       stricter count misses the specification's items: a one-bank-bit kit
+       in each of two clusters, and a keep-out or stub on every spare
+       output.
+     - medium
+     - The two items are the target, with a spare-map item for output
+       access that is seen to fail once, and release 2.1's patch and a
+       second bank bit mapped onto the new spares on paper.
+     - ``make spare-map`` on release 3.0, and ``make spare-map-bad`` on a
+       copy with one output under a wire (run record r22).
+   * - R30-06
+     - The equivalence of the whole netlist with release 2.1's RTL and the
+       locked testbench cannot see a gate enable that is wider than the old
+       load condition where the group is read only under its valid flag:
+       with ``u_canceller.u_difference_gate`` tied to 1 every check passes
+       and the saving is lost.
+     - medium
+     - Each gated unit is compared with its release 2.1 version register by
+       register, with clock gates taken as enables.
+     - ``make gate-equivalence``: u_ahb, u_canceller, u_estimator and
+       u_tracker equal release 2.1 register by register. ``make
+       gate-equivalence-bad`` ties the canceller's difference gate open and
+       sees it refused by name; a widened tracker history enable gives
+       NOT-EQUIVALENT. u_cdc is refused in this mode, because its handshake
+       reset is the AND of two resets: the review compared it with release
+       2.1 once by a miter of the two RTL versions with every register an
+       output and both clocks free, which is not a make target. A wider
+       enable that still varies can end without an answer, which fails the
+       check but is no verdict.
+   * - R30-07
+     - Five tracker groups kept their old load condition inside the gated
+       block, so synthesis kept a hold multiplexer on 156 flip-flops and a
+       wider gate enable could not be told from the right one even register
+       by register.
+     - medium
+     - Those blocks load at every edge of their gated clock; the
+       proportional term still holds on a restart by itself.
+     - The tracker's register-by-register comparison, which fails with the
+       history enable widened (R30-06).

@@ -706,6 +706,62 @@ two banks. After either reset the hclk side sends the bank again once both
 domains are out of reset. The status bank crosses the other way in the same
 manner, sent whenever it changes.
 
+Clock gating
+~~~~~~~~~~~~
+
+A register group that loads in only one cycle of a slot, or only on a bus
+write or a transfer, runs on its own gated clock. Each gate is an
+``sg13g2_slgcp_1`` behind ``pcc_clock_gate``, whose enable is exactly the
+condition under which the group loads, and whose test enable is ``scan_en``,
+so every gated register still shifts. A group keeps its reset, and its valid
+or pulse flags stay on the free clock. The frame table, the queue and the
+reader have had gates since release 1.0. Release 3.0 adds the gates below,
+because their registers drew most of the clock power of release 2.1 while
+loading once a slot or less (run record r21).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 46 24
+
+   * - Unit
+     - Clock
+     - Groups (enable)
+     - Registers
+   * - ``u_cdc``
+     - hclk
+     - held bank and clears (bank transfer starts), status copy (status
+       request synchronized), tap request words (tap command), tap result
+       (tap read completes)
+     - 194
+   * - ``u_cdc``
+     - core_clk
+     - held bank (bank captured), applied bank (bank applied between
+       slots), overrun and saturation counts (event while below all ones),
+       status words (status transfer starts), tap read data (tap read done)
+     - 257
+   * - ``u_ahb``
+     - hclk
+     - register file (data phase of a write)
+     - 124
+   * - ``u_tracker``
+     - core_clk
+     - history, difference, detector, loop filter (also on restart),
+       increment, phase (also on restart), each in its own slot cycle
+     - 228
+   * - ``u_estimator``
+     - core_clk
+     - filter sum, angle, rotator, estimate (also on restart), each in its
+       own slot cycle
+     - 106
+   * - ``u_canceller``
+     - core_clk
+     - difference, saturated, output and residual words, each on its
+       stage's valid flag
+     - 98
+
+The gates add to the core and AHB trees as sinks, and the tree builder
+balances the registers behind them with the rest.
+
 Floorplan
 ---------
 
@@ -1341,3 +1397,33 @@ Every other net keeps its wiring: the ECO stage routes the 43 nets of the
 patch alone, with the rest held as fixed shapes (design review R21-01). The
 frozen check compares nets by name, so it counts a renamed net once under
 each name.
+
+Release 3.0: power
+~~~~~~~~~~~~~~~~~~
+
+The terminal cancels its own carrier whenever it transmits, so the block runs
+its slot schedule continuously and its power is a steady load. Release 3.0 is
+an all-layer revision with the function of release 2.1, unchanged at the
+ports cycle for cycle, at the die, core, pins and pin order of release 2.0,
+and with steady power at the sign-off workload of at most 90% of release
+2.1's, measured the same way.
+
+Power is taken over the steady part of the workload run, from 160 us to
+470 us, when every tap macro takes 32 reads and 16 writes in every slot.
+Release 2.1 draws 26.717 mW there (21.437 mW over the whole run), so the
+goal is 24.045 mW. The breakdown of that figure (run record r21) put half of
+it in the clock: the clock pins of about 2,700 ungated registers and the tree
+that drives them, while most of those registers load once a slot or less.
+The tap macros follow their accesses already and an idle clock edge costs
+them nothing, so the accesses stay as the architecture has them.
+
+The change is clock gating of those register groups (section Clock gating),
+with the ports, registers, slot schedule, latencies, clock mux group, scan
+chains and crossings as they were. The merged RTL of release 2.1 is the
+reference: the synthesized netlist of release 3.0 is proved equal to it at
+every output (``make release-equivalence``), and each gated unit is compared
+with it register by register (``make gate-equivalence``).
+
+The spare cells close the gaps of release 2.1 (section Spare cells): a
+one-bank-bit kit in a cluster of the bus slave and one of the crossing, and a
+keep-out over every spare output.

@@ -33,9 +33,9 @@ set domains {}
 # On hclk the bus slave resets with hresetn, the crossing's bank side with the core
 # reset as well and its handshake with either, so each has its own reference.
 foreach {domain reference} {
-  core {u_cdc.saturation_count[0]$_DFFE_PP0P_}
+  core {u_cdc.saturation_count[0]$_DFF_PP0_}
   ahb {u_ahb.irq_enable[2]$_DFFE_PP0P_}
-  ahb_core {u_cdc.bank_send[0]$_DFFE_PP0P_}
+  ahb_core {u_cdc.bank_send[0]$_DFF_PP0_}
   ahb_link {u_cdc.bank_request$_DFFE_PN0P_}
 } {
   set inst [$block findInst $reference]

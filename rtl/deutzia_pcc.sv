@@ -203,6 +203,7 @@ module deutzia_pcc
     .clock(ahb_clock),
     .reset_n(ahb_reset_n),
     .core_reset_n(ahb_core_reset_n),
+    .scan_en(scan_en),
     .hsel(hsel),
     .haddr(haddr),
     .htrans(htrans),
@@ -265,6 +266,7 @@ module deutzia_pcc
     .saturations(saturations),
     .tap_pending(tap_pending),
     .tap_result(tap_result),
+    .scan_en(scan_en),
     .core_clk(core_clk),
     .rst_n(rst_n),
     .slot_idle(slot_idle),
@@ -374,6 +376,7 @@ module deutzia_pcc
   pcc_tracker u_tracker (
     .core_clk(core_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .cfg_track(cfg_track),
     .cfg_step(cfg_step),
     .cfg_nco_freq(cfg_nco_freq),
@@ -402,6 +405,7 @@ module deutzia_pcc
   pcc_estimator u_estimator (
     .core_clk(core_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .sample_accept(sample_accept),
     .restart(restart),
     .estimate_active(estimate_active),
@@ -424,6 +428,7 @@ module deutzia_pcc
   pcc_canceller u_canceller (
     .core_clk(core_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .rx_i(rx_i),
     .rx_q(rx_q),
     .rx_valid(rx_valid),

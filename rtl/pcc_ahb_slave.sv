@@ -2,6 +2,7 @@ module pcc_ahb_slave (
   input  logic        clock,
   input  logic        reset_n,
   input  logic        core_reset_n,
+  input  logic        scan_en,
 
   // bus
   input  logic        hsel,
@@ -93,6 +94,7 @@ module pcc_ahb_slave (
   logic        command_write;
   logic [17:0] delay_written;
   logic [31:0] read_value;
+  logic        write_clock;
 
   // address phase
   assign transfer = hsel & hready & htrans[1];
@@ -163,7 +165,15 @@ module pcc_ahb_slave (
     end
   end
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  // the register file loads only in the data phase of a write
+  pcc_clock_gate u_write_gate (
+    .clock(clock),
+    .enable(write_phase),
+    .test_enable(scan_en),
+    .gated_clock(write_clock)
+  );
+
+  always_ff @(posedge write_clock or negedge reset_n) begin
     if (!reset_n) begin
       control <= 3'd0;
       delay <= 18'd2048;
@@ -177,7 +187,7 @@ module pcc_ahb_slave (
       command_index <= 10'd0;
       command_write <= 1'b0;
       tap_write_data <= 32'd0;
-    end else if (write_phase) begin
+    end else begin
       case (write_index)
         REGISTER_CONTROL: begin
           control <= hwdata[2:0];

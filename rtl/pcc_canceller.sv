@@ -3,6 +3,7 @@ module pcc_canceller
 (
   input  logic                          core_clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
 
   input  logic [SAMPLE_BITS-1:0]        rx_i,
   input  logic [SAMPLE_BITS-1:0]        rx_q,
@@ -81,19 +82,33 @@ module pcc_canceller
   assign subtrahend_i = restart ? '0 : estimate_i;
   assign subtrahend_q = restart ? '0 : estimate_q;
 
+  logic                              difference_clock;
+
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
-      difference_i <= '0;
-      difference_q <= '0;
       difference_valid <= 1'b0;
       difference_accepted <= 1'b0;
     end else begin
       difference_valid <= sample_valid;
       difference_accepted <= sample_accept;
-      if (sample_valid) begin
-        difference_i <= DIFFERENCE_BITS'(sample_i) - DIFFERENCE_BITS'(subtrahend_i);
-        difference_q <= DIFFERENCE_BITS'(sample_q) - DIFFERENCE_BITS'(subtrahend_q);
-      end
+    end
+  end
+
+  // data registers load once a sample, so each stage has its own clock gate
+  pcc_clock_gate u_difference_gate (
+    .clock(core_clk),
+    .enable(sample_valid),
+    .test_enable(scan_en),
+    .gated_clock(difference_clock)
+  );
+
+  always_ff @(posedge difference_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      difference_i <= '0;
+      difference_q <= '0;
+    end else begin
+      difference_i <= DIFFERENCE_BITS'(sample_i) - DIFFERENCE_BITS'(subtrahend_i);
+      difference_q <= DIFFERENCE_BITS'(sample_q) - DIFFERENCE_BITS'(subtrahend_q);
     end
   end
 
@@ -118,44 +133,70 @@ module pcc_canceller
   logic signed [SAMPLE_BITS-1:0] saturated_q;
   logic                          saturated_valid;
   logic                          saturated_accepted;
+  logic                          saturated_clock;
+  logic                          cancel_clock;
+  logic                          residual_clock;
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
-      saturated_i <= '0;
-      saturated_q <= '0;
       saturated_valid <= 1'b0;
       saturated_accepted <= 1'b0;
+      cancel_valid <= 1'b0;
     end else begin
       saturated_valid <= difference_valid;
       saturated_accepted <= difference_accepted;
-      if (difference_valid) begin
-        saturated_i <= saturate(difference_i);
-        saturated_q <= saturate(difference_q);
-      end
+      cancel_valid <= saturated_valid;
+    end
+  end
+
+  pcc_clock_gate u_saturated_gate (
+    .clock(core_clk),
+    .enable(difference_valid),
+    .test_enable(scan_en),
+    .gated_clock(saturated_clock)
+  );
+
+  always_ff @(posedge saturated_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      saturated_i <= '0;
+      saturated_q <= '0;
+    end else begin
+      saturated_i <= saturate(difference_i);
+      saturated_q <= saturate(difference_q);
     end
   end
 
   // output registers
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  pcc_clock_gate u_cancel_gate (
+    .clock(core_clk),
+    .enable(saturated_valid),
+    .test_enable(scan_en),
+    .gated_clock(cancel_clock)
+  );
+
+  always_ff @(posedge cancel_clock or negedge rst_n) begin
     if (!rst_n) begin
       cancel_i <= '0;
       cancel_q <= '0;
-      cancel_valid <= 1'b0;
     end else begin
-      cancel_valid <= saturated_valid;
-      if (saturated_valid) begin
-        cancel_i <= saturated_i;
-        cancel_q <= saturated_q;
-      end
+      cancel_i <= saturated_i;
+      cancel_q <= saturated_q;
     end
   end
 
   // residual of the accepted sample, kept for the updater and the tracker
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  pcc_clock_gate u_residual_gate (
+    .clock(core_clk),
+    .enable(saturated_accepted),
+    .test_enable(scan_en),
+    .gated_clock(residual_clock)
+  );
+
+  always_ff @(posedge residual_clock or negedge rst_n) begin
     if (!rst_n) begin
       residual_i <= '0;
       residual_q <= '0;
-    end else if (saturated_accepted) begin
+    end else begin
       residual_i <= saturated_i;
       residual_q <= saturated_q;
     end

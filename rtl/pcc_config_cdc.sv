@@ -24,6 +24,7 @@ module pcc_config_cdc (
   output logic [15:0] saturations,
   output logic        tap_pending,
   output logic [31:0] tap_result,
+  input  logic        scan_en,
 
   // core side
   input  logic        core_clk,
@@ -105,6 +106,9 @@ module pcc_config_cdc (
   logic       bank_held;
   logic       bank_first;
   bank_t      bank_applied;
+  logic       bank_apply;
+  logic       hold_clock;
+  logic       apply_clock;
 
   // the acknowledge reads high until a real low has been synchronized
   pcc_sync #(
@@ -142,11 +146,21 @@ module pcc_config_cdc (
   end
 
   // held through a bus reset so that a late capture still sees stable data
-  always_ff @(posedge ahb_clock or negedge ahb_core_reset_n) begin
+  // The held words load only when a transfer starts, so their clocks are gated.
+  logic send_clock;
+
+  pcc_clock_gate u_send_gate (
+    .clock(ahb_clock),
+    .enable(bank_start),
+    .test_enable(scan_en),
+    .gated_clock(send_clock)
+  );
+
+  always_ff @(posedge send_clock or negedge ahb_core_reset_n) begin
     if (!ahb_core_reset_n) begin
       bank_send <= BANK_RESET;
       clear_send <= 3'd0;
-    end else if (bank_start) begin
+    end else begin
       bank_send <= {control, delay, step, nco_freq, mu_shift, err_shift, kp_shift, ki_shift};
       clear_send <= clear_pending;
     end
@@ -161,31 +175,58 @@ module pcc_config_cdc (
   );
 
   assign bank_capture = bank_request_core & ~bank_request_seen;
+  assign bank_apply = bank_held & slot_idle;
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_request_seen <= 1'b0;
-      bank_hold <= BANK_RESET;
       bank_held <= 1'b0;
       bank_first <= 1'b1;
-      bank_applied <= BANK_RESET;
       restart <= 1'b0;
     end else begin
       bank_request_seen <= bank_request_core;
       restart <= 1'b0;
 
       // apply between slots
-      if (bank_held & slot_idle) begin
-        bank_applied <= bank_hold;
+      if (bank_apply) begin
         bank_held <= 1'b0;
         bank_first <= 1'b0;
         restart <= bank_first | (bank_hold.delay != bank_applied.delay);
       end
 
       if (bank_capture) begin
-        bank_hold <= bank_send;
         bank_held <= 1'b1;
       end
+    end
+  end
+
+  pcc_clock_gate u_hold_gate (
+    .clock(core_clk),
+    .enable(bank_capture),
+    .test_enable(scan_en),
+    .gated_clock(hold_clock)
+  );
+
+  always_ff @(posedge hold_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_hold <= BANK_RESET;
+    end else begin
+      bank_hold <= bank_send;
+    end
+  end
+
+  pcc_clock_gate u_apply_gate (
+    .clock(core_clk),
+    .enable(bank_apply),
+    .test_enable(scan_en),
+    .gated_clock(apply_clock)
+  );
+
+  always_ff @(posedge apply_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_applied <= BANK_RESET;
+    end else begin
+      bank_applied <= bank_hold;
     end
   end
 
@@ -221,19 +262,45 @@ module pcc_config_cdc (
     if (!rst_n) begin
       overrun_sticky <= 1'b0;
       overflow_sticky <= 1'b0;
-      overrun_count <= 16'd0;
       saturated_sticky <= 1'b0;
-      saturation_count <= 16'd0;
     end else begin
       overrun_sticky <= (overrun_sticky & ~(bank_capture & clear_send[0])) | overrun_event;
       overflow_sticky <= (overflow_sticky & ~(bank_capture & clear_send[1])) | overflow_event;
       saturated_sticky <= (saturated_sticky & ~(bank_capture & clear_send[2])) | saturation_event;
-      if (overrun_event & (overrun_count != 16'hFFFF)) begin
-        overrun_count <= overrun_count + 16'd1;
-      end
-      if (saturation_event & (saturation_count != 16'hFFFF)) begin
-        saturation_count <= saturation_count + 16'd1;
-      end
+    end
+  end
+
+  // counts that stop at all ones
+  logic overrun_clock;
+  logic saturation_clock;
+
+  pcc_clock_gate u_overrun_gate (
+    .clock(core_clk),
+    .enable(overrun_event & (overrun_count != 16'hFFFF)),
+    .test_enable(scan_en),
+    .gated_clock(overrun_clock)
+  );
+
+  always_ff @(posedge overrun_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      overrun_count <= 16'd0;
+    end else begin
+      overrun_count <= overrun_count + 16'd1;
+    end
+  end
+
+  pcc_clock_gate u_saturation_gate (
+    .clock(core_clk),
+    .enable(saturation_event & (saturation_count != 16'hFFFF)),
+    .test_enable(scan_en),
+    .gated_clock(saturation_clock)
+  );
+
+  always_ff @(posedge saturation_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      saturation_count <= 16'd0;
+    end else begin
+      saturation_count <= saturation_count + 16'd1;
     end
   end
 
@@ -251,14 +318,29 @@ module pcc_config_cdc (
   assign status_start = ((status_now != status_send) | status_force) & ~status_request & ~status_acknowledge_core;
 
   // every bank that arrives asks for a fresh status, which refills the bus copy after a bus reset
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  logic status_send_clock;
+
+  pcc_clock_gate u_status_send_gate (
+    .clock(core_clk),
+    .enable(status_start),
+    .test_enable(scan_en),
+    .gated_clock(status_send_clock)
+  );
+
+  always_ff @(posedge status_send_clock or negedge rst_n) begin
     if (!rst_n) begin
       status_send <= '0;
+    end else begin
+      status_send <= status_now;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
       status_force <= 1'b0;
       status_request <= 1'b0;
     end else begin
       if (status_start) begin
-        status_send <= status_now;
         status_request <= 1'b1;
       end else if (status_request & status_acknowledge_core) begin
         status_request <= 1'b0;
@@ -280,14 +362,23 @@ module pcc_config_cdc (
     .data_out(status_request_hclk)
   );
 
-  always_ff @(posedge ahb_clock or negedge link_reset_n) begin
+  logic status_copy_clock;
+
+  pcc_clock_gate u_status_copy_gate (
+    .clock(ahb_clock),
+    .enable(status_request_hclk),
+    .test_enable(scan_en),
+    .gated_clock(status_copy_clock)
+  );
+
+  always_ff @(posedge status_copy_clock or negedge link_reset_n) begin
     if (!link_reset_n) begin
       status_valid <= 1'b0;
       status <= 4'd0;
       overruns <= 16'd0;
       saturated <= 1'b0;
       saturations <= 16'd0;
-    end else if (status_request_hclk) begin
+    end else begin
       {saturations, saturated, overruns, status} <= status_send;
       status_valid <= 1'b1;
     end
@@ -336,22 +427,40 @@ module pcc_config_cdc (
   end
 
   // held through a bus reset, as the bank is
-  always_ff @(posedge ahb_clock or negedge ahb_core_reset_n) begin
+  logic command_clock;
+  logic result_clock;
+  logic read_hold_clock;
+
+  pcc_clock_gate u_command_gate (
+    .clock(ahb_clock),
+    .enable(tap_command),
+    .test_enable(scan_en),
+    .gated_clock(command_clock)
+  );
+
+  always_ff @(posedge command_clock or negedge ahb_core_reset_n) begin
     if (!ahb_core_reset_n) begin
       tap_request_index <= 10'd0;
       tap_request_write <= 1'b0;
       tap_request_data <= 32'd0;
-    end else if (tap_command) begin
+    end else begin
       tap_request_index <= tap_command_index;
       tap_request_write <= tap_command_write;
       tap_request_data <= tap_write_data;
     end
   end
 
-  always_ff @(posedge ahb_clock or negedge ahb_reset_n) begin
+  pcc_clock_gate u_result_gate (
+    .clock(ahb_clock),
+    .enable(tap_complete & ~tap_request_write),
+    .test_enable(scan_en),
+    .gated_clock(result_clock)
+  );
+
+  always_ff @(posedge result_clock or negedge ahb_reset_n) begin
     if (!ahb_reset_n) begin
       tap_result <= 32'd0;
-    end else if (tap_complete & ~tap_request_write) begin
+    end else begin
       tap_result <= tap_read_hold;
     end
   end
@@ -363,6 +472,21 @@ module pcc_config_cdc (
     .data_out(tap_request_core)
   );
 
+  pcc_clock_gate u_read_hold_gate (
+    .clock(core_clk),
+    .enable((tap_state == TAP_WAIT) & tap_done),
+    .test_enable(scan_en),
+    .gated_clock(read_hold_clock)
+  );
+
+  always_ff @(posedge read_hold_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      tap_read_hold <= 32'd0;
+    end else begin
+      tap_read_hold <= tap_read_data;
+    end
+  end
+
   // a request dropped by a bus reset finishes without an acknowledge
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -370,7 +494,6 @@ module pcc_config_cdc (
       tap_request <= 1'b0;
       tap_acknowledge <= 1'b0;
       tap_dropped <= 1'b0;
-      tap_read_hold <= 32'd0;
     end else begin
       tap_request <= 1'b0;
       case (tap_state)
@@ -386,7 +509,6 @@ module pcc_config_cdc (
             tap_dropped <= 1'b1;
           end
           if (tap_done) begin
-            tap_read_hold <= tap_read_data;
             if (tap_dropped | ~tap_request_core) begin
               tap_state <= TAP_IDLE;
             end else begin

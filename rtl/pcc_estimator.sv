@@ -3,6 +3,7 @@ module pcc_estimator
 (
   input  logic                             core_clk,
   input  logic                             rst_n,
+  input  logic                             scan_en,
 
   input  logic                             sample_accept,
   input  logic                             restart,
@@ -131,11 +132,21 @@ module pcc_estimator
     end
   endfunction
 
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  // the registers from here on load once a slot, each group behind its own clock gate
+  logic filter_clock;
+
+  pcc_clock_gate u_filter_gate (
+    .clock(core_clk),
+    .enable(estimate_active & (slot_count == SUM_CYCLE)),
+    .test_enable(scan_en),
+    .gated_clock(filter_clock)
+  );
+
+  always_ff @(posedge filter_clock or negedge rst_n) begin
     if (!rst_n) begin
       filter_i <= '0;
       filter_q <= '0;
-    end else if (estimate_active & (slot_count == SUM_CYCLE)) begin
+    end else begin
       filter_i <= saturate_filter(sum_i);
       filter_q <= saturate_filter(sum_q);
     end
@@ -146,6 +157,7 @@ module pcc_estimator
   // updater has taken its back-rotation products, and then the angle of n+1.
   logic signed [11:0] table_cosine;
   logic signed [11:0] table_sine;
+  logic               angle_clock;
 
   pcc_sine_table u_table (
     .angle(nco_phase[NCO_BITS-1:NCO_BITS-9]),
@@ -153,11 +165,18 @@ module pcc_estimator
     .sine(table_sine)
   );
 
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  pcc_clock_gate u_angle_gate (
+    .clock(core_clk),
+    .enable(slot_count == ANGLE_CYCLE),
+    .test_enable(scan_en),
+    .gated_clock(angle_clock)
+  );
+
+  always_ff @(posedge angle_clock or negedge rst_n) begin
     if (!rst_n) begin
       cosine <= 12'sd2047;
       sine <= '0;
-    end else if (slot_count == ANGLE_CYCLE) begin
+    end else begin
       cosine <= table_cosine;
       sine <= table_sine;
     end
@@ -166,12 +185,20 @@ module pcc_estimator
   // rotator
   logic signed [ROTATED_BITS-1:0] rotated_i;
   logic signed [ROTATED_BITS-1:0] rotated_q;
+  logic                           rotated_clock;
 
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  pcc_clock_gate u_rotated_gate (
+    .clock(core_clk),
+    .enable(estimate_active & (slot_count == ROTATE_CYCLE)),
+    .test_enable(scan_en),
+    .gated_clock(rotated_clock)
+  );
+
+  always_ff @(posedge rotated_clock or negedge rst_n) begin
     if (!rst_n) begin
       rotated_i <= '0;
       rotated_q <= '0;
-    end else if (estimate_active & (slot_count == ROTATE_CYCLE)) begin
+    end else begin
       rotated_i <= ROTATED_BITS'(filter_i * cosine) - ROTATED_BITS'(filter_q * sine);
       rotated_q <= ROTATED_BITS'(filter_i * sine) + ROTATED_BITS'(filter_q * cosine);
     end
@@ -190,14 +217,23 @@ module pcc_estimator
   endfunction
 
   // estimate register, zero while the sample it serves is not active
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  logic estimate_clock;
+
+  pcc_clock_gate u_estimate_gate (
+    .clock(core_clk),
+    .enable(restart | (slot_count == LOAD_CYCLE)),
+    .test_enable(scan_en),
+    .gated_clock(estimate_clock)
+  );
+
+  always_ff @(posedge estimate_clock or negedge rst_n) begin
     if (!rst_n) begin
       estimate_i <= '0;
       estimate_q <= '0;
     end else if (restart) begin
       estimate_i <= '0;
       estimate_q <= '0;
-    end else if (slot_count == LOAD_CYCLE) begin
+    end else begin
       estimate_i <= estimate_active ? saturate_estimate(rotated_i) : '0;
       estimate_q <= estimate_active ? saturate_estimate(rotated_q) : '0;
     end

@@ -3,6 +3,7 @@ module pcc_tracker
 (
   input  logic                          core_clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
 
   input  logic                          cfg_track,
   input  logic [PHASE_BITS-1:0]         cfg_step,
@@ -85,14 +86,22 @@ module pcc_tracker
   logic signed [SAMPLE_BITS-1:0] recent_q;
   logic signed [SAMPLE_BITS-1:0] older_i;
   logic signed [SAMPLE_BITS-1:0] older_q;
+  logic                          history_clock;
 
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  pcc_clock_gate u_history_gate (
+    .clock(core_clk),
+    .enable(slot_cycle == HISTORY_CYCLE),
+    .test_enable(scan_en),
+    .gated_clock(history_clock)
+  );
+
+  always_ff @(posedge history_clock or negedge rst_n) begin
     if (!rst_n) begin
       recent_i <= '0;
       recent_q <= '0;
       older_i <= '0;
       older_q <= '0;
-    end else if (slot_cycle == HISTORY_CYCLE) begin
+    end else begin
       recent_i <= estimate_i;
       recent_q <= estimate_q;
       older_i <= recent_i;
@@ -104,22 +113,38 @@ module pcc_tracker
   logic signed [DIFFERENCE_BITS-1:0] difference_i;
   logic signed [DIFFERENCE_BITS-1:0] difference_q;
   logic signed [DETECTOR_BITS-1:0]   detector;
+  logic                              difference_clock;
+  logic                              detector_clock;
 
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  pcc_clock_gate u_difference_gate (
+    .clock(core_clk),
+    .enable(slot_cycle == DIFFERENCE_CYCLE),
+    .test_enable(scan_en),
+    .gated_clock(difference_clock)
+  );
+
+  always_ff @(posedge difference_clock or negedge rst_n) begin
     if (!rst_n) begin
       difference_i <= '0;
       difference_q <= '0;
-    end else if (slot_cycle == DIFFERENCE_CYCLE) begin
+    end else begin
       difference_i <= DIFFERENCE_BITS'(estimate_i) - DIFFERENCE_BITS'(older_i);
       difference_q <= DIFFERENCE_BITS'(estimate_q) - DIFFERENCE_BITS'(older_q);
     end
   end
 
   // the detector output is zero while the loop is open or est(n-1) was not real
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  pcc_clock_gate u_detector_gate (
+    .clock(core_clk),
+    .enable(slot_cycle == DETECTOR_CYCLE),
+    .test_enable(scan_en),
+    .gated_clock(detector_clock)
+  );
+
+  always_ff @(posedge detector_clock or negedge rst_n) begin
     if (!rst_n) begin
       detector <= '0;
-    end else if (slot_cycle == DETECTOR_CYCLE) begin
+    end else begin
       if (cfg_track & track_active) begin
         detector <= DETECTOR_BITS'(residual_i * difference_i) + DETECTOR_BITS'(residual_q * difference_q);
       end else begin
@@ -134,16 +159,25 @@ module pcc_tracker
   logic signed [INTEGRATOR_BITS:0]   integrator_sum;
   logic signed [INCREMENT_BITS-1:0]  increment_sum;
   logic [PHASE_BITS-1:0]             increment;
+  logic                              filter_clock;
+  logic                              increment_clock;
 
   assign integrator_sum = (INTEGRATOR_BITS + 1)'(integrator) + (INTEGRATOR_BITS + 1)'(detector >>> cfg_ki_shift);
 
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  pcc_clock_gate u_filter_gate (
+    .clock(core_clk),
+    .enable(restart | (slot_cycle == FILTER_CYCLE)),
+    .test_enable(scan_en),
+    .gated_clock(filter_clock)
+  );
+
+  always_ff @(posedge filter_clock or negedge rst_n) begin
     if (!rst_n) begin
       integrator <= '0;
       proportional <= '0;
     end else if (restart) begin
       integrator <= '0;
-    end else if (slot_cycle == FILTER_CYCLE) begin
+    end else begin
       if (integrator_sum > INTEGRATOR_MAX) begin
         integrator <= INTEGRATOR_MAX[INTEGRATOR_BITS-1:0];
       end else if (integrator_sum < INTEGRATOR_MIN) begin
@@ -158,10 +192,17 @@ module pcc_tracker
   // increment, clamped to one symbol per sample
   assign increment_sum = $signed({4'b0000, cfg_step}) + INCREMENT_BITS'(proportional) + INCREMENT_BITS'(integrator >>> 8);
 
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  pcc_clock_gate u_increment_gate (
+    .clock(core_clk),
+    .enable(slot_cycle == INCREMENT_CYCLE),
+    .test_enable(scan_en),
+    .gated_clock(increment_clock)
+  );
+
+  always_ff @(posedge increment_clock or negedge rst_n) begin
     if (!rst_n) begin
       increment <= '0;
-    end else if (slot_cycle == INCREMENT_CYCLE) begin
+    end else begin
       if (increment_sum < 0) begin
         increment <= '0;
       end else if (increment_sum > INCREMENT_MAX) begin
@@ -175,31 +216,43 @@ module pcc_tracker
   // phase of sample n+2, applied after the last window read of the slot
   logic [PHASE_BITS-1:0] phase_fraction;
   logic [PHASE_BITS:0]   phase_sum;
+  logic                  phase_clock;
 
   assign phase_sum = {1'b0, phase_fraction} + {1'b0, increment};
   assign filter_branch = phase_fraction[PHASE_BITS-1:PHASE_BITS-5];
 
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  pcc_clock_gate u_phase_gate (
+    .clock(core_clk),
+    .enable(restart | (slot_cycle == PHASE_CYCLE)),
+    .test_enable(scan_en),
+    .gated_clock(phase_clock)
+  );
+
+  always_ff @(posedge phase_clock or negedge rst_n) begin
     if (!rst_n) begin
       phase_fraction <= '0;
       update_branch <= '0;
       update_carry <= 1'b0;
       nco_phase <= '0;
+    end else if (restart) begin
+      phase_fraction <= cfg_step;
+      update_branch <= '0;
+      update_carry <= 1'b0;
+      nco_phase <= cfg_nco_freq;
+    end else begin
+      phase_fraction <= phase_sum[PHASE_BITS-1:0];
+      update_branch <= filter_branch;
+      update_carry <= phase_sum[PHASE_BITS];
+      nco_phase <= nco_phase + cfg_nco_freq;
+    end
+  end
+
+  // the advance pulse lasts one cycle, so its register runs on the free clock
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
       advance <= 1'b0;
     end else begin
-      advance <= 1'b0;
-      if (restart) begin
-        phase_fraction <= cfg_step;
-        update_branch <= '0;
-        update_carry <= 1'b0;
-        nco_phase <= cfg_nco_freq;
-      end else if (slot_cycle == PHASE_CYCLE) begin
-        phase_fraction <= phase_sum[PHASE_BITS-1:0];
-        update_branch <= filter_branch;
-        update_carry <= phase_sum[PHASE_BITS];
-        nco_phase <= nco_phase + cfg_nco_freq;
-        advance <= phase_sum[PHASE_BITS];
-      end
+      advance <= ~restart & (slot_cycle == PHASE_CYCLE) & phase_sum[PHASE_BITS];
     end
   end
 
