@@ -115,9 +115,14 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route.md5
 	  || (tail -20 $(BUILD)/logs/ihp-sg13g2/$(TOP)/$(VARIANT)/5_4_clock_mux.log; exit 1)
 	grep 'clock mux balance' $(BUILD)/logs/ihp-sg13g2/$(TOP)/$(VARIANT)/5_4_clock_mux.log
 
-$(eval $(call stamp,final,$(RESULTS)/5_route.odb))
+# The stock final stage deletes every routing obstruction before it writes the DEF,
+# so the DEF is written again from the final database to keep the Metal2 keep-outs
+# over the spare outputs. The GDS merge leaves obstructions out.
+$(eval $(call stamp,final,$(RESULTS)/5_route.odb flow/final_def.tcl))
 $(RESULTS)/6_final.odb: $(STAMPS)/final.md5
 	$(ORFS) do-final
+	RESULTS=$(RESULTS) $(PNR_EXE) -exit -no_splash flow/final_def.tcl > $(BUILD)/logs/ihp-sg13g2/$(TOP)/$(VARIANT)/6_2_final_def.log 2>&1 \
+	  || (tail -20 $(BUILD)/logs/ihp-sg13g2/$(TOP)/$(VARIANT)/6_2_final_def.log; exit 1)
 	$(ORFS) do-gds
 
 # the files that sign-off reads
@@ -273,6 +278,25 @@ spare-map: $(CHECK_RESULTS)/final.def
 	  grep -E '^(pass|FAIL) |^spare (map|left)' $$log || { echo "spare-map: $$mode gave no result"; status=1; }; \
 	done; \
 	exit $$status
+
+# The spare map on a copy of the routed layout with another net's Metal2 laid over
+# the first open spare mux output, which spare-output-access must report.
+SPARE_BAD = $(CHECK_VERIF)/spare_map_bad
+.PHONY: spare-map-bad
+spare-map-bad: $(CHECK_RESULTS)/final.def
+	@mkdir -p $(SPARE_BAD)
+	@ROUTED_DEF=$(CHECK_RESULTS)/final.def BAD_DEF=$(SPARE_BAD)/final.def \
+	  openroad -exit -no_splash scripts/spare_output_cover.tcl > $(SPARE_BAD)/cover.log 2>&1 \
+	  || { tail -5 $(SPARE_BAD)/cover.log; exit 1; }
+	@grep '^spare cover' $(SPARE_BAD)/cover.log
+	@MODE=map ROUTED_DEF=$(SPARE_BAD)/final.def SPARE_MAP=$(SPARE_BAD)/spare_map.csv \
+	  openroad -exit -no_splash scripts/spare_map.tcl > $(SPARE_BAD)/map.log 2>&1; \
+	grep -E '^(pass|FAIL) ' $(SPARE_BAD)/map.log; \
+	output=$$(sed -n 's/^spare cover: \([^ ]*\) under .*/\1/p' $(SPARE_BAD)/cover.log); \
+	test -n "$$output" && \
+	  grep -E "^FAIL +spare-output-access +.* 1 covered by another net \{?$$output " $(SPARE_BAD)/map.log > /dev/null \
+	  || { echo "spare-map-bad: spare-output-access did not report $$output alone"; exit 1; }; \
+	echo "spare-map-bad: spare-output-access fails on $$output as it must"
 
 # a picture of the final layout
 .PHONY: layout-image

@@ -246,6 +246,17 @@ that tree, and the cells before and after it on its scan chain. A change
 cuts an input from its tie net and connects it to the logic, and must keep
 every chain whole.
 
+In release 3.0 the first cluster of the bus slave and the first of the
+crossing (clusters 0 and 2) also hold a kit for one more bank bit: seven
+flip-flops on hclk and core_clk with the bus, bank-side, handshake and core
+resets, and four muxes, named ``spare_<cluster>_kit_...`` in the spare table.
+The routed DEF of release 3.0 holds a Metal2 obstruction over every
+unconnected spare gate output, so that no other wire lies on the pin
+(DEUTZIA-PCC specification, section Spare cells). A change deletes the
+obstruction over each output that it uses before it routes that output, and
+leaves the others in place for the next change. The obstructions are not
+drawn in the GDS.
+
 Release 2.1
 -----------
 
@@ -308,5 +319,5 @@ its own ECO database at its commit; both are rebuilt there.
        sourced files and finds a reason for every exception
    * - Spare table
      - ``scripts/spare_map.tcl`` on the routed DEF
-     - the reach, tie-net, clock-leaf and slack items of ``make spare-map``
-       on the same layout
+     - the reach, tie-net, clock-leaf, kit, output-access and slack items of
+       ``make spare-map`` on the same layout

@@ -1047,6 +1047,44 @@ have to reach it. No spare can serve the clock mux: its group, its nets and
 their loads are held equal for the duty bound (section Clock mux), so a fix
 there needs a change of the base layers.
 
+A new bit of the configuration bank needs more than a cluster holds. Its bus
+register runs on hclk with the bus reset, its held copy on hclk with the
+bank-side reset and its two core copies on core_clk with the core reset, and
+each of the four takes a load mux. The first cluster of the bus slave and the
+first of the crossing therefore hold a bank-bit kit besides the mix:
+
+.. list-table:: Bank-bit kit
+   :header-rows: 1
+   :widths: 44 10 46
+
+   * - Cells
+     - Count
+     - Use
+   * - sdfrbpq_1 on hclk, bus reset (as ``u_ahb.irq_enable``)
+     - 1
+     - the bus register
+   * - sdfrbpq_1 on hclk, bank-side reset (as ``u_cdc.bank_send``)
+     - 2
+     - the held copy, and one more
+   * - sdfrbpq_1 on hclk, handshake reset (as ``u_cdc.bank_request``)
+     - 2
+     - a change to the handshake
+   * - sdfrbpq_1 on core_clk, core reset
+     - 2
+     - the two core copies
+   * - mux2_1
+     - 4
+     - the load muxes
+   * - tielo
+     - 3
+     - hold the 19 data inputs of the kit low
+
+Each kit thus holds the four flip-flops of a bank bit on its three resets
+and at least two hclk flip-flops each on the bank-side and the handshake
+reset. A kit is 14 cells, about 540 um\ :sup:`2`. Its cells are named
+``spare_<cluster>_kit_...``, so that the usual mix of its cluster can still be
+counted apart.
+
 Reach
 ~~~~~
 
@@ -1110,8 +1148,12 @@ along the tap macros' pin edges (60 um each) and from the clock mux group,
 whose wires these areas keep. The lane band between the tap buses may hold
 clusters, since the estimator, updater and canceller lie there. A cluster's
 20 cells stand side by side in four rows of about 22 um, so that a cluster
-fits a port gap, and are locked. Run record r17 gives the clusters, the
-count and the share of the standard cells, which is planned at 1 to 2%.
+fits a port gap, and are locked. A cluster with a kit keeps that width and
+takes seven more rows for the kit, one flip-flop to a row with a mux or a tie
+cell beside it. Its 34 cells then stand in eleven rows, 41.6 um high, which
+still lie within the 25 um that the centre keeps from every keep-out area.
+Run record r17 gives the clusters, the count and the share of the standard
+cells, which is planned at 1 to 2%.
 
 Spare gates and tie cells carry dont_touch, so that repair neither sizes nor
 removes them, and their outputs stay unconnected. The spare flip-flops are
@@ -1123,15 +1165,78 @@ they are balanced, counted in skew and insertion and can be used without a
 new clock buffer. dont_touch is left off the flip-flops, because the tree
 builder refuses a sink that carries it. Their D pins are tied low.
 
+Output keep-outs
+~~~~~~~~~~~~~~~~
+
+An unconnected output leaves the router free to run other nets over it, and a
+metal-only change that routes with every other wire held may then find no way
+onto the pin. When the stitch hook places a cluster, it therefore puts a
+routing obstruction on Metal2 over every Metal1 shape of every spare gate
+output. Each shape is grown by 0.145 um along the Metal2 track, half the long
+side of a via1 pad, so that a via on any part of the pin lands inside. Nothing
+is added across the track, because the inputs of the small cells lie on the
+next tracks and must still reach their tie nets. Grown across by 0.05 um, the
+keep-out leaves input A of nand2_2 no via1 pad that keeps the 0.21 um Metal2
+spacing from it, and grown by 0.1 um it does the same to inputs of nand2_1 and
+a22oi_1. The router keeps that spacing from a keep-out as well, so a via pad
+on the pin has room on both sides.
+
+Metal1 carries no routed wire, because the lowest routing layer is Metal2,
+so Metal1 needs no keep-out. A flip-flop output carries its scan chain and a
+tie output its tie net, and a change connects to those nets' own wires, so
+neither has a keep-out. The keep-outs stay in the database to the final
+stage. The stock final stage deletes every routing obstruction before it
+writes the DEF, so the DEF is written again from the final database and holds
+them as blockages. The GDS does not show them. A metal-only change must
+delete the keep-out over each output that it uses before it routes that
+output, and leaves the others in place.
+
 Spare map
 ~~~~~~~~~
 
 ``make spare-map`` writes the table of every spare from the routed layout:
 cluster, instance, cell, place, the net on each input (a tie net), and for a
 flip-flop its clock leaf, its reset net with the root of that tree, and its
-chain neighbours. It also checks the reach and the slack rule above. The
-floorplan check counts the clusters, the cells of each against the mix, the
-share of the standard cells and the keep-outs.
+chain neighbours. It also checks the reach, the kits, the access to every
+unconnected output and the slack rule above:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Passes when
+   * - spare-reach
+     - every standard cell lies within 440 um of a cluster
+   * - spare-share
+     - the spares are 1 to 2% of the standard cells
+   * - spare-inputs
+     - every data input is on a tie net and every gate output is unloaded
+   * - spare-clock-leaves
+     - every spare flip-flop hangs on a clock tree buffer
+   * - spare-kits
+     - exactly two clusters hold a kit, one of them a cluster of the bus slave
+       and the other a cluster of the crossing, and each kit holds the cells
+       of the table in section Mix
+   * - spare-output-access
+     - no other net's wire or via on Metal1 or Metal2 overlaps an unconnected
+       spare output, taken as its Metal1 shapes grown by 0.145 um along
+       Metal2, and every such output lies under a Metal2 keep-out or has a
+       Metal2 track over it with no other net's Metal2 within 0.31 um (half
+       the wire width and the spacing) along the pin
+   * - spare-margin-func_A, spare-margin-func_B
+     - every register of the likeliest units has at least the detour's delay
+       of setup slack
+
+For spare-kits the domain of a flip-flop is found by tracing its clock and
+reset nets to their roots and comparing them with those of the reference
+registers, and the clusters of a unit are those nearest to the centres of the
+two halves of its registers. ``make spare-map-bad`` lays a Metal2 wire of a
+nearby signal net over the first unconnected spare mux output in a copy of
+the routed DEF, and passes only if spare-output-access fails on that output
+alone. The floorplan check counts the clusters, the cells of each against the
+mix, the kits (spare-kits, as above), the share of the standard cells and the
+keep-out areas.
 
 After release 2.1
 ~~~~~~~~~~~~~~~~~
@@ -1164,19 +1269,18 @@ that still hold one:
      - 0
      - none
 
-The next all-layer revision must close these gaps (design review R21-10 and
-R21-11):
+The table left two gaps (design review R21-10 and R21-11). A new bank bit
+takes four flip-flops on three resets and four load muxes, not one flip-flop
+and one mux as the mix assumed, and no hclk flip-flop on the bank-side reset
+was left. The router had also run other wires over three of the six mux
+outputs in clusters 1 and 2, which the change could then not reach with every
+other wire held, and the reach above still counts those three muxes.
 
-- A new bank bit takes four flip-flops on three resets and four load muxes,
-  not one flip-flop and one mux as the mix assumed. The clusters of the bus
-  slave and the crossing need such a kit each, with at least two hclk
-  flip-flops on the bank-side reset and two on the handshake reset.
-- Spare outputs were left unconnected, and the router ran other wires over
-  three of the six mux outputs in clusters 1 and 2, which the change could
-  then not reach with every other wire held. Each spare output needs a
-  keep-out or a short stub that holds its access point free, and the spare
-  map an item that finds an output with no free access. The reach above
-  still counts those three muxes.
+Release 3.0 closes both. The first cluster of the bus slave and the first of
+the crossing each hold a bank-bit kit (section Mix), and every unconnected
+spare output lies under a Metal2 keep-out (section Output keep-outs). The
+spare map checks both on the routed layout (spare-kits and
+spare-output-access).
 
 Size
 ----

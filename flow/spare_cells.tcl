@@ -449,35 +449,28 @@ foreach centre $centres {
   }
 }
 
-set index 0
-set spare_count 0
-foreach centre $centres flops $flop_plan {
-  lassign $centre x y
-  set prefix "spare_$index"
-  set row [expr {($y - [$core yMin]) / $spare_row}]
+# bank-bit kit
+# A new bank bit takes the bus register (hclk, bus reset), the held copy (hclk,
+# bank-side reset), two core copies and four load muxes. The first cluster of the
+# bus slave and of the crossing each get a kit, with flip-flops on the handshake
+# reset as well.
+set kit_flops {ahb 1 ahb_core 2 ahb_link 2 core 2}
+set kit_muxes 4
+set kits {}
 
-  # gates
-  set gates {}
-  foreach master $gate_mix {
-    lappend gates [new_cell $master "${prefix}_$master"]
-  }
-  set members $gates
+proc new_flop { master name domain } {
+  global domains scan_enable
+  lassign [dict get $domains $domain] clock reset
+  set inst [new_cell $master $name]
+  [$inst findITerm CLK] connect $clock
+  [$inst findITerm RESET_B] connect $reset
+  [$inst findITerm SCE] connect $scan_enable
+  return $inst
+}
 
-  # flip-flops on their domain's clock, reset and scan enable, chained by the stitch
-  # Their placement is locked but dont_touch is left off, since the tree builder
-  # refuses a sink that carries it.
-  set flop_index 0
-  foreach {domain master} $flops {
-    lassign [dict get $domains $domain] clock reset
-    set inst [new_cell $master "${prefix}_${domain}_flop_$flop_index"]
-    [$inst findITerm CLK] connect $clock
-    [$inst findITerm RESET_B] connect $reset
-    [$inst findITerm SCE] connect $scan_enable
-    lappend members $inst
-    incr flop_index
-  }
-
-  # every data input held low by tie cells of at most eight loads
+# every data input held low by tie cells of at most eight loads
+proc tie_inputs { members prefix } {
+  global block tie_fanout
   set inputs {}
   foreach inst $members {
     foreach iterm [$inst getITerms] {
@@ -494,36 +487,130 @@ foreach centre $centres flops $flop_plan {
     foreach iterm [lrange $inputs $first [expr {$first + $tie_fanout - 1}]] {
       $iterm connect $net
     }
+    $tie setDoNotTouch 1
+    $net setDoNotTouch 1
     lappend ties $tie
   }
-  foreach inst $ties {
-    $inst setDoNotTouch 1
-    [[$inst findITerm L_LO] getNet] setDoNotTouch 1
+  return $ties
+}
+
+# output keep-outs
+# The router would run other nets over an open output, which a metal-only change
+# then cannot reach with every other wire held. Metal2 is kept out over each output
+# shape, grown along the track by the half length of a via1 pad (0.145 um) so that
+# a via on any part of the pin lands clear. Nothing is added across the track, since
+# the inputs beside the output reach their tie nets on the next tracks.
+set metal2 [[$db getTech] findLayer Metal2]
+set access_margin [expr {round(0.145 * $dbu)}]
+set keep_out_count 0
+proc keep_output_clear { inst } {
+  global block metal2 access_margin keep_out_count
+  set transform [$inst getTransform]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[[$shape getTechLayer] getName] ne "Metal1"} {
+          continue
+        }
+        set box [$shape getBox]
+        $transform apply $box
+        odb::dbObstruction_create $block $metal2 [$box xMin] [expr {[$box yMin] - $access_margin}] \
+          [$box xMax] [expr {[$box yMax] + $access_margin}]
+        incr keep_out_count
+      }
+    }
   }
+}
+
+set index 0
+set spare_count 0
+foreach centre $centres flops $flop_plan {
+  lassign $centre x y kind
+  set prefix "spare_$index"
+  set row [expr {($y - [$core yMin]) / $spare_row}]
+
+  # gates
+  set gates {}
+  foreach master $gate_mix {
+    lappend gates [new_cell $master "${prefix}_$master"]
+  }
+  set members $gates
+
+  # flip-flops on their domain's clock, reset and scan enable, chained by the stitch
+  # Their placement is locked but dont_touch is left off, since the tree builder
+  # refuses a sink that carries it.
+  set flop_index 0
+  foreach {domain master} $flops {
+    lappend members [new_flop $master "${prefix}_${domain}_flop_$flop_index" $domain]
+    incr flop_index
+  }
+  set members [concat [tie_inputs $members $prefix] $members]
+
+  # The kit takes rows of its own above the mix, one flip-flop to a row with a mux
+  # or a tie cell beside it, so that the cluster keeps its width.
+  set kit_rows {}
+  if {$kind in {u_ahb u_cdc} && ![dict exists $kits $kind]} {
+    dict set kits $kind $index
+    set kit_flop_cells {}
+    dict for {domain count} $kit_flops {
+      for {set flop_index 0} {$flop_index < $count} {incr flop_index} {
+        lappend kit_flop_cells [new_flop sdfrbpq_1 "${prefix}_kit_${domain}_flop_$flop_index" $domain]
+      }
+    }
+    set kit_gates {}
+    for {set mux_index 0} {$mux_index < $kit_muxes} {incr mux_index} {
+      lappend kit_gates [new_cell mux2_1 "${prefix}_kit_mux2_1_$mux_index"]
+    }
+    set gates [concat $gates $kit_gates]
+    set kit_ties [tie_inputs [concat $kit_flop_cells $kit_gates] "${prefix}_kit"]
+    foreach flop $kit_flop_cells beside [concat $kit_gates $kit_ties] {
+      lappend kit_rows [concat [list $flop] $beside]
+    }
+  }
+
   # dont_touch once connected, so that repair neither sizes nor removes them
   foreach inst $gates {
     $inst setDoNotTouch 1
   }
-  set members [concat $ties $members]
 
-  # four rows around the centre, about 40 um wide, so that a cluster fits a port gap
+  # four rows of about 22 um around the centre, so that a cluster fits a port gap
   set total 0
   foreach inst $members {
     incr total [[$inst getMaster] getWidth]
   }
-  set rows 4
-  set start [expr {$x - $total / $rows / 2}]
+  set rows [expr {4 + [llength $kit_rows]}]
+  set start [expr {$x - $total / 4 / 2}]
   set cursor $start
-  set current [expr {$row - $rows / 2}]
+  set first_row [expr {$row - $rows / 2}]
+  set current $first_row
   foreach inst $members {
-    if {$cursor - $start >= $total / $rows} {
+    if {$cursor - $start >= $total / 4} {
       incr current
       set cursor $start
     }
     set cursor [place_spare $inst $current $cursor]
   }
+  foreach kit_row $kit_rows {
+    incr current
+    set cursor $start
+    foreach inst $kit_row {
+      set cursor [place_spare $inst $current $cursor]
+    }
+  }
+  set members [concat $members {*}$kit_rows]
+  foreach inst $gates {
+    keep_output_clear $inst
+  }
   incr spare_count [llength $members]
-  puts "spare: cluster $index at [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] ([lindex $centre 2]) holds [llength $members] cells, flip-flops on [lsort -unique [dict keys $flops]]"
+  puts "spare: cluster $index at [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] ($kind) holds [llength $members] cells in [expr {$current - $first_row + 1}] rows, flip-flops on [lsort -unique [dict keys $flops]][expr {[llength $kit_rows] ? ", a bank-bit kit among them" : ""}]"
   incr index
 }
-puts "spare: $spare_count cells in $index clusters"
+foreach unit {u_ahb u_cdc} {
+  if {![dict exists $kits $unit]} {
+    error "spare: no cluster of $unit for a bank-bit kit"
+  }
+}
+puts "spare: $spare_count cells in $index clusters, kits in clusters [dict values $kits], $keep_out_count output keep-outs on Metal2"

@@ -444,10 +444,11 @@ result scan-enable [expr {$widest <= 8 && $reached == [llength $scan_flops]}] \
   "$tree_nets nets, at most $widest loads on one, $reached of [llength $scan_flops] scan flops and $gates clock gates reached"
 
 # spare cells
-# Every cluster holds the whole mix, every standard cell lies within the reach of a
-# cluster, the spares are 1 to 2% of the standard cells, and no cluster stands in a
-# halo, a queue capture band, a tap bus or the clock mux group (DEUTZIA-PCC
-# specification, section Spare cells).
+# Every cluster holds the whole mix, one of the bus slave and one of the crossing a
+# bank-bit kit besides, every standard cell lies within the reach of a cluster, the
+# spares are 1 to 2% of the standard cells, and no cluster stands in a halo, a queue
+# capture band, a tap bus or the clock mux group (DEUTZIA-PCC specification, section
+# Spare cells).
 set spare_mix {
   sg13g2_inv_1 1 sg13g2_inv_4 1 sg13g2_buf_2 1 sg13g2_buf_4 1 sg13g2_nand2_1 1 sg13g2_nand2_2 1
   sg13g2_nor2_1 1 sg13g2_nor2_2 1 sg13g2_a21oi_1 1 sg13g2_a21oi_2 1 sg13g2_mux2_1 1 sg13g2_mux2_2 1
@@ -464,6 +465,7 @@ set incomplete {}
 set spare_centres {}
 set spare_count 0
 set spare_flops {core 0 ahb 0}
+set kit_cells 0
 dict for {index members} $clusters {
   set found {}
   set flops 0
@@ -471,10 +473,16 @@ dict for {index members} $clusters {
   set ys {}
   foreach inst $members {
     set cell [[$inst getMaster] getName]
-    dict incr found $cell
     if {[string match sg13g2_sdf* $cell]} {
-      incr flops
       dict incr spare_flops [expr {[dict get $domain [$inst getName]] eq $core_source ? "core" : "ahb"}]
+    }
+    if {[string match spare_*_kit_* [$inst getName]]} {
+      incr kit_cells
+    } else {
+      dict incr found $cell
+      if {[string match sg13g2_sdf* $cell]} {
+        incr flops
+      }
     }
     set box [$inst getBBox]
     lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
@@ -493,7 +501,10 @@ dict for {index members} $clusters {
   dict set spare_centres $index [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 }
 result spare-clusters [expr {[dict size $clusters] > 0 && [llength $incomplete] == 0}] \
-  "[dict size $clusters] clusters, $spare_count cells, [dict get $spare_flops core] flip-flops on core_clk and [dict get $spare_flops ahb] on hclk, [llength $incomplete] without the whole mix [lrange $incomplete 0 4]"
+  "[dict size $clusters] clusters, $spare_count cells ($kit_cells of them in kits), [dict get $spare_flops core] flip-flops on core_clk and [dict get $spare_flops ahb] on hclk, [llength $incomplete] without the whole mix [lrange $incomplete 0 4]"
+
+source [file join [file dirname [info script]] spare_kits.tcl]
+result spare-kits {*}[spare_kits $block $clusters $spare_centres]
 
 source [file join [file dirname [info script]] spare_reach.tcl]
 set reach_map [spare_distances $block [dict values $spare_centres]]

@@ -132,6 +132,7 @@ proc next_in_chain { net } {
 if {$mode eq "map"} {
   set map [open $::env(SPARE_MAP) w]
   puts $map "cluster,instance,cell,x_um,y_um,orient,inputs,output,clock_leaf,reset_net,scan_from,scan_to"
+  set gate_count 0
   set unloaded 0
   set untied {}
   set off_tree {}
@@ -181,8 +182,11 @@ if {$mode eq "map"} {
       }
       if {[string match sg13g2_sdf* $cell]} {
         set scan_to [next_in_chain [[$inst findITerm Q] getNet]]
-      } elseif {![string match sg13g2_tie* $cell] && [regexp {=-$} $output]} {
-        incr unloaded
+      } elseif {![string match sg13g2_tie* $cell]} {
+        incr gate_count
+        if {[regexp {=-$} $output]} {
+          incr unloaded
+        }
       }
       puts $map [join [list $index [$inst getName] $cell [format %.2f [um $x]] [format %.2f [um $y]] [$inst getOrient] \
         [join $inputs " "] $output $clock_leaf $reset $scan_from $scan_to] ,]
@@ -215,8 +219,8 @@ if {$mode eq "map"} {
   result spare-share [expr {$spare_count >= 0.01 * $standard && $spare_count <= 0.02 * $standard}] \
     [format "%d spare cells, %.2f%% of %d standard cells (1 to 2%%)" $spare_count [expr {100.0 * $spare_count / $standard}] $standard]
   if {![info exists ::env(USED_SPARES)]} {
-    result spare-inputs [expr {[llength $untied] == 0 && $unloaded == [dict size $clusters] * 14}] \
-      "[llength $untied] data inputs off a tie net [lrange $untied 0 3], $unloaded gate outputs unloaded"
+    result spare-inputs [expr {[llength $untied] == 0 && $gate_count > 0 && $unloaded == $gate_count}] \
+      "[llength $untied] data inputs off a tie net [lrange $untied 0 3], $unloaded of $gate_count gate outputs unloaded"
   } else {
     # after a metal-only change: exactly the listed spares are untied and loaded
     set listed {}
@@ -351,6 +355,194 @@ if {$mode eq "map"} {
   }
   result spare-clock-leaves [expr {[llength $off_tree] == 0}] \
     "[llength $off_tree] spare flip-flops not on a clock tree buffer [lrange $off_tree 0 3]"
+
+  source [file join [file dirname [info script]] spare_kits.tcl]
+  source [file join [file dirname [info script]] spare_pins.tcl]
+  result spare-kits {*}[spare_kits $block $clusters $centres]
+
+  # open spare outputs against other nets' Metal1 and Metal2
+  # An output is covered when another net's wire or via pad overlaps its pin, grown
+  # along Metal2 by the half length of a via1 pad, where a change would land. One
+  # that is not covered must also lie under a Metal2 keep-out, or have a Metal2 track
+  # over it that is clear by a pad and the spacing.
+  set tech [[ord::get_db] getTech]
+  set metal1 [$tech findLayer Metal1]
+  set metal2 [$tech findLayer Metal2]
+  set landing [expr {round(0.145 * $dbu)}]
+  set clearance [expr {[$metal2 getWidth] / 2 + [$metal2 getSpacing]}]
+  set halo [expr {$landing + $clearance}]
+  set bucket [expr {10 * $dbu}]
+  set outputs {}
+  set buckets {}
+  dict for {index members} $clusters {
+    foreach inst $members {
+      set cell [[$inst getMaster] getName]
+      if {[string match sg13g2_tie* $cell] || [string match sg13g2_sdf* $cell]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] ne "NULL"} {
+          continue
+        }
+        set rects [spare_pin_rects $iterm $metal1]
+        set name "[$inst getName]/[[$iterm getMTerm] getName]"
+        dict set outputs $name [dict create rects $rects covered "" held {} near {}]
+        set xs [concat {*}[lmap rect $rects { list [lindex $rect 0] [lindex $rect 2] }]]
+        set ys [concat {*}[lmap rect $rects { list [lindex $rect 1] [lindex $rect 3] }]]
+        for {set column [expr {([tcl::mathfunc::min {*}$xs] - $halo) / $bucket}]} {$column <= ([tcl::mathfunc::max {*}$xs] + $halo) / $bucket} {incr column} {
+          for {set row [expr {([tcl::mathfunc::min {*}$ys] - $halo) / $bucket}]} {$row <= ([tcl::mathfunc::max {*}$ys] + $halo) / $bucket} {incr row} {
+            dict lappend buckets "$column $row" $name
+          }
+        }
+      }
+    }
+  }
+
+  proc outputs_near { x1 y1 x2 y2 } {
+    global buckets bucket
+    set found {}
+    for {set column [expr {$x1 / $bucket}]} {$column <= $x2 / $bucket} {incr column} {
+      for {set row [expr {$y1 / $bucket}]} {$row <= $y2 / $bucket} {incr row} {
+        if {[dict exists $buckets "$column $row"]} {
+          foreach name [dict get $buckets "$column $row"] {
+            dict set found $name 1
+          }
+        }
+      }
+    }
+    dict keys $found
+  }
+
+  proc other_shape { layer x1 y1 x2 y2 owner } {
+    global outputs landing halo metal1 metal2
+    if {$layer ne $metal1 && $layer ne $metal2} {
+      return
+    }
+    foreach name [outputs_near $x1 $y1 $x2 $y2] {
+      foreach rect [dict get $outputs $name rects] {
+        lassign $rect px1 py1 px2 py2
+        if {$x1 < $px2 && $x2 > $px1 && $y1 < $py2 + $landing && $y2 > $py1 - $landing} {
+          dict set outputs $name covered $owner
+        }
+        if {$layer eq $metal2 && $x1 < $px2 + $halo && $x2 > $px1 - $halo && $y1 < $py2 + $halo && $y2 > $py1 - $halo} {
+          dict set outputs $name near [linsert [dict get $outputs $name near] end [list $x1 $y1 $x2 $y2]]
+        }
+      }
+    }
+  }
+
+  # signal wiring, then special wiring
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set path_iterator [odb::dbWirePathItr]
+  set shapes 0
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      $path_iterator begin $wire
+      while {[$path_iterator getNextPath $path]} {
+        while {[$path_iterator getNextShape $path_shape]} {
+          set shape [$path_shape cget -shape]
+          incr shapes
+          if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+              set via [$shape getVia]
+            }
+            set layers [list [$via getBottomLayer] [$via getTopLayer]]
+          } else {
+            set layers [list [$shape getTechLayer]]
+          }
+          foreach layer $layers {
+            other_shape $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] [$net getName]
+          }
+        }
+      }
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        incr shapes
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+          }
+          set layers [list [$via getBottomLayer] [$via getTopLayer]]
+        } else {
+          set layers [list [$box getTechLayer]]
+        }
+        foreach layer $layers {
+          other_shape $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$net getName]
+        }
+      }
+    }
+  }
+
+  # keep-outs that hold a whole pin shape
+  set keep_outs 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] ne $metal2} {
+      continue
+    }
+    incr keep_outs
+    foreach name [outputs_near [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+      set rects [dict get $outputs $name rects]
+      for {set rect_index 0} {$rect_index < [llength $rects]} {incr rect_index} {
+        lassign [lindex $rects $rect_index] px1 py1 px2 py2
+        if {$px1 >= [$box xMin] && $px2 <= [$box xMax] && $py1 >= [$box yMin] && $py2 <= [$box yMax]} {
+          dict set outputs $name held [linsert [dict get $outputs $name held] end $rect_index]
+        }
+      }
+    }
+  }
+
+  set tracks [[$block findTrackGrid $metal2] getGridX]
+  set covered {}
+  set blocked {}
+  set held_count 0
+  dict for {name output} $outputs {
+    set rects [dict get $output rects]
+    if {[dict get $output covered] ne ""} {
+      lappend covered "$name under [dict get $output covered]"
+      continue
+    }
+    if {[llength [lsort -unique [dict get $output held]]] == [llength $rects] && [llength $rects]} {
+      incr held_count
+      continue
+    }
+    set free 0
+    foreach rect $rects {
+      lassign $rect px1 py1 px2 py2
+      set track_index [expr {max(0, [lsearch -integer -sorted -bisect $tracks $px1])}]
+      for {} {$track_index < [llength $tracks] && [lindex $tracks $track_index] <= $px2} {incr track_index} {
+        set x [lindex $tracks $track_index]
+        if {$x < $px1} {
+          continue
+        }
+        set clear 1
+        foreach box [dict get $output near] {
+          lassign $box x1 y1 x2 y2
+          if {$x1 < $x + $clearance && $x2 > $x - $clearance && $y1 < $py2 + $halo && $y2 > $py1 - $halo} {
+            set clear 0
+            break
+          }
+        }
+        if {$clear} {
+          set free 1
+          break
+        }
+      }
+      if {$free} {
+        break
+      }
+    }
+    if {!$free} {
+      lappend blocked $name
+    }
+  }
+  result spare-output-access [expr {[dict size $outputs] > 0 && [llength $covered] == 0 && [llength $blocked] == 0}] \
+    "[dict size $outputs] open spare outputs, $held_count under a Metal2 keep-out ($keep_outs in the layout), [llength $covered] covered by another net [lrange $covered 0 2], [llength $blocked] with neither a keep-out nor a free track [lrange $blocked 0 2]; $shapes shapes read"
 } else {
   # setup slack of the likeliest units' registers against the detour to their nearest cluster
   set ::clock_tree_built 1

@@ -18,12 +18,13 @@ synth = "build/flow/results/synth.v"
 def = "build/flow/results/final.def"
 gds = "build/flow/results/final.gds"
 
-# The chip's top level takes release 2.0 in place of release 1.2, so its die, core,
-# pins and pin order must be those of release 1.2.
+# The chip's top level takes release 3.0 in place of release 2.0 or 2.1, so its die,
+# core, pins and pin order must be theirs. Release 2.0 held them to this record of
+# release 1.2, and release 2.1 kept release 2.0's by its own frozen check.
 [frozen]
 start = "flow/pins_release_1_2.def"
 keep = ["pins", "pin_order", "outline"]
-reason = "release 2.0 is laid out afresh at the die, core and pins of release 1.2, which the chip's top level already holds"
+reason = "release 3.0 is laid out afresh at the die, core and pins of releases 2.0 and 2.1, which equal this record of release 1.2 and which the chip's top level already holds"
 
 [[mode]]
 name = "func_A"
