@@ -554,7 +554,8 @@ power-breakdown-bad:
 # whole sign-off of the routed layout, with every own check beside it; all run, and
 # any miss fails the target (SIGNOFF_ARGS=--record or --release pass through)
 OWN_CHECKS = clock-switch reset-x lanes1-throughput check-floorplan scan-shift clock-switch-netlist clock-duty \
-  coupling-report overflow-long lms-rounding mutant-proofs antenna-strict spare-map
+  coupling-report overflow-long lms-rounding mutant-proofs antenna-strict spare-map spare-map-bad \
+  release-equivalence gate-equivalence power-window
 SIGNOFF_LOG = $(BUILD)/signoff.log
 own-%:
 	@mkdir -p $(CHECK_VERIF)
