@@ -66,7 +66,7 @@ module readers_proof
   logic track_active_sampled;
 
   pcc_tracker u_tracker (
-    .core_clk, .rst_n, .cfg_track, .cfg_step, .cfg_nco_freq, .cfg_kp_shift, .cfg_ki_shift,
+    .core_clk, .rst_n, .scan_en(1'b0), .cfg_track, .cfg_step, .cfg_nco_freq, .cfg_kp_shift, .cfg_ki_shift,
     .restart(track_restart), .sample_accept(track_accept), .slot_cycle(track_slot_cycle),
     .taps_cleared(track_taps_cleared), .window_valid(track_window_valid),
     .estimate_i(track_estimate_i), .estimate_q(track_estimate_q),
@@ -91,7 +91,7 @@ module readers_proof
   logic cancel_accept;
 
   pcc_canceller u_canceller (
-    .core_clk, .rst_n, .rx_i, .rx_q, .rx_valid, .estimate_i(cancel_estimate_i), .estimate_q(cancel_estimate_q),
+    .core_clk, .rst_n, .scan_en(1'b0), .rx_i, .rx_q, .rx_valid, .estimate_i(cancel_estimate_i), .estimate_q(cancel_estimate_q),
     .restart(cancel_restart), .pipeline_running(cancel_running), .slot_ready(cancel_slot_ready),
     .sample_accept(cancel_accept), .overrun_event(), .residual_i(), .residual_q(),
     .cancel_i(), .cancel_q(), .cancel_valid()
@@ -108,7 +108,7 @@ module readers_proof
   logic                       estimate_active_sampled;
 
   pcc_estimator u_estimator (
-    .core_clk, .rst_n, .sample_accept(estimate_accept), .restart(estimate_restart), .estimate_active,
+    .core_clk, .rst_n, .scan_en(1'b0), .sample_accept(estimate_accept), .restart(estimate_restart), .estimate_active,
     .filter_branch, .nco_phase, .window_i, .window_q, .filter_read, .filter_address(), .tap_read_data(filter_data),
     .slot_cycle(), .slot_ready(estimate_slot_ready), .slot_idle(), .cosine(), .sine(), .estimate_i(), .estimate_q()
   );
