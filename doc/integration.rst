@@ -8,7 +8,7 @@ notes cover what the chip level provides and what it receives. The ports and
 registers are specified in :doc:`interface`, and figures measured on the
 final layout are in the README with the run that gave them. Figures below that
 come from a layout are marked with the release they were measured on, since
-release 2.0 is laid out afresh.
+releases 2.0 and 3.0 are laid out afresh.
 
 Pins
 ----
@@ -108,6 +108,16 @@ kit's deck applies.
 Power
 -----
 
+Release 3.0 draws 23.25 mW in mode A while its pipeline runs (steady part
+of the sign-off workload, typical corner, run record r22), against 26.72 mW
+for release 2.1 measured the same way. In mode B it draws 8.33 mW against
+10.39 mW. Over the whole workload run, with its start-up stretch before the
+pipeline is active, it draws 17.97 mW against 21.44 mW. These are the
+sign-off command's figures, which take the two tap macros at 7.16 mW in mode
+A, while their Liberty energies at 32 reads and 16 writes a slot give
+9.15 mW (run record r21): for the supply budget, add about 2.0 mW in mode A
+and 1.3 mW in mode B.
+
 The static IR drop inside the block, from its TopMetal1 straps to the cells,
 is 0.044% on VDD and 0.048% on VSS in release 2.0 (mode A workload at 21.4 mW,
 typical corner). Of the 3% per rail, the rest is left to
@@ -147,21 +157,24 @@ a clock switch and the clock stop during a core reset. The port budgets of
 :doc:`interface` count from the mean clock arrival at the block's registers,
 which core_clk_out leads by the tree below the root:
 
-.. list-table:: Lead of core_clk_out over the mean register arrival, release 2.0
+.. list-table:: Lead of core_clk_out over the mean register arrival, release 3.0
    :header-rows: 1
 
    * - Mode
      - Slow (ns)
      - Fast (ns)
    * - func_A, from clk_a
-     - 1.027
-     - 0.471
+     - 1.253
+     - 0.562
    * - func_B, from clk_b
-     - 1.027
-     - 0.471
+     - 1.253
+     - 0.562
 
-The lead of release 1.1 was 1.059 ns at slow and 0.486 ns at fast. The
-neighbours place their capture
+The clock gates of release 3.0 make the tree below the root deeper, so the
+lead is 0.226 ns longer at slow and 0.091 ns at fast than in releases 2.0
+and 2.1 (1.027 and 0.471 ns); a chip that took release 2.1's lead must take
+these figures. The lead of release 1.1 was 1.059 ns at slow and 0.486 ns at
+fast. The neighbours place their capture
 of cancel and their launch of rx and tx with that lead added to the port
 budgets. core_clk_out passes the forwarded clock's buffers after the mux and
 has a duty cycle within 49.5 to 50.5% (its phases are at least 5.823 ns in
@@ -194,6 +207,10 @@ SATURATIONS count at 0x034 show when the cancelled output clips. On SATURATED,
 the firmware can lower the receive gain or restart adaptation. Software
 written for release 1.1 (ID 0x5043_0001) must write zero to the unused bits of
 IRQ_ENABLE, or it enables an interrupt that it never clears.
+
+Release 3.0 has the register map, the fields and the behaviour of release
+2.1, and reads the same ID, 0x5043_0003, because ID names the revision of the
+register map. Software for release 2.1 runs on it unchanged.
 
 Release 2.1 adds SAT_HOLD, CONTROL[2], and reads ID 0x5043_0003. With
 SAT_HOLD set, a sample whose own output clips updates no tap, so a burst of
@@ -276,8 +293,8 @@ Hand-off views
 --------------
 
 ``make views`` writes the views from the final routed database of release
-2.0, one session for each corner, and ``make check-views`` reads each back in
-a fresh session. The views of release 2.1 were written with ``CHECK=eco`` at
+3.0, one session for each corner, and ``make check-views`` reads each back in
+a fresh session. These are the views handed off. The views of release 2.1 were written with ``CHECK=eco`` at
 its commit e8c909b, from its ECO database, and the views of release 1.2 from
 its own ECO database at its commit; both are rebuilt there.
 

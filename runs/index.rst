@@ -253,3 +253,26 @@ the placed design.
      -
      -
      -
+   * - :doc:`r22_power_recovery`
+     - c26069a to bfc4f3d
+     - release 3.0: clock gates from the power breakdown, spare kits and
+       output keep-outs, GDS and sign-off's power in the window
+     - 0.000 (latch); registers met in every mode and corner
+     - 0.000
+     - +0.032 (shift, fast)
+     - 0
+     - 0 (router)
+     - 42,717 placed, fill aside
+     - 4.95
+   * - :doc:`r23_release`
+     - 8b00c42
+     - record run of release 3.0 from a clean checkout, views, the kit's
+       extra DRC rules
+     - 0.000 (latch), +1.15 (registers)
+     - 0.000
+     - +0.032 (shift, fast)
+     - 0
+     - 0 (deck, 590 rules; with the extra rules, 862; stricter antenna deck,
+       31 rules); LVS clean
+     - 42,717 placed, fill aside
+     - 5.00
