@@ -359,7 +359,7 @@ bench-signoff:
 
 # continuous integration: sources with coverage and mutants, then the flow through
 # placement and its checks
-CI_STEPS = bench-signoff clock-switch reset-x lanes1-throughput place check-floorplan equivalence early
+CI_STEPS = bench-signoff clock-switch reset-x estimate-gate lanes1-throughput place check-floorplan equivalence early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -472,6 +472,16 @@ power-window:
 mutant-proofs:
 	tests/mutant_proofs/run.sh --out $(PROJECT_ROOT)/build/mutant_proofs
 
+# the estimate register after a restart, on the RTL and on a copy with the load-cycle
+# term of its gate held at one (mutant 6 of release 3.0's draw), which must fail
+.PHONY: estimate-gate estimate-gate-bad
+estimate-gate:
+	tests/estimate_gate/run.sh --out $(VERIF)/estimate_gate
+
+estimate-gate-bad:
+	! tests/estimate_gate/run.sh --bad --out $(VERIF)/estimate_gate_bad
+	grep -q '^RESULT estimate_gate FAIL$$' $(VERIF)/estimate_gate_bad/estimate_gate.log
+
 # the model's step shift, rounded against truncated (design review DR-11)
 lms-rounding:
 	mkdir -p $(VERIF)/lms_rounding
@@ -555,7 +565,7 @@ power-breakdown-bad:
 # any miss fails the target (SIGNOFF_ARGS=--record or --release pass through)
 OWN_CHECKS = clock-switch reset-x lanes1-throughput check-floorplan scan-shift clock-switch-netlist clock-duty \
   coupling-report overflow-long lms-rounding mutant-proofs antenna-strict spare-map spare-map-bad \
-  release-equivalence gate-equivalence power-window
+  release-equivalence gate-equivalence power-window estimate-gate
 SIGNOFF_LOG = $(BUILD)/signoff.log
 own-%:
 	@mkdir -p $(CHECK_VERIF)

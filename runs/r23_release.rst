@@ -66,9 +66,19 @@ survivors of earlier draws, answered by ``make mutant-proofs``. Mutant 6 is
 new: the term ``slot_count == LOAD_CYCLE`` of the estimate gate's enable
 held at one, so that the estimate register loads in every cycle, from the
 rotator while the sample is active and zero otherwise. The testbench did not
-catch it and the command's proof did not settle it within its time, so it
-stands as a survivor. It is not answered by a proof of the project and is
-listed in the README. Coverage reached 98.3% of lines and 97.7% of branches.
+catch it and the command's proof did not settle it within its time. In
+steady running each extra load writes the value that the register already
+holds. After a restart the rotator keeps the last sample's value, and the
+mutant shows it in the first active slot before the load cycle, where only an
+overrun sample would be cancelled with it; no run of the locked testbench
+puts one there. ``make estimate-gate`` (tests/estimate_gate) drives the
+estimator alone through that slot and fails on the mutant::
+
+   estimate_gate: estimate 2047, -235 in cycle 1 before the load cycle
+   RESULT estimate_gate FAIL
+
+It passes on the RTL and runs in CI and in ``make signoff``; it came after
+the record run, which it does not change. Coverage reached 98.3% of lines and 97.7% of branches.
 Static IR drop is 0.049% on VDD and 0.046% on VSS.
 
 Views
