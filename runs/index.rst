@@ -265,9 +265,9 @@ the placed design.
      - 42,717 placed, fill aside
      - 4.95
    * - :doc:`r23_release`
-     - 8b00c42
-     - record run of release 3.0 from a clean checkout, views, the kit's
-       extra DRC rules
+     - 8b00c42, 29d0132
+     - record and release runs of release 3.0 from clean checkouts, views,
+       the kit's extra DRC rules
      - 0.000 (latch), +1.15 (registers)
      - 0.000
      - +0.032 (shift, fast)

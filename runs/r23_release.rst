@@ -81,11 +81,38 @@ It passes on the RTL and runs in CI and in ``make signoff``; it came after
 the record run, which it does not change. Coverage reached 98.3% of lines and 97.7% of branches.
 Static IR drop is 0.049% on VDD and 0.046% on VSS.
 
+Release run
+-----------
+
+Commit 29d0132 adds the estimate register test to commit 8b00c42, and
+changes nothing that the layout is built from. It was cloned into an empty
+folder and built with ``make signoff SIGNOFF_ARGS=--release`` on 8 threads,
+in 63 minutes, beside CI on the same commit. Its final DEF equals the record
+run's byte for byte, and no pending row was listed::
+
+   SIGNOFF PASS deutzia_pcc: 31 passed; not applicable: rebuilt, levels, faults
+
+The record check compared 18 figures with ``runs/signoff.csv`` of the record
+run and passed. Every own check passed, the estimate register test among
+them::
+
+   signoff: mutant-proofs passed
+   signoff: spare-map-bad passed
+   signoff: release-equivalence passed
+   signoff: gate-equivalence passed
+   signoff: estimate-gate passed
+
+CI (``.ci/run``) on a clean clone of the same commit with an empty HOME
+passed 9 of 9 steps in 33 minutes, its bench step with coverage (98.3% of
+lines, 97.7% of branches) and both mutant counts (28 of 30, 19 of 20).
+
 Views
 -----
 
 ``make views`` and ``make check-views`` wrote the hand-off views from the
-database of the layout of commit bfc4f3d and read them back, in 3.5 minutes::
+release run's database, in its folder, and read them back, in 3.6 minutes
+(the layout of commit bfc4f3d, whose DEF is the same, gave the same
+figures)::
 
    view abstract: deutzia_pcc, 3340.0 x 2700.0 um, 173 signal pins
    view model slow: 173 pins, 0 differences from the LEF
