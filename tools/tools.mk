@@ -6,6 +6,10 @@ SYNTH_RUN = $(SYNTH_TOOL) $(PROJECT_ROOT)/tools/synth.tcl
 EQUIVALENCE_RUN = $(PROJECT_ROOT)/tools/eqcheck.sh
 UNIT_EQUIVALENCE_RUN = $(PROJECT_ROOT)/tools/unit_eqcheck.sh
 
+# the verdict in a check's report, and the one that shows a difference
+EQUIVALENCE_VERDICT = "verdict":"[A-Z_-]*"
+EQUIVALENCE_DIFFERENT = "verdict":"NOT-EQUIVALENT"
+
 # outcomes of a unit check that show a change planted at instance $(1)
 # A clock gate whose enable is a constant is refused ahead of any proof, with the
 # gate named. A wider enable that still varies gives no answer (exit 2), which
