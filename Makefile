@@ -189,11 +189,11 @@ release-equivalence: $(NETLIST)
 	SYNTH_SOURCES="$(RELEASE_RTL)/rtl/pcc_pkg.sv $$(ls $(RELEASE_RTL)/rtl/*.sv | grep -v '/pcc_pkg.sv$$')" \
 	  $(EQUIVALENCE_RUN) $(BUILD)/release_equivalence $(NETLIST) > $(BUILD)/release_equivalence.log 2>&1 \
 	  || { tail -3 $(BUILD)/release_equivalence.log; exit 1; }
-	grep -o '"verdict":"[A-Z_]*"' $(BUILD)/release_equivalence/report.json
+	grep -o '$(EQUIVALENCE_VERDICT)' $(BUILD)/release_equivalence/report.json
 
 release-equivalence-bad: $(NETLIST)
 	$(MAKE) --no-print-directory release-equivalence BAD=1 || true
-	grep -q '"verdict":"NOT-EQUIVALENT"' $(BUILD)/release_equivalence/report.json
+	grep -q '$(EQUIVALENCE_DIFFERENT)' $(BUILD)/release_equivalence/report.json
 
 # The units with clock gates against their release 2.1 RTL, register by register.
 # The check above compares outputs only, so it passes a gate that opens more often

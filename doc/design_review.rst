@@ -657,8 +657,8 @@ of that reading are R30-06 and R30-07.
      - ``make gate-equivalence``: u_ahb, u_canceller, u_estimator and
        u_tracker equal release 2.1 register by register. ``make
        gate-equivalence-bad`` ties the canceller's difference gate open and
-       sees it refused by name; a widened tracker history enable gives
-       NOT-EQUIVALENT. u_cdc is refused in this mode, because its handshake
+       sees it refused by name; a widened tracker history enable shows a
+       difference. u_cdc is refused in this mode, because its handshake
        reset is the AND of two resets: the review compared it with release
        2.1 once by a miter of the two RTL versions with every register an
        output and both clocks free, which is not a make target. A wider

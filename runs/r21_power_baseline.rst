@@ -15,10 +15,9 @@ that the release run of commit 9ee0332 built (run record r20) file for file,
 and ``signoff lock`` passes on them. Synthesized on its own, the merged RTL
 gives a netlist equal to release 2.1's synthesized netlist byte for byte
 (md5 5a0702fd9eb216e5d0cd916921d8abe9 for both), and the equivalence check
-of that netlist against release 2.1's patched RTL passed::
-
-   Verdict: EQUIVALENT (exit 0): ... with registers free (not paired one to one),
-   assuming inputs held at constants: scan_en=0; ... boxes, compared at their pins alone: 10
+of that netlist against release 2.1's patched RTL passed, with registers
+free, scan_en held at 0 and the ten macros compared at their pins
+(tools/README.rst gives the checker's terms).
 
 Window
 ------

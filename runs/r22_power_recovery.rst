@@ -37,17 +37,12 @@ its old load conditions inside five gated blocks, which left hold muxes on
 156 flip-flops and would have hidden a wider enable; those blocks now load at
 every edge of their gated clock. ``make gate-equivalence`` makes the unit
 comparison a check, and ``make release-equivalence`` proves the synthesized
-netlist equal to release 2.1's RTL at every output::
-
-   pcc_ahb_slave: EQUIVALENT (exit 0)
-   pcc_canceller: EQUIVALENT (exit 0)
-   pcc_estimator: EQUIVALENT (exit 0)
-   pcc_tracker: EQUIVALENT (exit 0)
-   "verdict":"EQUIVALENT"
-
-Both were seen to fail: ``make gate-equivalence-bad`` ties the canceller's
-difference gate open, and ``make release-equivalence-bad`` gives the
-reference another ID (``NOT-EQUIVALENT``, ``hrdata[0]``).
+netlist equal to release 2.1's RTL at every output. Both pass for u_ahb,
+u_canceller, u_estimator and u_tracker and for the whole netlist. Both were
+seen to fail: ``make gate-equivalence-bad`` ties the canceller's difference
+gate open and sees it refused with the gate named, and ``make
+release-equivalence-bad`` gives the reference another ID and sees a
+difference at ``hrdata[0]``.
 
 Power
 -----
