@@ -119,8 +119,8 @@ A, while their Liberty energies at 32 reads and 16 writes a slot give
 and 1.3 mW in mode B.
 
 The static IR drop inside the block, from its TopMetal1 straps to the cells,
-is 0.044% on VDD and 0.048% on VSS in release 2.0 (mode A workload at 21.4 mW,
-typical corner). Of the 3% per rail, the rest is left to
+is 0.049% on VDD and 0.046% on VSS in release 3.0 (mode A workload in the
+steady window, 23.25 mW, typical corner; 0.044% and 0.048% in release 2.0). Of the 3% per rail, the rest is left to
 the chip's grid and bumps, whose drop adds to the block's. The sign-off
 command fed the grid at every strap; the chip must deliver the supply to the
 straps within that remainder.
