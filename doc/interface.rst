@@ -208,7 +208,7 @@ register's value after the clock edge that ends the address phase, so a read
 right after a write to the same register returns the written value. Every other access gets the
 two-cycle ERROR response and has no effect:
 
-- an address with no register (0x038 up to the end of the block's space), or
+- an address with no register (0x048 up to the end of the block's space), or
   ``haddr[1:0]`` not zero;
 - ``hsize`` other than 2;
 - a write to a read-only register;
@@ -216,7 +216,9 @@ two-cycle ERROR response and has no effect:
   core is in reset, or before the core has acknowledged the first
   configuration bank after either reset;
 - a write to ``CLOCK_SELECT`` while ``BUSY`` is set;
-- a write to ``TAP_COMMAND`` while ``PENDING`` is set.
+- a write to ``TAP_COMMAND`` while ``PENDING`` is set;
+- an access to ``TAP_COMMAND`` or ``TAP_READ_DATA`` once a memory test has
+  been started (see `Memory test`_).
 
 A write to CLOCK_SELECT or TAP_COMMAND counts as made while BUSY or PENDING
 when the flag was set in its address phase, or is being set by a write still
@@ -246,9 +248,10 @@ Registers
      - ID
      - RO
      - hclk
-     - 0x5043_0003
+     - 0x5043_0004
      - Block identifier: the revision of the register map (0x5043_0002 in
-       release 1.2 and 2.0, 0x5043_0003 from release 2.1 on)
+       release 1.2 and 2.0, 0x5043_0003 in release 2.1 and 3.0,
+       0x5043_0004 from release 4.0 on)
    * - 0x004
      - CONTROL
      - RW
@@ -333,6 +336,36 @@ Registers
      - core
      - 0
      - [15:0] saturations since the core reset, saturating at 0xFFFF
+   * - 0x038
+     - MEMORY_TEST
+     - RW
+     - core
+     - 0x3FF
+     - [9:0] MASK, the macros to test (bit m for macro m). [16] START,
+       write 1 to start a test; reads 0
+   * - 0x03C
+     - MEMORY_STATUS
+     - RO
+     - core
+     - 0
+     - [9:0] TESTED, the mask of the test last started. [25:16] FAILED, bit
+       m set when macro m gave a failing read in that test. [28] STARTED,
+       the sample pipeline is stopped for a test. [29] RUNNING. [30] DONE.
+       [31] FAIL, the OR of FAILED
+   * - 0x040
+     - MEMORY_FAILURE
+     - RO
+     - core
+     - 0
+     - The first failing read of the last test: [5:0] BIT, its lowest
+       failing bit. [18:8] ADDRESS. [27:24] MACRO. [31] VALID
+   * - 0x044
+     - MEMORY_CYCLES
+     - RO
+     - core
+     - 0
+     - [19:0] length of the last test in core cycles, once DONE is set;
+       zero before
 
 The fields of GAINS are unsigned shift counts. Unused bits read as zero and
 ignore writes.
@@ -368,8 +401,8 @@ taps that they use differ.
 Status bank
 ~~~~~~~~~~~
 
-STATUS, OVERRUNS and SATURATIONS are read from an hclk copy of the core's
-status, which is sent whenever it changes, and once after the core takes each
+STATUS, OVERRUNS, SATURATIONS, MEMORY_STATUS, MEMORY_FAILURE and
+MEMORY_CYCLES are read from an hclk copy of the core's status, which is sent whenever it changes, and once after the core takes each
 bank, so that the copy is filled again after either reset. A W1C write is sent
 to the core with the next bank transfer and clears the sticky bit when the
 core takes that bank. Clearing one sticky bit leaves the others as they are.
@@ -420,6 +453,162 @@ reset. A core reset drops a pending request: PENDING clears and
 TAP_READ_DATA is not changed. An AHB reset clears PENDING and TAP_READ_DATA,
 and a request that the core has already taken is still performed.
 
+Memory test
+~~~~~~~~~~~
+
+The memory test checks every cell, decoder, sense amplifier and functional
+input of the ten SRAM macros through the same ports, drive registers and
+capture registers that the function uses. It is started and read through
+the slave. The macros are numbered as below, and MASK selects them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Instance
+     - Words x bits
+   * - 0 to 7
+     - ``u_queue.u_bank[0..7]``
+     - 2,048 x 64
+   * - 8, 9
+     - ``u_taps.u_lane[0..1]``
+     - 512 x 32
+   * - 8 (one lane)
+     - ``u_taps.u_lane[0]``
+     - 1,024 x 32
+
+With one lane there is no macro 9, and MASK[9] is stored but tests nothing.
+
+**Start.** A write to MEMORY_TEST stores MASK. With START set, it also sends
+a start to the core together with the next configuration bank transfer, in the way that a W1C clear is sent (`Status bank`_). The core
+takes the start on the core_clk edge that captures that bank, called C0
+below, at most 6 hclk and 7 core cycles after the write's data phase. A
+start taken while RUNNING is set is ignored: the test in progress goes on
+with its own mask and result. A start taken while RUNNING is clear begins a
+new test and clears the result of the last one. The start carries MASK as
+it stands when that bank transfer begins, so two START writes that go with
+one bank transfer give one start, with the later MASK, and a MASK write
+that comes after the transfer has begun is not sent with it.
+
+**Sequence.** The selected macros are tested one after another in
+ascending number, with no cycle between them. Each macro of N words is
+tested with March C- twice, first on a solid background and then on a
+checkerboard, and then cleared. One operation takes one core cycle, so a
+macro takes 21 N cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Order
+     - Operations at each address
+   * - E0
+     - up
+     - write D0
+   * - E1
+     - up
+     - read D0, write D1
+   * - E2
+     - up
+     - read D1, write D0
+   * - E3
+     - down
+     - read D0, write D1
+   * - E4
+     - down
+     - read D1, write D0
+   * - E5
+     - up
+     - read D0
+   * - F (once, after both passes)
+     - up
+     - write zero
+
+E0 to E5 run for the solid background, then again for the checkerboard,
+then F. Up is address 0 to N - 1, down N - 1 to 0. D1(a) is the complement
+of D0(a). On the solid background D0(a) is zero. On the checkerboard D0(a)
+has every odd bit set (0xAAAA_AAAA...) for an even address a and every even
+bit set (0x5555_5555...) for an odd one. The tap macros are written through
+port B and read through port A. Write masks stay all ones, and the masks
+themselves are not tested.
+
+A read whose word differs from the expected word is a failing read. It sets
+FAILED[m] of its macro, and the first failing read of a test sets
+MEMORY_FAILURE: VALID, MACRO, ADDRESS and BIT, the lowest bit index in
+which the word differs. A test does not stop at a failure.
+
+**Timing.** With T = 21 times the sum of N over the selected macros, the
+drive registers take operation k (k = 1 to T) on edge C0 + k. A failing
+read taken on edge E reaches FAILED and MEMORY_FAILURE on edge E + 4. On
+edge C0 + T + 1, RUNNING clears, DONE sets and MEMORY_CYCLES reads T + 1.
+With every macro selected, T = 8 x 43,008 + 2 x 10,752 = 365,568, so
+MEMORY_CYCLES reads 365,569: 4.301 ms in mode A and 9.520 ms in mode B.
+With an empty MASK, DONE sets on edge C0 + 1 and MEMORY_CYCLES reads 1.
+Edge C0 sets STARTED and RUNNING, clears DONE, FAILED, MEMORY_FAILURE and
+MEMORY_CYCLES, and sets TESTED to the mask.
+
+MEMORY_STATUS, MEMORY_FAILURE and MEMORY_CYCLES belong to the status bank:
+the hclk copy follows a change within the status change bound of `Crossing
+latencies`_. DONE therefore reads 1 from C0 + T + 1 plus that bound on.
+
+**Effect on the function.** From C0 until the next core reset, STARTED is
+set and the sample pipeline is stopped:
+
+- every macro access is the test's from edge C0 + 1 on, and after DONE no
+  macro is accessed; the macros end the test holding zero in every word of
+  the tested macros;
+- a sample whose ``rx_valid`` is sampled on C0 or later starts no slot, is
+  not numbered and counts no overrun; it is cancelled with a zero estimate,
+  so ``cancel_i`` and ``cancel_q`` equal ``rx_i`` and ``rx_q`` three edges
+  later, and it cannot saturate;
+- a symbol whose ``tx_valid`` is sampled on C0 or later is ignored;
+- configuration banks are still taken, so W1C clears act and the status is
+  sent, but none is applied: no restart and no slot follow;
+- a host tap request that is pending at C0 is not performed; PENDING stays
+  set until the core reset drops the request;
+- the tap clear after a core reset, if still in progress at C0, counts to
+  its end and sets TAPS_CLEARED, but its writes do not reach the macros;
+- STATUS, OVERRUNS and SATURATIONS keep their values.
+
+In hclk, TAP_COMMAND and TAP_READ_DATA answer ERROR from the edge that ends
+the data phase of a START write, and while STARTED reads 1, until the core
+reset reaches hclk. TAP_WRITE_DATA stays accessible.
+
+**Resets, clocks and the result.** The result is held in the core domain
+and read through the hclk copy of the status bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Event
+     - Effect
+   * - Core reset alone, in mid-test or after it
+     - The test stops and its result is cleared. The block then runs
+       exactly as after any core reset: the taps are cleared, the bank is
+       sent again and the pipeline restarts on it. Only a core reset ends
+       STARTED. The queue words are left as the test wrote them.
+   * - Bus reset alone, in mid-test or after it
+     - The test goes on, and its result is kept in the core. MASK returns
+       to 0x3FF. The hclk copy of the status bank is cleared, and the
+       status sent after the bank that follows the reset brings the result
+       back. A start whose bank request no core edge has taken is lost.
+   * - START while RUNNING
+     - Ignored; the running test and its result are unchanged
+   * - START after DONE, before the core reset
+     - A new test with the new MASK; the last result is cleared on C0
+   * - START with an empty MASK
+     - STARTED set and the pipeline stopped as for any test; DONE on C0 + 1,
+       no macro accessed
+   * - Clock switch during a test
+     - Done as at any time; the test goes on through the switch with no
+       operation lost or repeated, and MEMORY_CYCLES counts core cycles of
+       both clocks
+
+The integration notes give the sequence for software: write MEMORY_TEST
+with START, poll MEMORY_STATUS until DONE, read the result, then assert
+core_rst_n.
+
 Crossing latencies
 ~~~~~~~~~~~~~~~~~~
 
@@ -429,8 +618,9 @@ whatever their ratio. The table bounds each transfer in hclk cycles plus core
 cycles, where a core cycle is a period of the selected core clock. A bound
 counts from the rising hclk edge that ends the write's data phase, or for a
 status change from the core_clk edge that samples the sample or start of
-frame behind it. An effect on a register holds for every read whose address
-phase ends at or after the bound, and ``irq`` follows STATUS one hclk cycle
+frame behind it, or that changes the memory test's status. An effect on a
+register holds for every read whose address phase ends at or after the
+bound, and ``irq`` follows STATUS one hclk cycle
 later. A domain is released on the third rising edge of its clock after its
 reset rises, the first edge on which it accepts traffic.
 
@@ -451,9 +641,14 @@ reset rises, the first edge on which it accepts traffic.
      - 2 + 5
      - 3 + 6
    * - Status change
-     - STATUS, OVERRUNS and SATURATIONS read the new value
+     - STATUS, OVERRUNS, SATURATIONS and the memory test registers read the
+       new value
      - 7 + 8
      - 8 + 9
+   * - Memory test start
+     - the core takes the start (edge C0)
+     - 6 + 7
+     - 7 + 8
    * - W1C of a sticky bit
      - STATUS reads the bit clear, unless a later event has set it again
      - 13 + 13
@@ -537,6 +732,22 @@ Requests that meet
      - Ignored
    * - rx_valid closer than one slot to the last accepted sample
      - Overrun: cancelled with the current estimate register, counted
+   * - Memory test START while RUNNING
+     - Ignored; the running test goes on
+   * - Memory test START with an empty MASK
+     - Pipeline stopped, DONE one cycle after C0, no macro accessed
+   * - Memory test and a core reset
+     - The reset wins: the test stops, its result is cleared and a start not
+       yet taken is lost
+   * - Memory test and a bus reset
+     - The test goes on and keeps its result; a start not yet taken by the
+       core is lost
+   * - Memory test and a clock switch
+     - Both are done; the test continues on the new clock
+   * - Memory test and a sample, symbol, bank or host tap request
+     - The test has every macro: samples are passed with a zero estimate,
+       symbols ignored, banks taken but not applied, and host tap accesses
+       answer ERROR until the core reset
    * - Start of frame with 64 table entries in use
      - Frame overflow: not stored, newest entry marked lost, status and
        interrupt set
@@ -562,6 +773,13 @@ Release 3.0 is an all-layer revision of release 2.1 that draws less power.
 Its register map, every field and its behaviour are those of release 2.1,
 and every output equals release 2.1's, cycle for cycle, so it reads ID
 0x5043_0003 too.
+
+Release 4.0 adds the memory test and its registers MEMORY_TEST,
+MEMORY_STATUS, MEMORY_FAILURE and MEMORY_CYCLES at 0x038 to 0x044, so the
+ERROR range starts at 0x048, and it reads ID 0x5043_0004. While no test is
+started every output equals release 3.0's, cycle for cycle, except the ID
+read data and the response to the four new offsets. On release 3.0 and
+earlier an access to 0x038 to 0x044 answers ERROR.
 
 ID names the revision of the register map, not of the layout: two releases
 with the same register map and behaviour read the same ID. The low half of

@@ -528,6 +528,94 @@ the 2048x64 read takes 9.0 ns of the 11.76 ns period at the slow corner and
 the 512x32 reads take 6.6 ns on either port. Data inputs need about 1.05 ns of
 hold at the slow corner, which hold buffers provide.
 
+Memory test
+-----------
+
+The memory test of :doc:`interface` (section Memory test) runs in
+``pcc_memory_test`` on core_clk. It drives each macro through its
+functional ports and compares at the functional capture registers, so it
+covers the drive registers, their wires and hold buffers, the macros'
+functional input receivers, the array and the output path. The BIST pins of
+the macros stay tied as in release 3.0.
+
+Test access
+~~~~~~~~~~~
+
+A test select sits on the D side of the drive registers at each macro's pin
+edge. It is the STARTED flag, a register that C0 sets and only the core
+reset clears, so from C0 + 1 on no functional access reaches a macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers behind the select
+     - Test operation
+   * - ``u_queue``
+     - per bank: enable, write, read, address; shared write data
+     - enable with write or read of the bank under test, the address, and
+       the two-bit pattern repeated 32 times
+   * - ``u_taps``
+     - port A read enables and read address; port B write enables, write
+       address and write data
+     - a read on port A or a write on port B of the lane under test, never
+       both in one cycle, and the pattern repeated 16 times
+
+The register-to-pin paths are unchanged. The select and the operation are
+timed with the datapath's paths into the drive registers, one cycle from
+the sequencer's registers.
+
+Sequencer
+~~~~~~~~~
+
+The sequencer holds the macro number, the pass, the element, the address
+and the operation within an address, and steps them once a cycle while
+RUNNING. Each operation leaves it as a macro number, read and write flags,
+an address and a two-bit pattern: ``00`` or ``11`` on the solid background,
+``10`` or ``01`` on the checkerboard, chosen by the element and the address's
+lowest bit. The pattern is repeated to the word width at the macros, so no
+second wide bus crosses the die.
+
+The sequencer delays each read's macro number, address and pattern by the
+access: the drive registers take the read on edge E, the macro on E + 1,
+the capture register on E + 2.
+
+Compare
+~~~~~~~
+
+Each macro's compare sits beside its capture register. On E + 3 it
+registers the XOR of the capture register and the expected word, reduced
+to a fail bit and the lowest failing bit index (6 bits for the queue, 5 for
+the taps), when the delayed macro number names it. Only those bits return
+to the sequencer, which on E + 4 sets FAILED and, on the test's first
+failing read, MEMORY_FAILURE with the read's address from its own delay
+line.
+
+Clocking, scan and power
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer's registers and the compare registers sit behind clock gates
+that are enabled only while RUNNING, or while a read of their macro is in
+the compare, so the function does not clock them. STARTED, RUNNING and DONE
+are on the free clock. Every new register is a scan flip-flop in the eight
+chains, and each gate's test enable is ``scan_en``.
+
+One macro at a time is tested. A 2048x64 access takes about 155 pJ at the
+typical corner (its Liberty), so a queue macro accessed in every cycle draws
+about 13 mW at 85 MHz, against over 100 mW for eight at once. The
+integration notes give the measured test power.
+
+Crossings
+~~~~~~~~~
+
+The start crosses from hclk with the configuration bank transfer, as the
+W1C clears do: the bank's held words gain a start flag and the mask, and
+the core takes them on the edge that captures the bank. The result crosses
+back as members of the status bank, which is sent whenever it changes. No
+new synchronizer is added. The hclk side keeps a flag, set by a START write
+and cleared by either reset, that makes host tap accesses answer ERROR until
+the status that carries STARTED arrives.
+
 Clocks and resets
 -----------------
 
