@@ -25,6 +25,7 @@
     "rtl/pcc_canceller.sv",
     "rtl/pcc_sram_tap.sv",
     "rtl/pcc_tap_memory.sv",
+    "rtl/pcc_memory_test.sv",
     "rtl/pcc_updater.sv",
     "rtl/deutzia_pcc.sv"
   ],

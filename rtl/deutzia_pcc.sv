@@ -71,6 +71,19 @@ module deutzia_pcc
   logic [15:0] saturations;
   logic        tap_pending;
   logic [31:0] tap_result;
+  logic        memory_start;
+  logic [9:0]  memory_mask;
+  logic [9:0]  memory_tested;
+  logic [9:0]  memory_failed;
+  logic        memory_started;
+  logic        memory_running;
+  logic        memory_done;
+  logic        memory_failure_valid;
+  logic [3:0]  memory_failure_macro;
+  logic [10:0] memory_failure_address;
+  logic [5:0]  memory_failure_bit;
+  logic [19:0] memory_cycles;
+  logic        memory_start_written;
 
   // configuration in the core
   logic        cfg_adapt;
@@ -92,6 +105,31 @@ module deutzia_pcc
   logic [31:0] tap_request_data;
   logic        tap_done;
   logic [31:0] tap_read_data;
+
+  // memory test
+  logic                                          test_start;
+  logic [MEMORY_MACROS-1:0]                      test_mask;
+  logic                                          test_started;
+  logic [MEMORY_MACROS-1:0]                      test_macro;
+  logic                                          test_read;
+  logic                                          test_write;
+  logic [QUEUE_ADDRESS_BITS-1:0]                 test_address;
+  logic [1:0]                                    test_pattern;
+  logic [MEMORY_MACROS-1:0]                      check_macro;
+  logic [1:0]                                    check_pattern;
+  logic [MEMORY_MACROS-1:0]                      compare_fail;
+  logic [MEMORY_MACROS-1:0][5:0]                 compare_bit;
+  logic [QUEUE_BANKS-1:0][5:0]                   queue_compare_bit;
+  logic [LANES-1:0][4:0]                         tap_compare_bit;
+  logic [MEMORY_MACROS-1:0]                      test_tested;
+  logic [MEMORY_MACROS-1:0]                      test_failed;
+  logic                                          test_running;
+  logic                                          test_done;
+  logic                                          test_failure_valid;
+  logic [3:0]                                    test_failure_macro;
+  logic [QUEUE_ADDRESS_BITS-1:0]                 test_failure_address;
+  logic [5:0]                                    test_failure_bit;
+  logic [19:0]                                   test_cycles;
 
   // symbol path
   logic                                          queue_write;
@@ -228,6 +266,8 @@ module deutzia_pcc
     .ki_shift(ki_shift),
     .bank_write(bank_write),
     .status_clear(status_clear),
+    .memory_start(memory_start),
+    .memory_mask(memory_mask),
     .tap_command(tap_command),
     .tap_command_index(tap_command_index),
     .tap_command_write(tap_command_write),
@@ -237,6 +277,17 @@ module deutzia_pcc
     .overruns(overruns),
     .saturated(saturated),
     .saturations(saturations),
+    .memory_tested(memory_tested),
+    .memory_failed(memory_failed),
+    .memory_started(memory_started),
+    .memory_running(memory_running),
+    .memory_done(memory_done),
+    .memory_failure_valid(memory_failure_valid),
+    .memory_failure_macro(memory_failure_macro),
+    .memory_failure_address(memory_failure_address),
+    .memory_failure_bit(memory_failure_bit),
+    .memory_cycles(memory_cycles),
+    .memory_start_written(memory_start_written),
     .tap_pending(tap_pending),
     .tap_result(tap_result)
   );
@@ -255,6 +306,8 @@ module deutzia_pcc
     .ki_shift(ki_shift),
     .bank_write(bank_write),
     .status_clear(status_clear),
+    .memory_start(memory_start),
+    .memory_mask(memory_mask),
     .tap_command(tap_command),
     .tap_command_index(tap_command_index),
     .tap_command_write(tap_command_write),
@@ -264,6 +317,17 @@ module deutzia_pcc
     .overruns(overruns),
     .saturated(saturated),
     .saturations(saturations),
+    .memory_tested(memory_tested),
+    .memory_failed(memory_failed),
+    .memory_started(memory_started),
+    .memory_running(memory_running),
+    .memory_done(memory_done),
+    .memory_failure_valid(memory_failure_valid),
+    .memory_failure_macro(memory_failure_macro),
+    .memory_failure_address(memory_failure_address),
+    .memory_failure_bit(memory_failure_bit),
+    .memory_cycles(memory_cycles),
+    .memory_start_written(memory_start_written),
     .tap_pending(tap_pending),
     .tap_result(tap_result),
     .scan_en(scan_en),
@@ -275,6 +339,18 @@ module deutzia_pcc
     .overflow_event(overflow_event),
     .active(active),
     .taps_cleared(taps_cleared),
+    .test_started(test_started),
+    .test_tested(test_tested),
+    .test_failed(test_failed),
+    .test_running(test_running),
+    .test_done(test_done),
+    .test_failure_valid(test_failure_valid),
+    .test_failure_macro(test_failure_macro),
+    .test_failure_address(test_failure_address),
+    .test_failure_bit(test_failure_bit),
+    .test_cycles(test_cycles),
+    .test_start(test_start),
+    .test_mask(test_mask),
     .cfg_adapt(cfg_adapt),
     .cfg_track(cfg_track),
     .cfg_sat_hold(cfg_sat_hold),
@@ -302,6 +378,7 @@ module deutzia_pcc
     .tx_sof(tx_sof),
     .tx_modcod(tx_modcod),
     .tx_valid(tx_valid),
+    .test_started(test_started),
     .queue_write(queue_write),
     .queue_write_bank(queue_write_bank),
     .queue_write_address(queue_write_address),
@@ -342,7 +419,17 @@ module deutzia_pcc
     .read_bank(queue_read_bank),
     .read_address(queue_read_address),
     .read_data(queue_read_data),
-    .read_valid(queue_read_valid)
+    .read_valid(queue_read_valid),
+    .test_select(test_started),
+    .test_bank(test_macro[QUEUE_BANKS-1:0]),
+    .test_read(test_read),
+    .test_write(test_write),
+    .test_address(test_address),
+    .test_pattern(test_pattern),
+    .check_bank(check_macro[QUEUE_BANKS-1:0]),
+    .check_pattern(check_pattern),
+    .compare_fail(compare_fail[QUEUE_BANKS-1:0]),
+    .compare_bit(queue_compare_bit)
   );
 
   pcc_reader u_reader (
@@ -437,6 +524,7 @@ module deutzia_pcc
     .restart(restart),
     .pipeline_running(pipeline_running),
     .slot_ready(slot_ready),
+    .test_started(test_started),
     .sample_accept(sample_accept),
     .overrun_event(overrun_event),
     .saturation_event(saturation_event),
@@ -493,7 +581,60 @@ module deutzia_pcc
     .tap_request_write(tap_request_write),
     .tap_request_data(tap_request_data),
     .tap_done(tap_done),
-    .tap_read_data(tap_read_data)
+    .tap_read_data(tap_read_data),
+    .scan_en(scan_en),
+    .test_select(test_started),
+    .test_lane(test_macro[QUEUE_BANKS +: LANES]),
+    .test_read(test_read),
+    .test_write(test_write),
+    .test_address(test_address[TAP_ADDR_BITS-1:0]),
+    .test_pattern(test_pattern),
+    .check_lane(check_macro[QUEUE_BANKS +: LANES]),
+    .check_pattern(check_pattern),
+    .compare_fail(compare_fail[QUEUE_BANKS +: LANES]),
+    .compare_bit(tap_compare_bit)
+  );
+
+  // memory test
+  for (genvar macro = 0; macro < MEMORY_MACROS; macro++) begin : u_compare_bit
+    if (macro < QUEUE_BANKS) begin : u_queue_bit
+      assign compare_bit[macro] = queue_compare_bit[macro];
+    end else if (macro < QUEUE_BANKS + LANES) begin : u_tap_bit
+      assign compare_bit[macro] = {1'b0, tap_compare_bit[macro - QUEUE_BANKS]};
+    end else begin : u_absent
+      assign compare_bit[macro] = '0;
+    end
+  end
+
+  if (LANES == 1) begin : u_absent_lane
+    assign compare_fail[MEMORY_MACROS-1] = 1'b0;
+  end
+
+  pcc_memory_test u_memory_test (
+    .core_clk(core_clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .start(test_start),
+    .start_mask(test_mask),
+    .started(test_started),
+    .access_macro(test_macro),
+    .access_read(test_read),
+    .access_write(test_write),
+    .access_address(test_address),
+    .access_pattern(test_pattern),
+    .check_macro(check_macro),
+    .check_pattern(check_pattern),
+    .compare_fail(compare_fail),
+    .compare_bit(compare_bit),
+    .tested(test_tested),
+    .failed(test_failed),
+    .running(test_running),
+    .done(test_done),
+    .failure_valid(test_failure_valid),
+    .failure_macro(test_failure_macro),
+    .failure_address(test_failure_address),
+    .failure_bit(test_failure_bit),
+    .cycles(test_cycles)
   );
 
 endmodule

@@ -34,6 +34,10 @@ module pcc_ahb_slave (
   output logic        bank_write,
   output logic [2:0]  status_clear,
 
+  // memory test
+  output logic        memory_start,
+  output logic [9:0]  memory_mask,
+
   // tap access
   output logic        tap_command,
   output logic [9:0]  tap_command_index,
@@ -46,43 +50,59 @@ module pcc_ahb_slave (
   input  logic [15:0] overruns,
   input  logic        saturated,
   input  logic [15:0] saturations,
+  input  logic [9:0]  memory_tested,
+  input  logic [9:0]  memory_failed,
+  input  logic        memory_started,
+  input  logic        memory_running,
+  input  logic        memory_done,
+  input  logic        memory_failure_valid,
+  input  logic [3:0]  memory_failure_macro,
+  input  logic [10:0] memory_failure_address,
+  input  logic [5:0]  memory_failure_bit,
+  input  logic [19:0] memory_cycles,
+  input  logic        memory_start_written,
   input  logic        tap_pending,
   input  logic [31:0] tap_result
 );
 
   import pcc_pkg::*;
 
-  localparam logic [3:0] REGISTER_ID = 4'd0;
-  localparam logic [3:0] REGISTER_CONTROL = 4'd1;
-  localparam logic [3:0] REGISTER_DELAY = 4'd2;
-  localparam logic [3:0] REGISTER_STEP = 4'd3;
-  localparam logic [3:0] REGISTER_NCO_FREQ = 4'd4;
-  localparam logic [3:0] REGISTER_GAINS = 4'd5;
-  localparam logic [3:0] REGISTER_CLOCK_SELECT = 4'd6;
-  localparam logic [3:0] REGISTER_STATUS = 4'd7;
-  localparam logic [3:0] REGISTER_IRQ_ENABLE = 4'd8;
-  localparam logic [3:0] REGISTER_OVERRUNS = 4'd9;
-  localparam logic [3:0] REGISTER_TAP_COMMAND = 4'd10;
-  localparam logic [3:0] REGISTER_TAP_WRITE_DATA = 4'd11;
-  localparam logic [3:0] REGISTER_TAP_READ_DATA = 4'd12;
-  localparam logic [3:0] REGISTER_SATURATIONS = 4'd13;
+  localparam logic [4:0] REGISTER_ID = 5'd0;
+  localparam logic [4:0] REGISTER_CONTROL = 5'd1;
+  localparam logic [4:0] REGISTER_DELAY = 5'd2;
+  localparam logic [4:0] REGISTER_STEP = 5'd3;
+  localparam logic [4:0] REGISTER_NCO_FREQ = 5'd4;
+  localparam logic [4:0] REGISTER_GAINS = 5'd5;
+  localparam logic [4:0] REGISTER_CLOCK_SELECT = 5'd6;
+  localparam logic [4:0] REGISTER_STATUS = 5'd7;
+  localparam logic [4:0] REGISTER_IRQ_ENABLE = 5'd8;
+  localparam logic [4:0] REGISTER_OVERRUNS = 5'd9;
+  localparam logic [4:0] REGISTER_TAP_COMMAND = 5'd10;
+  localparam logic [4:0] REGISTER_TAP_WRITE_DATA = 5'd11;
+  localparam logic [4:0] REGISTER_TAP_READ_DATA = 5'd12;
+  localparam logic [4:0] REGISTER_SATURATIONS = 5'd13;
+  localparam logic [4:0] REGISTER_MEMORY_TEST = 5'd14;
+  localparam logic [4:0] REGISTER_MEMORY_STATUS = 5'd15;
+  localparam logic [4:0] REGISTER_MEMORY_FAILURE = 5'd16;
+  localparam logic [4:0] REGISTER_MEMORY_CYCLES = 5'd17;
 
-  localparam logic [31:0] IDENTIFIER = 32'h5043_0003;
+  localparam logic [31:0] IDENTIFIER = 32'h5043_0004;
 
   logic        transfer;
-  logic [3:0]  index;
+  logic [4:0]  index;
   logic        mapped;
   logic        read_only;
   logic        core_state;
   logic        select_change;
   logic        select_busy;
   logic        tap_busy;
+  logic        tap_stopped;
   logic        failed;
 
   logic        write_phase;
   logic        read_phase;
-  logic [3:0]  write_index;
-  logic [3:0]  read_index;
+  logic [4:0]  write_index;
+  logic [4:0]  read_index;
   logic        error_first;
   logic        error_second;
 
@@ -98,19 +118,22 @@ module pcc_ahb_slave (
 
   // address phase
   assign transfer = hsel & hready & htrans[1];
-  assign index = haddr[5:2];
-  assign mapped = (haddr[11:6] == 6'd0) & (haddr[1:0] == 2'd0) & (index <= REGISTER_SATURATIONS);
+  assign index = haddr[6:2];
+  assign mapped = (haddr[11:7] == 5'd0) & (haddr[1:0] == 2'd0) & (index <= REGISTER_MEMORY_CYCLES);
 
   assign read_only = (index == REGISTER_ID) | (index == REGISTER_OVERRUNS) | (index == REGISTER_TAP_READ_DATA) |
-                     (index == REGISTER_SATURATIONS);
+                     (index == REGISTER_SATURATIONS) | (index == REGISTER_MEMORY_STATUS) | (index == REGISTER_MEMORY_FAILURE) |
+                     (index == REGISTER_MEMORY_CYCLES);
 
   assign core_state = (index == REGISTER_STATUS) | (index == REGISTER_OVERRUNS) | (index == REGISTER_TAP_COMMAND) | (index == REGISTER_TAP_READ_DATA) |
-                      (index == REGISTER_SATURATIONS);
+                      (index == REGISTER_SATURATIONS) | (index == REGISTER_MEMORY_TEST) | (index == REGISTER_MEMORY_STATUS) |
+                      (index == REGISTER_MEMORY_FAILURE) | (index == REGISTER_MEMORY_CYCLES);
 
   // a write still in its data phase counts as already done
   assign select_change = write_phase & (write_index == REGISTER_CLOCK_SELECT) & (hwdata[0] != select_a);
   assign select_busy = busy | select_change;
   assign tap_busy = tap_pending | tap_command;
+  assign tap_stopped = memory_start_written | memory_started | memory_start;
 
   always_comb begin
     failed = ~mapped;
@@ -129,14 +152,17 @@ module pcc_ahb_slave (
     if (hwrite & (index == REGISTER_TAP_COMMAND) & tap_busy) begin
       failed = 1'b1;
     end
+    if (((index == REGISTER_TAP_COMMAND) | (index == REGISTER_TAP_READ_DATA)) & tap_stopped) begin
+      failed = 1'b1;
+    end
   end
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       write_phase <= 1'b0;
       read_phase <= 1'b0;
-      write_index <= 4'd0;
-      read_index <= 4'd0;
+      write_index <= 5'd0;
+      read_index <= 5'd0;
       error_first <= 1'b0;
       error_second <= 1'b0;
     end else begin
@@ -187,6 +213,7 @@ module pcc_ahb_slave (
       command_index <= 10'd0;
       command_write <= 1'b0;
       tap_write_data <= 32'd0;
+      memory_mask <= 10'h3FF;
     end else begin
       case (write_index)
         REGISTER_CONTROL: begin
@@ -217,6 +244,9 @@ module pcc_ahb_slave (
         REGISTER_TAP_WRITE_DATA: begin
           tap_write_data <= hwdata;
         end
+        REGISTER_MEMORY_TEST: begin
+          memory_mask <= hwdata[9:0];
+        end
         default: begin
         end
       endcase
@@ -228,6 +258,7 @@ module pcc_ahb_slave (
   assign tap_command = write_phase & (write_index == REGISTER_TAP_COMMAND);
   assign tap_command_index = hwdata[9:0];
   assign tap_command_write = hwdata[16];
+  assign memory_start = write_phase & (write_index == REGISTER_MEMORY_TEST) & hwdata[16];
 
   // clock select, kept through a reset of the bus
   pcc_sync u_running_a (
@@ -273,6 +304,10 @@ module pcc_ahb_slave (
       REGISTER_TAP_WRITE_DATA: read_value = tap_write_data;
       REGISTER_TAP_READ_DATA: read_value = tap_result;
       REGISTER_SATURATIONS: read_value = {16'd0, saturations};
+      REGISTER_MEMORY_TEST: read_value = {22'd0, memory_mask};
+      REGISTER_MEMORY_STATUS: read_value = {|memory_failed, memory_done, memory_running, memory_started, 2'd0, memory_failed, 6'd0, memory_tested};
+      REGISTER_MEMORY_FAILURE: read_value = {memory_failure_valid, 3'd0, memory_failure_macro, 5'd0, memory_failure_address, 2'd0, memory_failure_bit};
+      REGISTER_MEMORY_CYCLES: read_value = {12'd0, memory_cycles};
       default: read_value = 32'd0;
     endcase
   end

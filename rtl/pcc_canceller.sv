@@ -14,6 +14,7 @@ module pcc_canceller
   input  logic                          restart,
   input  logic                          pipeline_running,
   input  logic                          slot_ready,
+  input  logic                          test_started,
 
   output logic                          sample_accept,
   output logic                          overrun_event,
@@ -58,14 +59,14 @@ module pcc_canceller
     end
   end
 
-  // slot acceptance
-  assign sample_accept = sample_valid & slot_ready & (pipeline_running | restart);
+  // slot acceptance, none once a memory test has started
+  assign sample_accept = sample_valid & slot_ready & (pipeline_running | restart) & ~test_started;
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       overrun_event <= 1'b0;
     end else begin
-      overrun_event <= sample_valid & ~slot_ready;
+      overrun_event <= sample_valid & ~slot_ready & ~test_started;
     end
   end
 
@@ -79,8 +80,9 @@ module pcc_canceller
 
   // The estimate register still holds the old pipeline's value in the restart
   // cycle, so sample 0 arriving at the restart edge is cancelled with zero here.
-  assign subtrahend_i = restart ? '0 : estimate_i;
-  assign subtrahend_q = restart ? '0 : estimate_q;
+  // A memory test passes the samples through with zero as well.
+  assign subtrahend_i = (restart | test_started) ? '0 : estimate_i;
+  assign subtrahend_q = (restart | test_started) ? '0 : estimate_q;
 
   logic                              difference_clock;
 

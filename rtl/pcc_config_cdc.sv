@@ -13,6 +13,8 @@ module pcc_config_cdc (
   input  logic [4:0]  ki_shift,
   input  logic        bank_write,
   input  logic [2:0]  status_clear,
+  input  logic        memory_start,
+  input  logic [9:0]  memory_mask,
   input  logic        tap_command,
   input  logic [9:0]  tap_command_index,
   input  logic        tap_command_write,
@@ -22,6 +24,17 @@ module pcc_config_cdc (
   output logic [15:0] overruns,
   output logic        saturated,
   output logic [15:0] saturations,
+  output logic [9:0]  memory_tested,
+  output logic [9:0]  memory_failed,
+  output logic        memory_started,
+  output logic        memory_running,
+  output logic        memory_done,
+  output logic        memory_failure_valid,
+  output logic [3:0]  memory_failure_macro,
+  output logic [10:0] memory_failure_address,
+  output logic [5:0]  memory_failure_bit,
+  output logic [19:0] memory_cycles,
+  output logic        memory_start_written,
   output logic        tap_pending,
   output logic [31:0] tap_result,
   input  logic        scan_en,
@@ -35,6 +48,18 @@ module pcc_config_cdc (
   input  logic        overflow_event,
   input  logic        active,
   input  logic        taps_cleared,
+  input  logic        test_started,
+  input  logic [9:0]  test_tested,
+  input  logic [9:0]  test_failed,
+  input  logic        test_running,
+  input  logic        test_done,
+  input  logic        test_failure_valid,
+  input  logic [3:0]  test_failure_macro,
+  input  logic [10:0] test_failure_address,
+  input  logic [5:0]  test_failure_bit,
+  input  logic [19:0] test_cycles,
+  output logic        test_start,
+  output logic [9:0]  test_mask,
   output logic        cfg_adapt,
   output logic        cfg_track,
   output logic        cfg_sat_hold,
@@ -76,7 +101,8 @@ module pcc_config_cdc (
     ki_shift: 5'd28
   };
 
-  localparam int STATUS_BITS = 4 + 16 + 1 + 16;
+  localparam int MEMORY_STATUS_BITS = 10 + 10 + 3 + 1 + 4 + 11 + 6 + 20;
+  localparam int STATUS_BITS = 4 + 16 + 1 + 16 + MEMORY_STATUS_BITS;
 
   typedef enum logic [1:0] {
     TAP_IDLE,
@@ -92,11 +118,14 @@ module pcc_config_cdc (
   // configuration bank
   logic       bank_pending;
   logic [2:0] clear_pending;
+  logic       start_pending;
   logic       bank_request;
   logic       bank_acknowledge_hclk;
   logic       bank_acknowledged;
   bank_t      bank_send;
   logic [2:0] clear_send;
+  logic       start_send;
+  logic [9:0] mask_send;
   logic       bank_start;
 
   logic       bank_request_core;
@@ -126,22 +155,34 @@ module pcc_config_cdc (
     if (!link_reset_n) begin
       bank_pending <= 1'b1;
       clear_pending <= 3'd0;
+      start_pending <= 1'b0;
       bank_request <= 1'b0;
       bank_acknowledged <= 1'b0;
     end else begin
       if (bank_start) begin
         bank_request <= 1'b1;
         clear_pending <= status_clear;
-        bank_pending <= bank_write | (status_clear != 3'd0);
+        start_pending <= memory_start;
+        bank_pending <= bank_write | (status_clear != 3'd0) | memory_start;
       end else begin
         clear_pending <= clear_pending | status_clear;
-        bank_pending <= bank_pending | bank_write | (status_clear != 3'd0);
+        start_pending <= start_pending | memory_start;
+        bank_pending <= bank_pending | bank_write | (status_clear != 3'd0) | memory_start;
       end
 
       if (bank_request & bank_acknowledge_hclk) begin
         bank_request <= 1'b0;
         bank_acknowledged <= 1'b1;
       end
+    end
+  end
+
+  // host tap accesses stop at a START write, before the core's status shows it
+  always_ff @(posedge ahb_clock or negedge link_reset_n) begin
+    if (!link_reset_n) begin
+      memory_start_written <= 1'b0;
+    end else if (memory_start) begin
+      memory_start_written <= 1'b1;
     end
   end
 
@@ -160,9 +201,13 @@ module pcc_config_cdc (
     if (!ahb_core_reset_n) begin
       bank_send <= BANK_RESET;
       clear_send <= 3'd0;
+      start_send <= 1'b0;
+      mask_send <= '0;
     end else begin
       bank_send <= {control, delay, step, nco_freq, mu_shift, err_shift, kp_shift, ki_shift};
       clear_send <= clear_pending;
+      start_send <= start_pending;
+      mask_send <= memory_mask;
     end
   end
 
@@ -174,8 +219,11 @@ module pcc_config_cdc (
     .data_out(bank_request_core)
   );
 
+  // a memory test keeps every later bank from the pipeline until the core reset
   assign bank_capture = bank_request_core & ~bank_request_seen;
-  assign bank_apply = bank_held & slot_idle;
+  assign bank_apply = bank_held & slot_idle & ~test_started;
+  assign test_start = bank_capture & start_send;
+  assign test_mask = mask_send;
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -304,7 +352,9 @@ module pcc_config_cdc (
     end
   end
 
-  assign status_now = {saturation_count, saturated_sticky, overrun_count, taps_cleared, active, overflow_sticky, overrun_sticky};
+  assign status_now = {test_cycles, test_failure_bit, test_failure_address, test_failure_macro, test_failure_valid,
+                       test_done, test_running, test_started, test_failed, test_tested,
+                       saturation_count, saturated_sticky, overrun_count, taps_cleared, active, overflow_sticky, overrun_sticky};
 
   pcc_sync #(
     .RESET_VALUE(1'b1)
@@ -378,8 +428,20 @@ module pcc_config_cdc (
       overruns <= 16'd0;
       saturated <= 1'b0;
       saturations <= 16'd0;
+      memory_tested <= '0;
+      memory_failed <= '0;
+      memory_started <= 1'b0;
+      memory_running <= 1'b0;
+      memory_done <= 1'b0;
+      memory_failure_valid <= 1'b0;
+      memory_failure_macro <= '0;
+      memory_failure_address <= '0;
+      memory_failure_bit <= '0;
+      memory_cycles <= '0;
     end else begin
-      {saturations, saturated, overruns, status} <= status_send;
+      {memory_cycles, memory_failure_bit, memory_failure_address, memory_failure_macro, memory_failure_valid,
+       memory_done, memory_running, memory_started, memory_failed, memory_tested,
+       saturations, saturated, overruns, status} <= status_send;
       status_valid <= 1'b1;
     end
   end

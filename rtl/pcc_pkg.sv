@@ -25,6 +25,10 @@ package pcc_pkg;
   parameter int FRAME_OFFSET_BITS = $clog2(FRAME_GROUP);
   parameter int FRAME_GROUP_BITS = $clog2(FRAME_ENTRIES / FRAME_GROUP);
 
+  // memory test, queue banks first and then tap lanes
+  parameter int MEMORY_MACROS = 10;
+  parameter logic [MEMORY_MACROS-1:0] MEMORY_PRESENT = (LANES == 2) ? 10'h3FF : 10'h1FF;
+
   // delay range in symbols
   parameter int DELAY_MIN = 64;
   parameter int DELAY_MAX = 262080;

@@ -14,8 +14,28 @@ module pcc_queue
   input  logic [QUEUE_BANK_BITS-1:0]    read_bank,
   input  logic [QUEUE_ADDRESS_BITS-1:0] read_address,
   output logic [QUEUE_WORD_BITS-1:0]    read_data,
-  output logic                          read_valid
+  output logic                          read_valid,
+
+  input  logic                          test_select,
+  input  logic [QUEUE_BANKS-1:0]        test_bank,
+  input  logic                          test_read,
+  input  logic                          test_write,
+  input  logic [QUEUE_ADDRESS_BITS-1:0] test_address,
+  input  logic [1:0]                    test_pattern,
+  input  logic [QUEUE_BANKS-1:0]        check_bank,
+  input  logic [1:0]                    check_pattern,
+  output logic [QUEUE_BANKS-1:0]        compare_fail,
+  output logic [QUEUE_BANKS-1:0][5:0]   compare_bit
 );
+
+  function automatic logic [5:0] lowest_bit(input logic [QUEUE_WORD_BITS-1:0] difference);
+    lowest_bit = '0;
+    for (int bit_index = QUEUE_WORD_BITS - 1; bit_index >= 0; bit_index--) begin
+      if (difference[bit_index]) begin
+        lowest_bit = 6'(bit_index);
+      end
+    end
+  endfunction
 
   // write priority, a read that meets a write of its bank waits one cycle
   logic                          held;
@@ -46,12 +66,16 @@ module pcc_queue
   end
 
   // write data
+  // From the memory test's start on, the test drives every bank input register.
   logic                       data_clock;
+  logic                       data_load;
   logic [QUEUE_WORD_BITS-1:0] data;
+
+  assign data_load = test_select ? test_write & (|test_bank) : write_enable;
 
   pcc_clock_gate u_data_gate (
     .clock(core_clk),
-    .enable(write_enable),
+    .enable(data_load),
     .test_enable(scan_en),
     .gated_clock(data_clock)
   );
@@ -59,6 +83,8 @@ module pcc_queue
   always_ff @(posedge data_clock or negedge rst_n) begin
     if (!rst_n) begin
       data <= '0;
+    end else if (test_select) begin
+      data <= {(QUEUE_WORD_BITS / 2){test_pattern}};
     end else begin
       data <= write_data;
     end
@@ -78,9 +104,12 @@ module pcc_queue
     logic                          capture;
     logic                          capture_clock;
     logic [QUEUE_WORD_BITS-1:0]    capture_data;
+    logic                          test_hit;
+    logic                          compare_clock;
 
     assign bank_write = write_enable & (write_bank == QUEUE_BANK_BITS'(bank));
     assign bank_read = issue & (wanted_bank == QUEUE_BANK_BITS'(bank));
+    assign test_hit = test_bank[bank];
 
     // macro inputs
     always_ff @(posedge core_clk or negedge rst_n) begin
@@ -89,6 +118,13 @@ module pcc_queue
         write <= 1'b0;
         read <= 1'b0;
         address <= '0;
+      end else if (test_select) begin
+        enable <= test_hit & (test_read | test_write);
+        write <= test_hit & test_write;
+        read <= test_hit & test_read;
+        if (test_hit) begin
+          address <= test_address;
+        end
       end else begin
         enable <= bank_write | bank_read;
         write <= bank_write;
@@ -136,6 +172,24 @@ module pcc_queue
     end
 
     assign captured[bank] = capture_data;
+
+    // memory test compare, a cycle after the capture
+    pcc_clock_gate u_compare_gate (
+      .clock(core_clk),
+      .enable(check_bank[bank]),
+      .test_enable(scan_en),
+      .gated_clock(compare_clock)
+    );
+
+    always_ff @(posedge compare_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        compare_fail[bank] <= 1'b0;
+        compare_bit[bank] <= '0;
+      end else begin
+        compare_fail[bank] <= |(capture_data ^ {(QUEUE_WORD_BITS / 2){check_pattern}});
+        compare_bit[bank] <= lowest_bit(capture_data ^ {(QUEUE_WORD_BITS / 2){check_pattern}});
+      end
+    end
   end
 
   // word select

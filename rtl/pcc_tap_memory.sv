@@ -20,10 +20,31 @@ module pcc_tap_memory
   input  logic                           tap_request_write,
   input  logic [TAP_WORD_BITS-1:0]       tap_request_data,
   output logic                           tap_done,
-  output logic [TAP_WORD_BITS-1:0]       tap_read_data
+  output logic [TAP_WORD_BITS-1:0]       tap_read_data,
+
+  input  logic                           scan_en,
+  input  logic                           test_select,
+  input  logic [LANES-1:0]               test_lane,
+  input  logic                           test_read,
+  input  logic                           test_write,
+  input  logic [TAP_ADDR_BITS-1:0]       test_address,
+  input  logic [1:0]                     test_pattern,
+  input  logic [LANES-1:0]               check_lane,
+  input  logic [1:0]                     check_pattern,
+  output logic [LANES-1:0]               compare_fail,
+  output logic [LANES-1:0][4:0]          compare_bit
 );
 
   localparam int COUNT_BITS = WORD_BITS + 1;
+
+  function automatic logic [4:0] lowest_bit(input logic [TAP_WORD_BITS-1:0] difference);
+    lowest_bit = '0;
+    for (int bit_index = TAP_WORD_BITS - 1; bit_index >= 0; bit_index--) begin
+      if (difference[bit_index]) begin
+        lowest_bit = 5'(bit_index);
+      end
+    end
+  endfunction
 
   function automatic logic word_pending(input logic [TAP_ADDR_BITS-1:0] address, input logic [4:0] branch, input logic [COUNT_BITS-1:0] first, input logic [COUNT_BITS-1:0] last);
     logic [COUNT_BITS-1:0] word;
@@ -97,11 +118,13 @@ module pcc_tap_memory
 
   assign read_request = filter_read | update_read;
   assign read_request_address = update_read ? update_address : filter_address;
-  assign host_blocked = ~host_pending | ~taps_cleared | word_pending(host_address, pending_branch, pending_written, pending_read);
+  assign host_blocked = ~host_pending | ~taps_cleared | test_select | word_pending(host_address, pending_branch, pending_written, pending_read);
   assign host_read_start = ~host_blocked & ~host_write & ~read_request;
   assign host_write_start = ~host_blocked & host_write & ~tap_write & ~(read_request & (read_request_address == host_address));
 
   // macro input registers
+  // From the memory test's start on, the test drives them: port A reads and port B
+  // writes, never both in one cycle.
   logic [LANES-1:0]               read_enable;
   logic [TAP_ADDR_BITS-1:0]       read_address;
   logic [LANES-1:0]               write_enable;
@@ -112,6 +135,11 @@ module pcc_tap_memory
     if (!rst_n) begin
       read_enable <= '0;
       read_address <= '0;
+    end else if (test_select) begin
+      read_enable <= test_read ? test_lane : '0;
+      if (test_read & (|test_lane)) begin
+        read_address <= test_address;
+      end
     end else if (read_request) begin
       read_enable <= '1;
       read_address <= read_request_address;
@@ -128,6 +156,12 @@ module pcc_tap_memory
       write_enable <= '0;
       write_address <= '0;
       write_data <= '0;
+    end else if (test_select) begin
+      write_enable <= test_write ? test_lane : '0;
+      if (test_write & (|test_lane)) begin
+        write_address <= test_address;
+        write_data <= {(LANES * TAP_WORD_BITS / 2){test_pattern}};
+      end
     end else if (tap_write) begin
       write_enable <= '1;
       write_address <= tap_write_address;
@@ -172,6 +206,26 @@ module pcc_tap_memory
         read_data[lane * TAP_WORD_BITS +: TAP_WORD_BITS] <= macro_data;
       end
     end
+
+    // memory test compare, a cycle after the capture
+    logic compare_clock;
+
+    pcc_clock_gate u_compare_gate (
+      .clock(core_clk),
+      .enable(check_lane[lane]),
+      .test_enable(scan_en),
+      .gated_clock(compare_clock)
+    );
+
+    always_ff @(posedge compare_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        compare_fail[lane] <= 1'b0;
+        compare_bit[lane] <= '0;
+      end else begin
+        compare_fail[lane] <= |(read_data[lane * TAP_WORD_BITS +: TAP_WORD_BITS] ^ {(TAP_WORD_BITS / 2){check_pattern}});
+        compare_bit[lane] <= lowest_bit(read_data[lane * TAP_WORD_BITS +: TAP_WORD_BITS] ^ {(TAP_WORD_BITS / 2){check_pattern}});
+      end
+    end
   end
 
   // host completion, reads two cycles after the macro access
@@ -205,9 +259,9 @@ module pcc_tap_memory
   // port checks
   filter_update_apart : assert property (@(posedge core_clk) disable iff (!rst_n) !(filter_read & update_read));
 
-  read_after_write_back : assert property (@(posedge core_clk) disable iff (!rst_n) !((|read_enable) & word_pending(read_address, pending_branch, pending_written - COUNT_BITS'($past(write_back)), pending_read - COUNT_BITS'($past(update_read)))));
+  read_after_write_back : assert property (@(posedge core_clk) disable iff (!rst_n || test_select) !((|read_enable) & word_pending(read_address, pending_branch, pending_written - COUNT_BITS'($past(write_back)), pending_read - COUNT_BITS'($past(update_read)))));
 
-  host_write_outside_update : assert property (@(posedge core_clk) disable iff (!rst_n) !($past(host_write_start) & word_pending(write_address, pending_branch, pending_written - COUNT_BITS'($past(write_back)), pending_read - COUNT_BITS'($past(update_read)))));
+  host_write_outside_update : assert property (@(posedge core_clk) disable iff (!rst_n || test_select) !($past(host_write_start) & word_pending(write_address, pending_branch, pending_written - COUNT_BITS'($past(write_back)), pending_read - COUNT_BITS'($past(update_read)))));
 
   ports_apart : assert property (@(posedge core_clk) disable iff (!rst_n) !((|(read_enable & write_enable)) & (read_address == write_address)));
 

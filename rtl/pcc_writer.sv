@@ -8,6 +8,7 @@ module pcc_writer
   input  logic                          tx_sof,
   input  logic [4:0]                    tx_modcod,
   input  logic                          tx_valid,
+  input  logic                          test_started,
 
   output logic                          queue_write,
   output logic [QUEUE_BANK_BITS-1:0]    queue_write_bank,
@@ -45,6 +46,11 @@ module pcc_writer
     end
   end
 
+  // no symbol is taken once a memory test has started
+  logic accepted;
+
+  assign accepted = symbol_valid & ~test_started;
+
   // queue index and word packing
   logic [SYMBOL_INDEX_BITS-1:0]     index;
   logic                             wrapped;
@@ -60,7 +66,7 @@ module pcc_writer
       index <= '0;
       wrapped <= 1'b0;
       packed_symbols <= '0;
-    end else if (symbol_valid) begin
+    end else if (accepted) begin
       index <= index + 1'b1;
       if (&index) begin
         wrapped <= 1'b1;
@@ -72,13 +78,13 @@ module pcc_writer
   end
 
   // the last symbol goes straight into the word, so the queue registers it with the rest
-  assign queue_write = symbol_valid & word_complete;
+  assign queue_write = accepted & word_complete;
   assign queue_write_bank = index[SYMBOL_INDEX_BITS-1 -: QUEUE_BANK_BITS];
   assign queue_write_address = index[LANE_BITS +: QUEUE_ADDRESS_BITS];
   assign queue_write_data = {symbol, packed_symbols};
 
   // frame starts
-  assign frame_store = symbol_valid & symbol_sof;
+  assign frame_store = accepted & symbol_sof;
   assign frame_start = index;
   assign frame_modcod = symbol_modcod;
 

@@ -38,11 +38,15 @@ sdc = ["constraints/func_B.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# The project's models behave as the kit's until a plusarg selects a fault, for the
+# memory test's fault cases (tests/sram_model compares them with the kit's).
 [[macro]]
 name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+model = "tb/RM_IHPSG13_1P_2048x64_c2_bm_bist.sv"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = "tb/RM_IHPSG13_2P_512x32_c2_bm_bist.sv"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
@@ -101,8 +105,8 @@ reason = "request and acknowledge of the four-phase transfers, each into a two-f
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cdc.bank_send", "u_cdc.status_send", "u_cdc.clear_send", "u_cdc.tap_read_hold", "u_cdc.tap_request_data", "u_cdc.tap_request_index", "u_cdc.tap_request_write"]
-reason = "the bank, status, clear and tap words are held while their request is up and taken when the synchronized request arrives"
+from = ["u_cdc.bank_send", "u_cdc.status_send", "u_cdc.clear_send", "u_cdc.tap_read_hold", "u_cdc.tap_request_data", "u_cdc.tap_request_index", "u_cdc.tap_request_write", "u_cdc.start_send", "u_cdc.mask_send"]
+reason = "the bank, status, clear, memory test start and tap words are held while their request is up and taken when the synchronized request arrives"
 
 # clock mux
 [[crossing]]
