@@ -674,3 +674,113 @@ of that reading are R30-06 and R30-07.
        proportional term still holds on a restart by itself.
      - The tracker's register-by-register comparison, which fails with the
        history enable widened (R30-06).
+
+Release 4.0
+-----------
+
+The plan of release 4.0 (a memory test of every macro through the AHB
+slave) was read against the requirements before design work. That reading
+moved the test from the macros' BIST pins to their functional ports
+(R40-02). The RTL and the specification were then read by a reviewer who
+had not written them, before layout, with a simulation bench of its own that
+reaches inside the design to find the start edge C0 (R40-05 to R40-12). Where
+a row names a test that has not yet passed in a sign-off run, it says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R40-01
+     - The sign-off bench allows twelve runs under 40 s together and no
+       reach inside the design, and all twelve were in use. A full test of
+       every macro is 365,568 operation cycles, and the kit's SRAM model has
+       no fault, so the compare and first-failure logic would never fail in
+       a sign-off run.
+     - high
+     - Memory test cases fold into existing runs, the workload run
+       unchanged. The project's SRAM models, equal to the kit's with no
+       fault, are the macros' sign-off models and take a fault by plusarg.
+       The per-macro fault sweep is an own check.
+     - ``make sram-model`` (lockstep with the kit's models, fails on a
+       planted difference), ``make memory-faults`` and
+       ``memory-faults-bad``. The bench's fault cases are open.
+   * - R40-02
+     - Through the BIST pins, a fault on a functional input path (a wire,
+       hold buffer or the macro's functional receiver of an address bit)
+       passes the test, and 732 functional input nets stay untested.
+     - high
+     - Test selects on the D side of the existing drive registers, compare
+       at the existing capture registers, BIST pins tied as in release 3.0.
+     - ``make memory-faults``: a stuck address pin of a queue macro and of
+       a tap macro (both ports) is found with its macro, address and bit.
+   * - R40-03
+     - Equality with release 3.0's RTL with no access to the new registers
+       fails on ID, which now reads 0x5043_0004.
+     - low
+     - The proof also excludes ID, and must fail on a planted change.
+     - ``make release-equivalence`` and ``release-equivalence-bad`` (open
+       until their first full run).
+   * - R40-04
+     - The test time left out the tap macros, and the start crosses clock
+       domains, so no exact count could be checked.
+     - low
+     - The specification counts from the core edge C0: MEMORY_CYCLES reads
+       T + 1, 365,569 with every macro.
+     - ``make memory-faults``: 365,569 cycles in mode A, DONE first read
+       4,300.66 us after the start write; 10,753 for macro 9 in mode B.
+   * - R40-05
+     - With one lane, TESTED[9] reads 0 when MASK[9] is set, and the
+       register table called TESTED the mask.
+     - documentation
+     - TESTED gives the macros of the test, and reads 0 at bit 9 with one
+       lane.
+     - Reviewer's one-lane run (MASK 0x300 gives TESTED 0x100). No
+       committed one-lane case.
+   * - R40-06
+     - STATUS, OVERRUNS and SATURATIONS were said to keep their values from
+       C0, but a sample sampled before C0 can still count.
+     - documentation
+     - Nothing sampled on C0 or later changes them.
+     - Open: no bench case samples next to C0.
+   * - R40-07
+     - A host tap request arriving at the core after C0 was not described.
+     - documentation
+     - A request not performed by C0 is never performed.
+     - Open: no bench case.
+   * - R40-08
+     - MASK is held in hclk and reset by hresetn alone; the table did not
+       say so.
+     - documentation
+     - Stated in the Start paragraph.
+     - Reviewer's bus-reset run (MASK returns to 0x3FF).
+   * - R40-09
+     - The queue word being written when core_rst_n falls is not as the
+       test wrote it.
+     - documentation
+     - That word is stated to be unknown.
+     - Not tested.
+   * - R40-10
+     - The select flag drives about 330 loads and the sequencer's outputs
+       cross the die to ten macros, which could cost setup.
+     - risk
+     - None needed at the first layouts: register setup at slow is +1.533 ns
+       in func_A against release 3.0's +1.150 ns (run record r24).
+     - Sign-off slack on the layouts of r24.
+   * - R40-11
+     - A two-bit background never makes two bits of equal parity in one
+       word differ, so shorts and coupling between them go undetected.
+     - risk
+     - Stated as a limit of the test in the specification.
+     - Not testable with the project's fault models.
+   * - R40-12
+     - A tap macro is written on port B and read on port A at the same word
+       one cycle later, with no conflict handling in the macro.
+     - risk (low)
+     - A full period apart; the skew between the two port clocks of each
+       tap macro is to be checked at layout.
+     - Open: not yet measured.

@@ -348,7 +348,7 @@ Registers
      - RO
      - core
      - 0
-     - [9:0] TESTED, the mask of the test last started. [25:16] FAILED, bit
+     - [9:0] TESTED, the macros of the test last started. [25:16] FAILED, bit
        m set when macro m gave a failing read in that test. [28] STARTED,
        the sample pipeline is stopped for a test. [29] RUNNING. [30] DONE.
        [31] FAIL, the OR of FAILED
@@ -477,9 +477,11 @@ the slave. The macros are numbered as below, and MASK selects them.
      - ``u_taps.u_lane[0]``
      - 1,024 x 32
 
-With one lane there is no macro 9, and MASK[9] is stored but tests nothing.
+With one lane there is no macro 9. MASK[9] is stored but tests nothing, and
+TESTED[9] reads 0.
 
-**Start.** A write to MEMORY_TEST stores MASK. With START set, it also sends
+**Start.** A write to MEMORY_TEST stores MASK. MASK is held in hclk and
+reset to 0x3FF by hresetn alone, so a core reset leaves it as written. With START set, it also sends
 a start to the core together with the next configuration bank transfer, in the way that a W1C clear is sent (`Status bank`_). The core
 takes the start on the core_clk edge that captures that bank, called C0
 below, at most 6 hclk and 7 core cycles after the write's data phase. A
@@ -537,6 +539,10 @@ FAILED[m] of its macro, and the first failing read of a test sets
 MEMORY_FAILURE: VALID, MACRO, ADDRESS and BIT, the lowest bit index in
 which the word differs. A test does not stop at a failure.
 
+The backgrounds are two-bit patterns, so two bits of one word whose indices
+have equal parity always hold equal values. A short or coupling between two
+such bits of one word is therefore not detected.
+
 **Timing.** With T = 21 times the sum of N over the selected macros, the
 drive registers take operation k (k = 1 to T) on edge C0 + k. A failing
 read taken on edge E reaches FAILED and MEMORY_FAILURE on edge E + 4. On
@@ -564,11 +570,14 @@ set and the sample pipeline is stopped:
 - a symbol whose ``tx_valid`` is sampled on C0 or later is ignored;
 - configuration banks are still taken, so W1C clears act and the status is
   sent, but none is applied: no restart and no slot follow;
-- a host tap request that is pending at C0 is not performed; PENDING stays
-  set until the core reset drops the request;
+- a host tap request that the core has not performed by C0, pending then
+  or arriving later, is never performed; PENDING stays set until the core
+  reset drops the request;
 - the tap clear after a core reset, if still in progress at C0, counts to
   its end and sets TAPS_CLEARED, but its writes do not reach the macros;
-- STATUS, OVERRUNS and SATURATIONS keep their values.
+- nothing sampled on C0 or later changes STATUS, OVERRUNS or SATURATIONS.
+  A sample sampled before C0 can still count an overrun or a saturation,
+  and W1C clears and TAPS_CLEARED still act as stated above.
 
 In hclk, TAP_COMMAND and TAP_READ_DATA answer ERROR from the edge that ends
 the data phase of a START write, and while STARTED reads 1, until the core
@@ -587,7 +596,9 @@ and read through the hclk copy of the status bank.
      - The test stops and its result is cleared. The block then runs
        exactly as after any core reset: the taps are cleared, the bank is
        sent again and the pipeline restarts on it. Only a core reset ends
-       STARTED. The queue words are left as the test wrote them.
+       STARTED. The queue words are left as the test wrote them, except
+       for the word that the test was writing when core_rst_n fell, which
+       is unknown.
    * - Bus reset alone, in mid-test or after it
      - The test goes on, and its result is kept in the core. MASK returns
        to 0x3FF. The hclk copy of the status bank is cleared, and the
