@@ -17,9 +17,10 @@ set gate_mix {
 set tie_fanout 8
 
 # Reach is measured in 40 um steps round the macros. It is checked against 440 um on
-# the routed database and planned at 400 um, a step less, because cells move and
-# buffers are added before routing.
-set reach [expr {400 * $dbu}]
+# the routed database and planned at 360 um, two steps less, because cells move and
+# buffers are added before routing. One step was not enough where global placement
+# pulls a macro's tie cells to its pin edge.
+set reach [expr {360 * $dbu}]
 
 # domains: a register of the last change in each, and the nets it hangs on
 proc ungated_clock { net } {

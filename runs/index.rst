@@ -276,3 +276,13 @@ the placed design.
        31 rules); LVS clean
      - 42,717 placed, fill aside
      - 5.00
+   * - :doc:`r24_memory_test_layout`
+     - working tree after e15005a
+     - routed twice with the memory test; spare plan at 360 um
+     - 0.000 (latch), +1.53 (registers)
+     - 0.000
+     - +0.039 (shift, fast)
+     - 0
+     - not run
+     - 46,173 placed, fill aside
+     - 5.06
