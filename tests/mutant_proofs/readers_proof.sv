@@ -92,7 +92,7 @@ module readers_proof
 
   pcc_canceller u_canceller (
     .core_clk, .rst_n, .scan_en(1'b0), .rx_i, .rx_q, .rx_valid, .estimate_i(cancel_estimate_i), .estimate_q(cancel_estimate_q),
-    .restart(cancel_restart), .pipeline_running(cancel_running), .slot_ready(cancel_slot_ready),
+    .restart(cancel_restart), .pipeline_running(cancel_running), .slot_ready(cancel_slot_ready), .test_started(1'b0),
     .sample_accept(cancel_accept), .overrun_event(), .residual_i(), .residual_q(),
     .cancel_i(), .cancel_q(), .cancel_valid()
   );

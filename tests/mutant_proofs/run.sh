@@ -49,12 +49,12 @@ declare -A mutated=(
 )
 declare -A proof_files=(
   [frame_table]="start.v cells.sv frame_table_proof.sv frame_table.sby"
-  [tap_memory]="start.v sram_tap_model.v tap_memory_proof.sv tap_memory.sby"
+  [tap_memory]="start.v cells.sv sram_tap_model.v tap_memory_proof.sv tap_memory.sby"
   [readers]="start.v cells.sv readers_proof.sv readers.sby"
 )
 declare -A rtl_files=(
   [frame_table]="pcc_pkg pcc_clock_gate pcc_mapper pcc_frame_table pcc_reader"
-  [tap_memory]="pcc_pkg pcc_sram_tap pcc_tap_memory"
+  [tap_memory]="pcc_pkg pcc_clock_gate pcc_sram_tap pcc_tap_memory"
   [readers]="pcc_pkg pcc_clock_gate pcc_sine_table pcc_mac_lane pcc_tracker pcc_canceller pcc_estimator pcc_updater"
 )
 jobs=(frame_table tap_memory readers)

@@ -14,7 +14,7 @@ step: smtbmc --induction yices
 
 [script]
 read_verilog -formal start.v sram_tap_model.v
-read_slang --top tap_memory_proof --ignore-timing pcc_pkg.sv pcc_sram_tap.sv pcc_tap_memory.sv pcc_tap_memory_mutant.sv tap_memory_proof.sv
+read_slang --top tap_memory_proof --ignore-timing cells.sv pcc_pkg.sv pcc_clock_gate.sv pcc_sram_tap.sv pcc_tap_memory.sv pcc_tap_memory_mutant.sv tap_memory_proof.sv
 chformal -remove a:src=*pcc_*
 prep -top tap_memory_proof
 flatten
@@ -24,9 +24,11 @@ opt_clean
 
 [files]
 start.v
+cells.sv
 sram_tap_model.v
 tap_memory_proof.sv
 pcc_tap_memory_mutant.sv
 pcc_pkg.sv
+pcc_clock_gate.sv
 pcc_sram_tap.sv
 pcc_tap_memory.sv

@@ -15,7 +15,8 @@ module tap_memory_proof
   input logic                             tap_request,
   input logic [9:0]                       tap_request_index,
   input logic                             tap_request_write,
-  input logic [TAP_WORD_BITS-1:0]         tap_request_data
+  input logic [TAP_WORD_BITS-1:0]         tap_request_data,
+  input logic                             scan_en
 );
 
   localparam int LANE_BITS = TAP_WORD_BITS;
@@ -24,18 +25,24 @@ module tap_memory_proof
   logic                       tap_done_o, tap_done_m;
   logic [LANE_BITS-1:0]       tap_read_data_o, tap_read_data_m;
 
+  // The memory test's inputs are tied inactive, as STARTED holds them from every
+  // core reset until a test starts, and a started test stops the function for good.
   pcc_tap_memory u_taps_o (
     .core_clk, .rst_n, .filter_read, .filter_address, .update_read, .update_address, .read_data(read_data_o),
     .tap_write, .tap_write_address, .tap_write_data(tap_write_data_o), .taps_cleared,
     .tap_request, .tap_request_index, .tap_request_write, .tap_request_data,
-    .tap_done(tap_done_o), .tap_read_data(tap_read_data_o)
+    .tap_done(tap_done_o), .tap_read_data(tap_read_data_o),
+    .scan_en, .test_select(1'b0), .test_lane('0), .test_read(1'b0), .test_write(1'b0), .test_address('0),
+    .test_pattern('0), .check_lane('0), .check_pattern('0), .compare_fail(), .compare_bit()
   );
 
   pcc_tap_memory_mutant u_taps_m (
     .core_clk, .rst_n, .filter_read, .filter_address, .update_read, .update_address, .read_data(read_data_m),
     .tap_write, .tap_write_address, .tap_write_data(tap_write_data_m), .taps_cleared,
     .tap_request, .tap_request_index, .tap_request_write, .tap_request_data,
-    .tap_done(tap_done_m), .tap_read_data(tap_read_data_m)
+    .tap_done(tap_done_m), .tap_read_data(tap_read_data_m),
+    .scan_en, .test_select(1'b0), .test_lane('0), .test_read(1'b0), .test_write(1'b0), .test_address('0),
+    .test_pattern('0), .check_lane('0), .check_pattern('0), .compare_fail(), .compare_bit()
   );
 
   proof_start u_start (

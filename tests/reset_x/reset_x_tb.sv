@@ -14,9 +14,17 @@ module reset_x_tb;
   localparam logic [11:0] STATUS = 12'h01C;
   localparam logic [11:0] TAP_COMMAND = 12'h028;
   localparam logic [11:0] TAP_READ_DATA = 12'h030;
+  localparam logic [11:0] MEMORY_TEST = 12'h038;
+  localparam logic [11:0] MEMORY_STATUS = 12'h03C;
+  localparam logic [11:0] MEMORY_FAILURE = 12'h040;
+  localparam logic [11:0] MEMORY_CYCLES = 12'h044;
 
   localparam int REPORT_LIMIT = 20;
   localparam int TAP_POLL_LIMIT = 200;
+  localparam int MEMORY_POLL_LIMIT = 1000;
+  // tap macro 8 alone, 21 operations on each of its words and the cycle that sets DONE
+  localparam logic [9:0] MEMORY_MASK = 10'h100;
+  localparam int MEMORY_TEST_CYCLES = 21 * pcc_pkg::TAP_WORDS + 1;
 
   logic clk_a = 1'b0;
   logic clk_b = 1'b0;
@@ -298,6 +306,56 @@ module reset_x_tb;
     end
   endtask
 
+  // memory test registers, first at their reset values, then after a test of one tap macro
+  int memory_reads = 0;
+  int memory_cycles = -1;
+
+  task automatic memory_read(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] care,
+                             output logic [31:0] value);
+    bit error;
+    bus_transfer(0, address, 0, value, error);
+    memory_reads++;
+    $display("memory register %h reads %h", address, value);
+    if (error || $isunknown(value) || ((value & care) !== (expected & care)))
+      complain($sformatf("register %h reads %h, error %0d, expected %h under %h", address, value, error, expected, care));
+  endtask
+
+  task automatic check_memory_test();
+    logic [31:0] value;
+    bit error;
+    int polls;
+
+    if ($isunknown({dut.test_start, dut.test_mask, dut.test_started, dut.test_macro, dut.test_read, dut.test_write,
+                    dut.test_address, dut.test_pattern, dut.check_macro, dut.check_pattern, dut.compare_fail,
+                    dut.compare_bit, dut.test_tested, dut.test_failed, dut.test_running, dut.test_done,
+                    dut.test_failure_valid, dut.test_failure_macro, dut.test_failure_address, dut.test_failure_bit,
+                    dut.test_cycles, dut.memory_start_written})) begin
+      unknown_outputs++;
+      complain("memory test state unknown in the core before the test");
+    end
+    memory_read(MEMORY_TEST, 32'h3FF, 32'hFFFF_FFFF, value);
+    memory_read(MEMORY_STATUS, 0, 32'hFFFF_FFFF, value);
+    memory_read(MEMORY_FAILURE, 0, 32'hFFFF_FFFF, value);
+    memory_read(MEMORY_CYCLES, 0, 32'hFFFF_FFFF, value);
+
+    bus_write(MEMORY_TEST, {15'd0, 1'b1, 6'd0, MEMORY_MASK});
+    bus_transfer(0, TAP_COMMAND, 0, value, error);
+    if (!error)
+      complain("TAP_COMMAND answered OKAY after the memory test's start");
+    polls = 0;
+    do begin
+      idle_cycles(50);
+      bus_transfer(0, MEMORY_STATUS, 0, value, error);
+      polls++;
+    end while ((error || value[30] !== 1'b1) && polls < MEMORY_POLL_LIMIT);
+    if (value[30] !== 1'b1)
+      complain($sformatf("memory test not done after %0d polls, MEMORY_STATUS %h", polls, value));
+    memory_read(MEMORY_STATUS, {1'b0, 1'b1, 1'b0, 1'b1, 12'd0, 6'd0, MEMORY_MASK}, 32'hFFFF_FFFF, value);
+    memory_read(MEMORY_FAILURE, 0, 32'hFFFF_FFFF, value);
+    memory_read(MEMORY_CYCLES, MEMORY_TEST_CYCLES, 32'hFFFF_FFFF, value);
+    memory_cycles = value;
+  endtask
+
   initial begin
     logic [31:0] value;
     bit error;
@@ -346,6 +404,7 @@ module reset_x_tb;
     taps = '{0, 1, 15, 16, 31, 32, 100, 511, 512, 527, 543, 1023};
     foreach (taps[i])
       check_tap(taps[i]);
+    check_memory_test();
 
     $display("FIGURE symbols_written %0d", symbols_written);
     $display("FIGURE symbols_at_active %0d", symbols_at_active);
@@ -354,6 +413,8 @@ module reset_x_tb;
     $display("FIGURE samples_with_estimate %0d", estimated);
     $display("FIGURE taps_checked %0d", taps_checked);
     $display("FIGURE taps_nonzero %0d", taps_nonzero);
+    $display("FIGURE memory_reads %0d", memory_reads);
+    $display("FIGURE memory_cycles %0d", memory_cycles);
     $display("FIGURE unknown_outputs %0d", unknown_outputs);
     $display("FIGURE unknown_samples %0d", unknown_samples);
     $display("FIGURE unknown_taps %0d", unknown_taps);
