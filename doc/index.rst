@@ -8,3 +8,4 @@ DEUTZIA-PCC
    interface
    integration
    design_review
+   releases

@@ -5,8 +5,9 @@ DEUTZIA-PCC is delivered as one hardened block, ``deutzia_pcc``, for the modem
 SoC: the routed database and GDS at the frozen outline of 3,340 x 2,700 um,
 the constraints of func_A, func_B and shift, and the views listed below. These
 notes cover what the chip level provides and what it receives. The ports and
-registers are specified in :doc:`interface`, and figures measured on the
-final layout are in the README with the run that gave them. Figures below that
+registers are specified in the DEUTZIA-PCC interface. Figures measured on
+the final layout are in the README for the present release and in DEUTZIA-PCC
+releases for every release, each with the run that gave it. Figures below that
 come from a layout are marked with the release they were measured on, since
 releases 2.0 and 3.0 are laid out afresh.
 
@@ -154,31 +155,142 @@ through one buffer and three repeaters along the trunk to the West edge. The
 West neighbour (demodulator front end) and the North neighbour (modulator)
 must launch rx and tx and capture cancel on core_clk_out, so that they follow
 a clock switch and the clock stop during a core reset. The port budgets of
-:doc:`interface` count from the mean clock arrival at the block's registers,
-which core_clk_out leads by the tree below the root:
+the DEUTZIA-PCC interface count from the mean clock arrival at the block's registers,
+which core_clk_out leads by the tree below the root. The neighbours place
+their capture of cancel and their launch of rx and tx with that lead added to
+the port budgets. core_clk_out passes the forwarded clock's buffers after the
+mux and has a duty cycle within 49.5 to 50.5% (its phases are at least
+5.823 ns in mode A).
 
-.. list-table:: Lead of core_clk_out over the mean register arrival, release 3.0
+Clock tree
+~~~~~~~~~~
+
+One tree, rooted at the clock mux, serves both functional modes. Insertion is
+measured from the clock port through the mux to every register and macro
+clock pin, through the clock gates, on the extracted routed block (``make
+clock-report``). The table gives release 3.0 (commit bfc4f3d), whose core
+tree reaches 5,247 sinks with the 60 spare flip-flops on core_clk and 101
+clock gates. The last column is the lead of core_clk_out over the mean
+register arrival.
+
+.. list-table:: Core clock tree of release 3.0
    :header-rows: 1
 
-   * - Mode
-     - Slow (ns)
-     - Fast (ns)
-   * - func_A, from clk_a
+   * - Mode, corner
+     - Registers and macros (ns)
+     - Macro clock pins (ns)
+     - Skew (ns)
+     - core_clk_out lead (ns)
+   * - func_A from clk_a, slow
+     - 2.473 to 2.682
+     - 2.473 to 2.593
+     - 0.208
      - 1.253
+   * - func_A from clk_a, fast
+     - 1.090 to 1.182
+     - 1.090 to 1.167
+     - 0.092
      - 0.562
-   * - func_B, from clk_b
+   * - func_B from clk_b, slow
+     - 2.464 to 2.672
+     - 2.464 to 2.584
+     - 0.208
      - 1.253
+   * - func_B from clk_b, fast
+     - 1.086 to 1.179
+     - 1.086 to 1.163
+     - 0.092
      - 0.562
+
+The limits are 3.0 ns of insertion and 0.6 ns of skew in both modes. The AHB
+tree, with its 18 spare flip-flops and its gates, is brought to the same
+insertion (2.401 to 2.494 ns at slow, 1.060 to 1.098 ns at fast), because
+scan_clk drives both trees in shift. Release 2.1's tree was release 2.0's
+(2.239 to 2.439 ns and 0.200 ns of skew at slow in mode A).
 
 The clock gates of release 3.0 make the tree below the root deeper, so the
 lead is 0.226 ns longer at slow and 0.091 ns at fast than in releases 2.0
-and 2.1 (1.027 and 0.471 ns); a chip that took release 2.1's lead must take
-these figures. The lead of release 1.1 was 1.059 ns at slow and 0.486 ns at
-fast. The neighbours place their capture
-of cancel and their launch of rx and tx with that lead added to the port
-budgets. core_clk_out passes the forwarded clock's buffers after the mux and
-has a duty cycle within 49.5 to 50.5% (its phases are at least 5.823 ns in
-mode A).
+and 2.1 (1.027 and 0.471 ns). A chip that took release 2.1's lead must take
+the figures above. The lead of release 1.1 was 1.059 ns at slow and 0.486 ns
+at fast.
+
+Clock switch
+~~~~~~~~~~~~
+
+The switch test runs 200 switches at random phase and more: 8,232 switches,
+2,000 reversals each of A-B-A and B-A-B, 20 core resets, 10 core resets with
+clk_a stopped and 5 AHB resets. On the routed netlist the cell and wire
+delays are annotated from the extracted block at each corner. The phase is
+measured at the mux output (the root of the core tree), and core_clk_out is
+held to its own duty bound of 49.5 to 50.5% (5.823 ns). The table gives
+release 3.0.
+
+.. list-table:: Clock switch test of release 3.0
+   :header-rows: 1
+
+   * - Netlist, corner
+     - Shortest phase at the mux (ns)
+     - Shortest core_clk_out phase (ns)
+     - Longest switch (ns)
+   * - RTL
+     - 5.882
+     - 5.882
+     - 88.5
+   * - Routed, slow
+     - 5.880
+     - 5.846
+     - 92.6
+   * - Routed, typical
+     - 5.881
+     - 5.852
+     - 91.1
+   * - Routed, fast
+     - 5.881
+     - 5.871
+     - 89.8
+
+Every switch completes within 104 ns (four clk_b cycles). Falling minus rising
+delay from clk_a and from clk_b to the mux output is within 2 ps at every
+corner (at most 1.66 ps, ``make clock-duty``). After a core reset the first
+core_clk_out pulse comes at most 105.4 ns after the release at slow, and with
+clk_a stopped the A side is disabled 29 to 52 ns after core_rst_n falls (run
+record r12).
+
+The shortest phase at the mux at slow equals the 5.88 ns rule. Static timing
+of the same netlist gives 5.8806 ns, 0.6 ps above it. The simulation's figure
+is rounded to 1 ps and rests on SDF delays held to 0.1 ps an arc, on the
+flow's extraction of the mux nets and on the Liberty tables, whose error is
+larger than that margin. The rule is therefore met on the models but with
+less margin than their accuracy (DEUTZIA-PCC specification, section Clock
+mux).
+
+Memory test
+-----------
+
+Release 4.0, in development on main, adds a test of the ten SRAM macros
+through their functional ports (DEUTZIA-PCC interface, section Memory test).
+Software runs it as follows:
+
+1. Write MEMORY_TEST with MASK and START set.
+2. Poll MEMORY_STATUS until DONE reads 1.
+3. Read MEMORY_STATUS (FAIL and FAILED) and MEMORY_FAILURE.
+4. Assert core_rst_n, which returns the block to function exactly as after
+   any core reset.
+
+The sample pipeline stops from the start until that core reset, so the
+neighbours see ``cancel`` equal to ``rx`` and must not rely on the
+cancellation meanwhile. With every macro selected the test takes 365,569
+core cycles from the start edge: 4.301 ms in mode A and 9.520 ms in mode B,
+plus the start and status crossings. In the fault sweep's simulation DONE
+was first read 4,300.66 us after the start write in mode A, and 280.18 us
+for macro 9 alone in mode B (``make memory-faults``).
+
+One macro is accessed at every core cycle. A 2048x64 access is about 155 pJ
+at the typical corner (its Liberty), so the macros add about 13 mW at
+85 MHz. The power and static IR drop of the block during a test have not yet
+been measured; ``signoff/memory_test_power.toml`` is the configuration for
+that measurement, and it needs a bench run named memory_power, which the
+bench does not yet have.
 
 Resets and clock select
 -----------------------
@@ -188,7 +300,7 @@ block after two edges of their own clock. They may be asserted separately.
 core_rst_n must stay low for at least two clk_b cycles (52.1 ns). While it is
 low both sides of the mux are disabled and core_clk stops low after a whole
 phase. A core reset also restarts the block on clk_b when clk_a has stopped
-low in mode A (see the clock mux section of :doc:`plan`). After a core reset the block runs on clk_b and
+low in mode A (DEUTZIA-PCC specification, section Clock mux). After a core reset the block runs on clk_b and
 the select reads clk_b. Software that wants mode A writes CLOCK_SELECT once
 BUSY reads 0, and polls BUSY until it clears; a select write while BUSY is
 set gets an error response. After an AHB reset the configuration registers
