@@ -175,18 +175,24 @@ early: $(PLACED_DEF)
 equivalence: $(PLACED_NETLIST)
 	$(EQUIVALENCE_RUN) $(BUILD)/equivalence_$(VARIANT) $(PLACED_NETLIST)
 
-# The synthesized netlist against the RTL of release 2.1, which commit 648f6a5 holds
-# as written (run record r21), so that the power changes keep every output.
-# release-equivalence-bad changes the reference's ID and must fail.
-RELEASE_RTL_COMMIT = 648f6a5
+# The synthesized netlist against the RTL of release 3.0 (commit 29d0132) at every
+# output, with no access to ID or to the new registers at 0x038 to 0x047, which the
+# wrapper of both sides moves onto an address that both releases refuse.
+# release-equivalence-bad lets the reference refuse SATURATIONS at 0x034, next to
+# the hidden range, and must fail.
+RELEASE_RTL_COMMIT = 29d0132
 RELEASE_RTL = $(BUILD)/release_rtl
+RELEASE_WRAPPER = tests/release_equivalence/no_new_offsets.v
 .PHONY: release-equivalence release-equivalence-bad
 release-equivalence: $(NETLIST)
 	rm -rf $(RELEASE_RTL)
 	mkdir -p $(RELEASE_RTL)
 	git archive $(RELEASE_RTL_COMMIT) rtl | tar -x -C $(RELEASE_RTL)
-	$(if $(BAD),sed -i 's/32'"'"'h5043_0003/32'"'"'h5043_0002/' $(RELEASE_RTL)/rtl/pcc_ahb_slave.sv)
+	$(if $(BAD),sed -i 's/(index <= REGISTER_SATURATIONS)/(index < REGISTER_SATURATIONS)/' $(RELEASE_RTL)/rtl/pcc_ahb_slave.sv)
+	$(if $(BAD),grep -q '(index < REGISTER_SATURATIONS)' $(RELEASE_RTL)/rtl/pcc_ahb_slave.sv)
 	SYNTH_SOURCES="$(RELEASE_RTL)/rtl/pcc_pkg.sv $$(ls $(RELEASE_RTL)/rtl/*.sv | grep -v '/pcc_pkg.sv$$')" \
+	  EQUIVALENCE_WRAPPER=$(RELEASE_WRAPPER) EQUIVALENCE_TOP=deutzia_pcc_no_new_offsets \
+	  EQUIVALENCE_RESET="{core_rst_n: 0, hresetn: 0}" \
 	  $(EQUIVALENCE_RUN) $(BUILD)/release_equivalence $(NETLIST) > $(BUILD)/release_equivalence.log 2>&1 \
 	  || { tail -3 $(BUILD)/release_equivalence.log; exit 1; }
 	grep -o '$(EQUIVALENCE_VERDICT)' $(BUILD)/release_equivalence/report.json
@@ -352,6 +358,17 @@ clock-switch: $(CHECK_RTL)
 reset-x: $(CHECK_RTL)
 	tests/reset_x/run.sh --sources $(CHECK_RTL) --out $(CHECK_VERIF)/reset_x
 
+# the memory test's failure bit left out of its reset, which must fail
+RESET_X_BAD = $(CHECK_VERIF)/reset_x_bad
+.PHONY: reset-x-bad
+reset-x-bad: $(CHECK_RTL)
+	mkdir -p $(RESET_X_BAD)
+	sed -n "0,/failure_bit <= '0;/{/failure_bit <= '0;/d}; p" rtl/pcc_memory_test.sv > $(RESET_X_BAD)/pcc_memory_test.sv
+	test $$(grep -c "failure_bit <= '0;" $(RESET_X_BAD)/pcc_memory_test.sv) -eq 1
+	! tests/reset_x/run.sh --sources $(CHECK_RTL) --replace pcc_memory_test.sv=$(RESET_X_BAD)/pcc_memory_test.sv \
+	  --out $(RESET_X_BAD)
+	grep -q 'memory test state unknown' $(RESET_X_BAD)/reset_x.log
+
 # sign-off of the sources: lock, design description, testbench, coverage and mutants
 BENCH_CHECKS = lock,design,bench,coverage,mutants
 bench-signoff:
@@ -359,7 +376,7 @@ bench-signoff:
 
 # continuous integration: sources with coverage and mutants, then the flow through
 # placement and its checks
-CI_STEPS = bench-signoff clock-switch reset-x estimate-gate lanes1-throughput place check-floorplan equivalence early
+CI_STEPS = bench-signoff clock-switch reset-x estimate-gate sram-model memory-faults lanes1-throughput place check-floorplan equivalence early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -482,6 +499,35 @@ estimate-gate-bad:
 	! tests/estimate_gate/run.sh --bad --out $(VERIF)/estimate_gate_bad
 	grep -q '^RESULT estimate_gate FAIL$$' $(VERIF)/estimate_gate_bad/estimate_gate.log
 
+# the project's SRAM models in lockstep with the kit's, and on a copy whose
+# 2048x64 write-through returns the old word, which must fail
+.PHONY: sram-model sram-model-bad memory-faults memory-faults-bad
+sram-model:
+	tests/sram_model/run.sh --out $(VERIF)/sram_model
+
+sram-model-bad:
+	! tests/sram_model/run.sh --bad --out $(VERIF)/sram_model_bad
+	grep -q '^RESULT sram_model FAIL$$' $(VERIF)/sram_model_bad/sram_model.log
+
+# the memory test's fault sweep, and the same on a copy of the queue and tap
+# memories whose compares never fail, which must fail every fault case
+MEMORY_FAULTS_BAD = $(VERIF)/memory_faults_bad
+memory-faults: $(VERIF_RTL)
+	tests/memory_faults/run.sh --sources $(VERIF_RTL) --jobs 4 --out $(VERIF)/memory_faults
+
+memory-faults-bad: $(VERIF_RTL)
+	rm -rf $(MEMORY_FAULTS_BAD)
+	mkdir -p $(MEMORY_FAULTS_BAD)/rtl
+	sed 's/compare_fail\[bank\] <= |(/compare_fail[bank] <= 1'"'"'b0 \& |(/' rtl/pcc_queue.sv > $(MEMORY_FAULTS_BAD)/rtl/pcc_queue.sv
+	sed 's/compare_fail\[lane\] <= |(/compare_fail[lane] <= 1'"'"'b0 \& |(/' rtl/pcc_tap_memory.sv > $(MEMORY_FAULTS_BAD)/rtl/pcc_tap_memory.sv
+	grep -q "compare_fail\[bank\] <= 1'b0 &" $(MEMORY_FAULTS_BAD)/rtl/pcc_queue.sv
+	grep -q "compare_fail\[lane\] <= 1'b0 &" $(MEMORY_FAULTS_BAD)/rtl/pcc_tap_memory.sv
+	! tests/memory_faults/run.sh --sources $(VERIF_RTL) --jobs 4 --out $(MEMORY_FAULTS_BAD)/sweep \
+	  --replace pcc_queue.sv=$(MEMORY_FAULTS_BAD)/rtl/pcc_queue.sv \
+	  --replace pcc_tap_memory.sv=$(MEMORY_FAULTS_BAD)/rtl/pcc_tap_memory.sv > $(MEMORY_FAULTS_BAD)/sweep.log 2>&1
+	tail -1 $(MEMORY_FAULTS_BAD)/sweep.log
+	test $$(grep -c '^FAIL ' $(MEMORY_FAULTS_BAD)/sweep.log) -eq $$(grep -vcE '^\s*(#|$$)|none' tests/memory_faults/cases.txt)
+
 # the model's step shift, rounded against truncated (design review DR-11)
 lms-rounding:
 	mkdir -p $(VERIF)/lms_rounding
@@ -565,7 +611,7 @@ power-breakdown-bad:
 # any miss fails the target (SIGNOFF_ARGS=--record or --release pass through)
 OWN_CHECKS = clock-switch reset-x lanes1-throughput check-floorplan scan-shift clock-switch-netlist clock-duty \
   coupling-report overflow-long lms-rounding mutant-proofs antenna-strict spare-map spare-map-bad \
-  release-equivalence gate-equivalence power-window estimate-gate
+  release-equivalence gate-equivalence power-window estimate-gate sram-model memory-faults
 SIGNOFF_LOG = $(BUILD)/signoff.log
 own-%:
 	@mkdir -p $(CHECK_VERIF)
