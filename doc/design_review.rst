@@ -708,7 +708,9 @@ a row names a test that has not yet passed in a sign-off run, it says so.
        The per-macro fault sweep is an own check.
      - ``make sram-model`` (lockstep with the kit's models, fails on a
        planted difference), ``make memory-faults`` and
-       ``memory-faults-bad``. The bench's fault cases are open.
+       ``memory-faults-bad``. Seven bench runs carry a fault case each and
+       ``host_taps`` the full test. The bench has not been run on the kit's
+       models.
    * - R40-02
      - Through the BIST pins, a fault on a functional input path (a wire,
        hold buffer or the macro's functional receiver of an address bit)
