@@ -81,6 +81,21 @@ passed, the last with a shortest phase at the mux of 5.880, 5.881 and 5.881 ns
 at slow, typical and fast (release 3.0: the same). The clock report and the switch test were not repeated on the second
 layout, whose clock tree changed only through the added spare flip-flops.
 
+Sources and CI
+--------------
+
+CI (``.ci/run``) on a clean clone of commit f5f23f3 with an empty HOME
+passed 11 of 11 steps in 33 minutes, with the memory test's cases in the
+bench: the twelve runs took 35.3 s together (release 3.0: 23.7 s), coverage
+reached 98.5% of lines and 97.9% of branches, and 28 of 30 and 19 of 20
+mutants were caught. The fault sweep passed 21 of 21 cases in the same run.
+
+``make release-equivalence`` against release 3.0's RTL behind the address
+wrapper ended twice with no answer (exit 2), first without a named reset and
+then from reset, the checker finding no relation between the registers of
+the two designs. It stays open, and so does the register-by-register
+comparison of the gated units, which has not been moved to release 3.0.
+
 Not checked
 -----------
 
