@@ -1,6 +1,10 @@
 #!/bin/bash
 # usage: tools/unit_eqcheck.sh WORK_DIR MODULE CLOCK...
-# REFERENCE_SOURCES holds the old RTL and SYNTH_SOURCES the new, package first
+# REFERENCE_SOURCES holds the old RTL and SYNTH_SOURCES the new, package first.
+# UNIT_TIES, when set, holds port connections of the new module, such as
+# ".test_select(1'b0), .compare_fail()", for the ports that the old one lacks.
+# Both sides are then renamed MODULE_unit and wrapped in a module MODULE with the
+# old port list, which connects the rest by name, so register names stay alike.
 set -euo pipefail
 
 # the checker refuses paths through links and inputs in its own folder
@@ -18,19 +22,25 @@ for lib in "${libs[@]}"; do
   lib_args+=(--lib "$lib")
 done
 
-# The old module gets a scan_en input that it leaves unread, because the
-# checker pairs the two designs by their ports.
+# An old module without scan_en gets an input of that name that it leaves unread,
+# because the checker pairs the two designs by their ports.
+ties=${UNIT_TIES:-}
 reference_sources=()
 found=0
 for source in $REFERENCE_SOURCES; do
   if grep -qE "^module $module\b" "$source"; then
     copy=$work/reference/$(basename "$source")
-    awk -v module="$module" '
-      $1 == "module" && $2 == module { header = 1 }
-      { print }
-      header && /\($/ { print "  input  logic scan_en,"; header = 0 }
-    ' "$source" > "$copy"
-    grep -q '^  input  logic scan_en,$' "$copy" || { echo "no port list found for $module in $source"; exit 1; }
+    if awk -v module="$module" '$1 == "module" && $2 == module { header = 1 } header && /scan_en/ { found = 1 }
+        header && /^\);/ { exit } END { exit !found }' "$source"; then
+      cp "$source" "$copy"
+    else
+      awk -v module="$module" '
+        $1 == "module" && $2 == module { header = 1 }
+        { print }
+        header && /\($/ { print "  input  logic scan_en,"; header = 0 }
+      ' "$source" > "$copy"
+      grep -q '^  input  logic scan_en,$' "$copy" || { echo "no port list found for $module in $source"; exit 1; }
+    fi
     reference_sources+=("$copy")
     found=1
   else
@@ -38,6 +48,31 @@ for source in $REFERENCE_SOURCES; do
   fi
 done
 test $found -eq 1 || { echo "$module is missing from the reference sources"; exit 1; }
+sources=($SYNTH_SOURCES)
+
+# the wrapper of both sides: the old header, then the unit by its new name
+if [ -n "$ties" ]; then
+  reference_copy=$(grep -lE "^module $module\b" "${reference_sources[@]}" | head -1)
+  header=$work/header.sv
+  sed -n "/^module $module\b/,/^);/p" "$reference_copy" > "$header"
+  grep -q '^);' "$header" || { echo "no port list found for $module in $reference_copy"; exit 1; }
+  sed -i -E "s/^module $module\b/module ${module}_unit/" "$reference_copy"
+  { cat "$header"; printf '  %s_unit u_unit (.*);\nendmodule\n' "$module"; } > "$work/reference/${module}_wrapper.sv"
+  reference_sources+=("$work/reference/${module}_wrapper.sv")
+  mkdir -p "$work/candidate"
+  candidate_sources=()
+  for source in "${sources[@]}"; do
+    if grep -qE "^module $module\b" "$source"; then
+      copy=$work/candidate/$(basename "$source")
+      sed -E "s/^module $module\b/module ${module}_unit/" "$source" > "$copy"
+      candidate_sources+=("$copy")
+    else
+      candidate_sources+=("$source")
+    fi
+  done
+  { cat "$header"; printf '  %s_unit u_unit (.*, %s);\nendmodule\n' "$module" "$ties"; } > "$work/candidate/${module}_wrapper.sv"
+  sources=("${candidate_sources[@]}" "$work/candidate/${module}_wrapper.sv")
+fi
 
 gatesyn ref --top "$module" "${lib_args[@]}" --findings "$inputs/ref.found" -o "$inputs/ref.v" \
   "${reference_sources[@]}" > "$work/ref.log" 2>&1
@@ -47,7 +82,6 @@ read_libs=()
 for lib in "${libs[@]}"; do
   read_libs+=("read_liberty $lib")
 done
-sources=($SYNTH_SOURCES)
 gatesyn -e "set_thread_count 4" \
   "${read_libs[@]}" \
   "set_dont_use {$SYNTH_DONT_USE}" \
