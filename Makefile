@@ -201,33 +201,52 @@ release-equivalence-bad: $(NETLIST)
 	$(MAKE) --no-print-directory release-equivalence BAD=1 || true
 	grep -q '$(EQUIVALENCE_DIFFERENT)' $(BUILD)/release_equivalence/report.json
 
-# The units with clock gates against their release 2.1 RTL, register by register.
-# The check above compares outputs only, so it passes a gate that opens more often
-# than the old load condition wherever the group is read under its valid flag.
-# The configuration crossing is left out because its link reset is the AND of two
-# reset inputs, which the register-by-register check refuses.
-# gate-equivalence-bad ties the canceller's difference gate open and must fail.
+# Units against their earlier RTL, register by register. The release comparison
+# compares outputs only, so it passes a gate that opens more often than the old
+# load condition wherever the group is read under its valid flag, and a test select
+# that leaks into a register that is read only under a valid flag.
+# The canceller, estimator and tracker, which gained clock gates in release 3.0,
+# are held to release 2.1's RTL (commit 648f6a5); the queue and tap memory, which
+# gain the memory test's selects, and the writer and canceller, which gain its
+# stop, to release 3.0's. The memory test's inputs are tied inactive and its compare
+# outputs left open (GATE_TIES_unit).
+# Left out: the configuration crossing, whose link reset is the AND of two reset
+# inputs, which the register-by-register check refuses, and the bus slave, whose
+# index register grew by a bit for the new offsets, so that no one-to-one pairing
+# with the old one exists; its write gate and enable are as in release 3.0, and the
+# release comparison covers its outputs.
+# gate-equivalence-bad ties the canceller's difference gate open, and lets the
+# queue's write data register take the test pattern whenever bit 0 of the write data
+# is set; both must fail.
 GATE_EQUIVALENCE = $(BUILD)/gate_equivalence
-GATE_RELEASE_RTL = $(GATE_EQUIVALENCE)/release_rtl
-GATE_UNITS = pcc_ahb_slave:clock pcc_canceller:core_clk pcc_estimator:core_clk pcc_tracker:core_clk
-GATE_REFERENCE = $(GATE_RELEASE_RTL)/rtl/pcc_pkg.sv $$(ls $(GATE_RELEASE_RTL)/rtl/*.sv | grep -v '/pcc_pkg.sv$$')
+GATE_RELEASE_COMMIT_2_1 = 648f6a5
+GATE_RELEASE_COMMIT_3_0 = $(RELEASE_RTL_COMMIT)
+GATE_UNITS = pcc_canceller:2_1 pcc_estimator:2_1 pcc_tracker:2_1 pcc_canceller:3_0 pcc_queue:3_0 pcc_tap_memory:3_0 pcc_writer:3_0
+GATE_TIES_pcc_canceller = .test_started(1'b0)
+GATE_TIES_pcc_writer = .test_started(1'b0)
+GATE_TIES_pcc_queue = .test_select(1'b0), .test_bank('0), .test_read(1'b0), .test_write(1'b0), .test_address('0), \
+  .test_pattern('0), .check_bank('0), .check_pattern('0), .compare_fail(), .compare_bit()
+GATE_TIES_pcc_tap_memory = .test_select(1'b0), .test_lane('0), .test_read(1'b0), .test_write(1'b0), .test_address('0), \
+  .test_pattern('0), .check_lane('0), .check_pattern('0), .compare_fail(), .compare_bit()
+gate_release_rtl = $(GATE_EQUIVALENCE)/release_rtl_$(1)
+gate_reference = $(call gate_release_rtl,$(1))/rtl/pcc_pkg.sv $$(ls $(call gate_release_rtl,$(1))/rtl/*.sv | grep -v '/pcc_pkg.sv$$')
 GATE_PLANTED = $(GATE_EQUIVALENCE)/planted
 .PHONY: gate-release-rtl gate-equivalence gate-equivalence-bad
 gate-release-rtl:
-	rm -rf $(GATE_RELEASE_RTL)
-	mkdir -p $(GATE_RELEASE_RTL)
-	git archive $(RELEASE_RTL_COMMIT) rtl | tar -x -C $(GATE_RELEASE_RTL)
+	$(foreach release,2_1 3_0,rm -rf $(call gate_release_rtl,$(release)); mkdir -p $(call gate_release_rtl,$(release)); \
+	  git archive $(GATE_RELEASE_COMMIT_$(release)) rtl | tar -x -C $(call gate_release_rtl,$(release));)
+
+# one unit against one release: $(1) module, $(2) release
+define gate_unit
+REFERENCE_SOURCES="$(call gate_reference,$(2))" SYNTH_SOURCES="$(abspath $(PACKAGE) $(RTL))" UNIT_TIES="$(GATE_TIES_$(1))" \
+  $(UNIT_EQUIVALENCE_RUN) $(GATE_EQUIVALENCE)/$(1)_$(2) $(1) core_clk > $(GATE_EQUIVALENCE)/$(1)_$(2).log 2>&1 || status=1; \
+sed 's/^/release $(2): /' $(GATE_EQUIVALENCE)/$(1)_$(2)/verdict 2>/dev/null \
+  || { echo "$(1) against release $(2): failed before a verdict, see $(GATE_EQUIVALENCE)/$(1)_$(2).log"; status=1; };
+endef
 
 gate-equivalence: gate-release-rtl
 	@status=0; \
-	for unit in $(GATE_UNITS); do \
-	  module=$${unit%%:*}; \
-	  REFERENCE_SOURCES="$(GATE_REFERENCE)" SYNTH_SOURCES="$(abspath $(PACKAGE) $(RTL))" \
-	    $(UNIT_EQUIVALENCE_RUN) $(GATE_EQUIVALENCE)/$$module $$module $${unit#*:} \
-	    > $(GATE_EQUIVALENCE)/$$module.log 2>&1 || status=1; \
-	  cat $(GATE_EQUIVALENCE)/$$module/verdict 2>/dev/null \
-	    || echo "$$module: failed before a verdict, see $(GATE_EQUIVALENCE)/$$module.log"; \
-	done; \
+	$(foreach unit,$(GATE_UNITS),$(call gate_unit,$(word 1,$(subst :, ,$(unit))),$(word 2,$(subst :, ,$(unit))))) \
 	exit $$status
 
 gate-equivalence-bad: gate-release-rtl
@@ -236,12 +255,20 @@ gate-equivalence-bad: gate-release-rtl
 	cp $(PACKAGE) $(RTL) $(GATE_PLANTED)
 	sed -i '/u_difference_gate (/,/);/s/\.enable([^)]*)/.enable(1'"'"'b1)/' $(GATE_PLANTED)/pcc_canceller.sv
 	grep -q "enable(1'b1)" $(GATE_PLANTED)/pcc_canceller.sv
-	REFERENCE_SOURCES="$(GATE_REFERENCE)" \
+	REFERENCE_SOURCES="$(call gate_reference,2_1)" UNIT_TIES="$(GATE_TIES_pcc_canceller)" \
 	  SYNTH_SOURCES="$(GATE_PLANTED)/pcc_pkg.sv $$(ls $(GATE_PLANTED)/*.sv | grep -v '/pcc_pkg.sv$$')" \
 	  $(UNIT_EQUIVALENCE_RUN) $(GATE_EQUIVALENCE)/planted_canceller pcc_canceller core_clk \
 	  > $(GATE_EQUIVALENCE)/planted_canceller.log 2>&1 || true
 	cat $(GATE_EQUIVALENCE)/planted_canceller/verdict
 	grep -qE '^pcc_canceller: ($(call UNIT_EQUIVALENCE_CAUGHT,u_difference_gate))' $(GATE_EQUIVALENCE)/planted_canceller/verdict
+	sed -i '0,/end else if (test_select) begin/s//end else if (test_select | write_data[0]) begin/' $(GATE_PLANTED)/pcc_queue.sv
+	grep -q 'end else if (test_select | write_data\[0\]) begin' $(GATE_PLANTED)/pcc_queue.sv
+	REFERENCE_SOURCES="$(call gate_reference,3_0)" UNIT_TIES="$(GATE_TIES_pcc_queue)" \
+	  SYNTH_SOURCES="$(GATE_PLANTED)/pcc_pkg.sv $$(ls $(GATE_PLANTED)/*.sv | grep -v '/pcc_pkg.sv$$')" \
+	  $(UNIT_EQUIVALENCE_RUN) $(GATE_EQUIVALENCE)/planted_queue pcc_queue core_clk \
+	  > $(GATE_EQUIVALENCE)/planted_queue.log 2>&1 || true
+	cat $(GATE_EQUIVALENCE)/planted_queue/verdict
+	grep -qE '^pcc_queue: NOT-EQUIVALENT \(exit 1\)' $(GATE_EQUIVALENCE)/planted_queue/verdict
 
 # a stage's database as DEF, for the checks that run in OpenROAD
 STAGE_DIR = $(BUILD)/stages/$(VARIANT)
