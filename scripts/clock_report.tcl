@@ -98,7 +98,27 @@ puts [format "  core_clk: mux output %.3f ns, tap inputs %.3f to %.3f ns" $root_
 puts [format "  hclk: %d sinks, insertion %.3f to %.3f ns, skew %.3f ns" \
   [dict get $ahb sinks] [dict get $ahb earliest] [dict get $ahb latest] [dict get $ahb skew]]
 
+# The tap macros are written on port B and read on port A one cycle later, so the
+# two port clocks of each macro are held to the register skew limit.
+set port_skew 0.0
+foreach macro [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_2P_*"] {
+  set name [get_full_name $macro]
+  set read_arrival [get_property [get_pins $name/A_CLK] arrival_max_rise]
+  set write_arrival [get_property [get_pins $name/B_CLK] arrival_max_rise]
+  puts [format "  tap macro %s: A_CLK %.3f ns, B_CLK %.3f ns, apart %.3f ns" $name $read_arrival $write_arrival \
+    [expr {abs($read_arrival - $write_arrival)}]]
+  set port_skew [expr {max($port_skew, abs($read_arrival - $write_arrival))}]
+}
+
 set failed 0
+if {![llength [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_2P_*"]]} {
+  puts "FAIL no tap macro found"
+  set failed 1
+}
+if {$port_skew > $skew_limit} {
+  puts [format "FAIL tap macro port clocks %.3f ns apart, above %.3f ns" $port_skew $skew_limit]
+  set failed 1
+}
 if {[dict get $core latest] > $insertion_limit} {
   puts [format "FAIL insertion %.3f ns above %.3f ns" [dict get $core latest] $insertion_limit]
   set failed 1
