@@ -8,8 +8,9 @@ decks = "release"
 # Power and static IR drop while the memory test runs in mode A, for the integration
 # notes: run with --only power,ir and an --out of its own. The window lies inside
 # the test of queue macro 0, which stands for eight of the ten macros and 94% of
-# the full test's cycles; the run prints its bounds.
+# the full test's cycles; the bench's memory_power run tests that macro alone and
+# prints the bounds.
 [power]
-workload = "test=memory_power"
+workload = "+test=memory_power"
 from_ns = "memory_window_from_ns"
 to_ns = "memory_window_to_ns"
