@@ -403,7 +403,7 @@ bench-signoff:
 
 # continuous integration: sources with coverage and mutants, then the flow through
 # placement and its checks
-CI_STEPS = bench-signoff clock-switch reset-x estimate-gate sram-model memory-faults lanes1-throughput place check-floorplan equivalence early
+CI_STEPS = bench-signoff clock-switch reset-x estimate-gate sram-model bench-kit-sram memory-faults lanes1-throughput place check-floorplan equivalence early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -536,6 +536,18 @@ sram-model-bad:
 	! tests/sram_model/run.sh --bad --out $(VERIF)/sram_model_bad
 	grep -q '^RESULT sram_model FAIL$$' $(VERIF)/sram_model_bad/sram_model.log
 
+# the sign-off bench on the kit's SRAM models, each run without its fault case, and
+# on a copy of the kit's single-port model that reads bit 0 inverted, which must fail
+.PHONY: bench-kit-sram bench-kit-sram-bad
+bench-kit-sram:
+	tests/bench_kit_sram/run.sh --jobs 4 --out $(VERIF)/bench_kit_sram
+
+bench-kit-sram-bad:
+	mkdir -p $(VERIF)
+	! tests/bench_kit_sram/run.sh --bad --jobs 4 --out $(VERIF)/bench_kit_sram_bad > $(VERIF)/bench_kit_sram_bad.log 2>&1
+	tail -1 $(VERIF)/bench_kit_sram_bad.log
+	grep -q '^RESULT bench_kit_sram FAIL (0 of ' $(VERIF)/bench_kit_sram_bad.log
+
 # the memory test's fault sweep, and the same on a copy of the queue and tap
 # memories whose compares never fail, which must fail every fault case
 MEMORY_FAULTS_BAD = $(VERIF)/memory_faults_bad
@@ -638,7 +650,7 @@ power-breakdown-bad:
 # any miss fails the target (SIGNOFF_ARGS=--record or --release pass through)
 OWN_CHECKS = clock-switch reset-x lanes1-throughput check-floorplan scan-shift clock-switch-netlist clock-duty \
   coupling-report overflow-long lms-rounding mutant-proofs antenna-strict spare-map spare-map-bad \
-  release-equivalence gate-equivalence power-window estimate-gate sram-model memory-faults
+  release-equivalence gate-equivalence power-window estimate-gate sram-model bench-kit-sram memory-faults
 SIGNOFF_LOG = $(BUILD)/signoff.log
 own-%:
 	@mkdir -p $(CHECK_VERIF)
