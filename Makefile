@@ -105,15 +105,40 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.md5
 	$(ORFS) do-5_1_grt
 
 # The clock mux is balanced again on the extracted routing, and its changed nets
-# are routed again, before the final stage.
+# are routed again, before the final stage. Each round is a session of its own, and
+# the database with the smallest difference on a fresh extraction is kept.
 FILL_CELLS = $(shell sed -n 's/^export FILL_CELLS = //p' flow/config.mk)
+MUX_LOGS = $(BUILD)/logs/ihp-sg13g2/$(TOP)/$(VARIANT)
+MUX_ECO = RESULTS=$(RESULTS) FLOW_DIR=$(PROJECT_ROOT)/flow PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(THREADS) FILL_CELLS="$(FILL_CELLS)"
+MUX_SETTLED_PS = 1.5
+MUX_LIMIT_PS = 2.0
 $(eval $(call stamp,route,$(RESULTS)/5_1_grt.odb flow/clock_mux_eco.tcl flow/clock_mux_balance.tcl))
 $(RESULTS)/5_route.odb: $(STAMPS)/route.md5
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	RESULTS=$(RESULTS) FLOW_DIR=$(PROJECT_ROOT)/flow PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(THREADS) FILL_CELLS="$(FILL_CELLS)" \
-	  $(PNR_EXE) -exit -no_splash flow/clock_mux_eco.tcl > $(BUILD)/logs/ihp-sg13g2/$(TOP)/$(VARIANT)/5_4_clock_mux.log 2>&1 \
-	  || (tail -20 $(BUILD)/logs/ihp-sg13g2/$(TOP)/$(VARIANT)/5_4_clock_mux.log; exit 1)
-	grep 'clock mux balance' $(BUILD)/logs/ihp-sg13g2/$(TOP)/$(VARIANT)/5_4_clock_mux.log
+	rm -f $(RESULTS)/5_4_mux_*
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_mux_0.odb
+	@best=0; best_value=; wide=0; \
+	for round in 1 2 3 4 5; do \
+	  log=$(MUX_LOGS)/5_4_clock_mux_$$round.log; \
+	  $(MUX_ECO) MUX_STEP=round MUX_IN=$(RESULTS)/5_4_mux_$$((round - 1)).odb MUX_OUT=$(RESULTS)/5_4_mux_$$round.odb \
+	    MUX_SEARCH_WIDE=$$wide MUX_LAST=$$((round == 5)) $(PNR_EXE) -exit -no_splash flow/clock_mux_eco.tcl > $$log 2>&1 \
+	    || { tail -20 $$log; exit 1; }; \
+	  grep 'clock mux balance' $$log; \
+	  value=$$(sed -n 's/^clock mux balance: measured \([0-9.]*\) ps.*/\1/p' $$log); \
+	  test -n "$$value" || { echo "clock mux balance: round $$round gave no measurement"; exit 1; }; \
+	  if [ -z "$$best_value" ] || awk -v a=$$value -v b=$$best_value 'BEGIN { exit !(a < b) }'; then \
+	    best=$$((round - 1)); best_value=$$value; \
+	  fi; \
+	  awk -v a=$$value 'BEGIN { exit !(a <= $(MUX_SETTLED_PS)) }' && break; \
+	  if [ ! -f $(RESULTS)/5_4_mux_$$round.odb ]; then \
+	    if [ $$wide = 1 ] || awk -v a=$$value 'BEGIN { exit !(a <= $(MUX_LIMIT_PS)) }'; then break; fi; \
+	    wide=1; cp $(RESULTS)/5_4_mux_$$((round - 1)).odb $(RESULTS)/5_4_mux_$$round.odb; \
+	  fi; \
+	done; \
+	echo "clock mux balance: keeps round $$best, $$best_value ps on extracted wires"; \
+	$(MUX_ECO) MUX_STEP=finish MUX_IN=$(RESULTS)/5_4_mux_$$best.odb $(PNR_EXE) -exit -no_splash flow/clock_mux_eco.tcl \
+	  > $(MUX_LOGS)/5_4_clock_mux_finish.log 2>&1 || { tail -20 $(MUX_LOGS)/5_4_clock_mux_finish.log; exit 1; }
+	rm -f $(RESULTS)/5_4_mux_*.odb
 
 # The stock final stage deletes every routing obstruction before it writes the DEF,
 # so the DEF is written again from the final database to keep the Metal2 keep-outs

@@ -3,15 +3,17 @@
 # difference at the slow corner once routed. The routed block is extracted, the
 # stages are balanced again on those wires, and the nets of every changed cell are
 # routed again.
+# Each round runs in a session of its own (MUX_STEP=round, from MUX_IN to MUX_OUT),
+# because a measurement in the session after input pins were swapped read up to
+# 20 ps where a fresh extraction read 3 ps (run records r07 and r25). The caller
+# keeps the database with the best measurement and ends with MUX_STEP=finish.
 global mux_wires settled limit mux_search_wide
 set results $::env(RESULTS)
 set settled 1.5e-12
 set limit 2.0e-12
-set mux_search_wide 0
+set mux_search_wide [expr {[info exists ::env(MUX_SEARCH_WIDE)] && $::env(MUX_SEARCH_WIDE)}]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set srams $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-set_thread_count $::env(NUM_CORES)
-
 # libraries and constraints of the flow
 define_corners slow typ fast
 foreach corner {slow typ fast} cells {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C} macros {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C} {
@@ -20,7 +22,7 @@ foreach corner {slow typ fast} cells {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m
     read_liberty -corner $corner $srams/${macro}_$macros.lib
   }
 }
-read_db $results/5_route.odb
+read_db $::env(MUX_IN)
 set ::clock_tree_built 1
 source $::env(PROJECT_ROOT)/constraints/flow.sdc
 set_propagated_clock [all_clocks]
@@ -42,8 +44,9 @@ proc group_state {} {
 
 proc extract {} {
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $::results/5_4_clock_mux.spef
-  read_spef $::results/5_4_clock_mux.spef
+  set spef [file rootname $::env(MUX_IN)].spef
+  write_spef $spef
+  read_spef $spef
 }
 
 proc measure {} {
@@ -79,48 +82,31 @@ proc route_changes { before } {
   return [llength $touched]
 }
 
-# rounds of balance and routing
-# Routing a changed net again moves its wires, which moved the difference by up to
-# 0.7 ps, so each round starts from a new extraction. A round that ends worse than
-# an earlier one goes back to the earlier choice. The balance script runs at this
-# level, so the names here differ from its own.
+# one round: the database as read, then a new choice routed in
 global platform results mux_measure_only mux_measured
 define_process_corner -ext_model_index 0 X
 remove_fillers
 set mux_wires extracted
-set best_round ""
-for {set round 1} {$round <= 4} {incr round} {
+if {$::env(MUX_STEP) eq "round"} {
   extract
   set measured [measure]
-  puts [format "clock mux balance: round %d, worst difference %.2f ps on extracted wires" $round [expr {$measured * 1e12}]]
-  if {$best_round eq "" || $measured < [lindex $best_round 0]} {
-    set best_round [list $measured [mux_current]]
-  }
-  if {$measured <= $settled || $round == 4} {
-    break
+  puts [format "clock mux balance: measured %.2f ps on extracted wires" [expr {$measured * 1e12}]]
+  if {$measured <= $settled || ([info exists ::env(MUX_LAST)] && $::env(MUX_LAST))} {
+    exit
   }
   set before [group_state]
   global_route -start_incremental
   source $::env(FLOW_DIR)/clock_mux_balance.tcl
-  if {[route_changes $before] == 0} {
-    if {$mux_search_wide || $measured <= $limit} {
-      break
-    }
-    set mux_search_wide 1
+  if {[route_changes $before] > 0} {
+    write_db $::env(MUX_OUT)
   }
-}
-if {$measured > [lindex $best_round 0]} {
-  set before [group_state]
-  global_route -start_incremental
-  dict for {stage choice} [lindex $best_round 1] {
-    mux_apply $stage $choice
-  }
-  route_changes $before
-  extract
-  puts [format "clock mux balance: back to the best round, worst difference %.2f ps" [expr {[measure] * 1e12}]]
+  exit
 }
 
 # the rest of the lead buffer's slot is given back to the fillers
+set mux_measure_only 1
+source $::env(FLOW_DIR)/clock_mux_balance.tcl
+set mux_measure_only 0
 mux_lead_room
 set lead_box [[[ord::get_db_block] findInst clock_trunk_lead] getBBox]
 foreach blockage [[ord::get_db_block] getBlockages] {
