@@ -428,7 +428,7 @@ bench-signoff:
 
 # continuous integration: sources with coverage and mutants, then the flow through
 # placement and its checks
-CI_STEPS = bench-signoff clock-switch reset-x estimate-gate sram-model bench-kit-sram memory-faults lanes1-throughput place check-floorplan equivalence early
+CI_STEPS = bench-signoff clock-switch reset-x estimate-gate sram-model bench-kit-sram memory-faults memory-corners release-lockstep lanes1-throughput place check-floorplan equivalence early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -592,6 +592,40 @@ memory-faults-bad: $(VERIF_RTL)
 	tail -1 $(MEMORY_FAULTS_BAD)/sweep.log
 	test $$(grep -c '^FAIL ' $(MEMORY_FAULTS_BAD)/sweep.log) -eq $$(grep -vcE '^\s*(#|$$)|none' tests/memory_faults/cases.txt)
 
+# the memory test's corners at the start edge C0, and the same on copies whose
+# overrun gate opens a cycle late and whose tap requests pass the test select,
+# which must fail every case marked fail in the case list
+MEMORY_CORNERS_BAD = $(VERIF)/memory_corners_bad
+.PHONY: memory-corners memory-corners-bad
+memory-corners: $(VERIF_RTL)
+	tests/memory_corners/run.sh --sources $(VERIF_RTL) --jobs 4 --out $(VERIF)/memory_corners
+
+memory-corners-bad: $(VERIF_RTL)
+	rm -rf $(MEMORY_CORNERS_BAD)
+	mkdir -p $(MEMORY_CORNERS_BAD)
+	! tests/memory_corners/run.sh --sources $(VERIF_RTL) --jobs 4 --bad --out $(MEMORY_CORNERS_BAD)/run \
+	  > $(MEMORY_CORNERS_BAD)/run.log 2>&1
+	tail -2 $(MEMORY_CORNERS_BAD)/run.log
+	for name in $$(awk '$$1 !~ /^#/ && $$3 == "fail" { print $$1 }' tests/memory_corners/cases.txt); do \
+	  grep -q "^FAIL $$name " $(MEMORY_CORNERS_BAD)/run.log || { echo "memory-corners-bad: $$name did not fail"; exit 1; }; \
+	done
+
+# release 4.0 and release 3.0's RTL in one simulation, every output compared at every
+# edge, with no access to ID or to 0x038 to 0x047; the bad input lets release 3.0
+# refuse SATURATIONS at 0x034 and must fail
+RELEASE_LOCKSTEP_BAD = $(VERIF)/release_lockstep_bad
+.PHONY: release-lockstep release-lockstep-bad
+release-lockstep: $(VERIF_RTL)
+	RELEASE_LOCKSTEP_COMMIT=$(RELEASE_RTL_COMMIT) tests/release_lockstep/run.sh --sources $(VERIF_RTL) --jobs 4 \
+	  --out $(VERIF)/release_lockstep
+
+release-lockstep-bad: $(VERIF_RTL)
+	! RELEASE_LOCKSTEP_COMMIT=$(RELEASE_RTL_COMMIT) tests/release_lockstep/run.sh --bad --sources $(VERIF_RTL) --jobs 4 \
+	  --out $(RELEASE_LOCKSTEP_BAD) > $(RELEASE_LOCKSTEP_BAD).log 2>&1
+	tail -1 $(RELEASE_LOCKSTEP_BAD).log
+	grep -q '^RESULT release_lockstep FAIL$$' $(RELEASE_LOCKSTEP_BAD).log
+	grep -q 'MISMATCH .* hresp: release 4.0 0, release 3.0 1' $(RELEASE_LOCKSTEP_BAD).log
+
 # the model's step shift, rounded against truncated (design review DR-11)
 lms-rounding:
 	mkdir -p $(VERIF)/lms_rounding
@@ -675,7 +709,8 @@ power-breakdown-bad:
 # any miss fails the target (SIGNOFF_ARGS=--record or --release pass through)
 OWN_CHECKS = clock-switch reset-x lanes1-throughput check-floorplan scan-shift clock-switch-netlist clock-duty \
   coupling-report overflow-long lms-rounding mutant-proofs antenna-strict spare-map spare-map-bad \
-  release-equivalence gate-equivalence power-window estimate-gate sram-model bench-kit-sram memory-faults
+  release-equivalence gate-equivalence power-window estimate-gate sram-model bench-kit-sram memory-faults \
+  memory-corners release-lockstep
 SIGNOFF_LOG = $(BUILD)/signoff.log
 own-%:
 	@mkdir -p $(CHECK_VERIF)
