@@ -683,7 +683,7 @@ slave) was read against the requirements before design work. That reading
 moved the test from the macros' BIST pins to their functional ports
 (R40-02). The RTL and the specification were then read by a reviewer who
 had not written them, before layout, with a simulation bench of its own that
-reaches inside the design to find the start edge C0 (R40-05 to R40-12). Where
+reaches inside the design to find the start edge C0 (R40-05 to R40-13). Where
 a row names a test that has not yet passed in a sign-off run, it says so.
 
 .. list-table::
@@ -748,12 +748,15 @@ a row names a test that has not yet passed in a sign-off run, it says so.
        C0, but a sample sampled before C0 can still count.
      - documentation
      - Nothing sampled on C0 or later changes them.
-     - Open: no bench case samples next to C0.
+     - ``memory-corners``: overrun_before_c0, overrun_burst_c0 and
+       samples_from_c0 (run record r25). A saturation next to C0 is not
+       covered.
    * - R40-07
      - A host tap request arriving at the core after C0 was not described.
      - documentation
      - A request not performed by C0 is never performed.
-     - Open: no bench case.
+     - ``memory-corners``: tap_after_c0_a, tap_after_c0_b and
+       tap_pending_at_c0 (run record r25).
    * - R40-08
      - MASK is held in hclk and reset by hresetn alone; the table did not
        say so.
@@ -783,6 +786,16 @@ a row names a test that has not yet passed in a sign-off run, it says so.
      - A tap macro is written on port B and read on port A at the same word
        one cycle later, with no conflict handling in the macro.
      - risk (low)
-     - A full period apart; the skew between the two port clocks of each
-       tap macro is to be checked at layout.
-     - Open: not yet measured.
+     - A full period apart; the clock report gives the arrival at both
+       port clocks of each tap macro and holds them to the skew limit.
+     - ``clock-report``: both ports on one net, 0.000 ns apart at slow and
+       fast (run record r25).
+   * - R40-13
+     - The specification did not say which edge "every macro access is the
+       test's from C0 + 1" meant, nor when a host tap request counts as
+       performed, nor the one-lane count.
+     - documentation
+     - The drive registers' edge is meant, a request counts as performed
+       once the drive registers take its access, and the one-lane count is
+       stated.
+     - ``memory-corners`` checks all three (run record r25).

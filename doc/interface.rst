@@ -549,6 +549,7 @@ read taken on edge E reaches FAILED and MEMORY_FAILURE on edge E + 4. On
 edge C0 + T + 1, RUNNING clears, DONE sets and MEMORY_CYCLES reads T + 1.
 With every macro selected, T = 8 x 43,008 + 2 x 10,752 = 365,568, so
 MEMORY_CYCLES reads 365,569: 4.301 ms in mode A and 9.520 ms in mode B.
+With one lane the count is the same, 8 x 43,008 + 21,504.
 With an empty MASK, DONE sets on edge C0 + 1 and MEMORY_CYCLES reads 1.
 Edge C0 sets STARTED and RUNNING, clears DONE, FAILED, MEMORY_FAILURE and
 MEMORY_CYCLES, and sets TESTED to the mask.
@@ -560,9 +561,10 @@ latencies`_. DONE therefore reads 1 from C0 + T + 1 plus that bound on.
 **Effect on the function.** From C0 until the next core reset, STARTED is
 set and the sample pipeline is stopped:
 
-- every macro access is the test's from edge C0 + 1 on, and after DONE no
-  macro is accessed; the macros end the test holding zero in every word of
-  the tested macros;
+- every access that the drive registers take on edge C0 + 1 or later is the
+  test's, and after DONE no macro is accessed. An access taken on C0 or
+  earlier still reaches its macro one edge later. The macros end the test
+  holding zero in every word of the tested macros;
 - a sample whose ``rx_valid`` is sampled on C0 or later starts no slot, is
   not numbered and counts no overrun; it is cancelled with a zero estimate,
   so ``cancel_i`` and ``cancel_q`` equal ``rx_i`` and ``rx_q`` three edges
@@ -570,9 +572,9 @@ set and the sample pipeline is stopped:
 - a symbol whose ``tx_valid`` is sampled on C0 or later is ignored;
 - configuration banks are still taken, so W1C clears act and the status is
   sent, but none is applied: no restart and no slot follow;
-- a host tap request that the core has not performed by C0, pending then
-  or arriving later, is never performed; PENDING stays set until the core
-  reset drops the request;
+- a host tap request whose macro access the drive registers have not taken
+  by C0, pending then or arriving later, is never performed; PENDING stays
+  set until the core reset drops the request;
 - the tap clear after a core reset, if still in progress at C0, counts to
   its end and sets TAPS_CLEARED, but its writes do not reach the macros;
 - nothing sampled on C0 or later changes STATUS, OVERRUNS or SATURATIONS.
