@@ -286,3 +286,25 @@ the placed design.
      - not run
      - 46,173 placed, fill aside
      - 5.06
+   * - :doc:`r25_memory_test_checks`
+     - 7670ee1 to 9367b91
+     - test power and IR of queue macro 0, the bench on the kit's SRAM
+       models, the units and the block against release 3.0, the corners of
+       the start edge
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - 46,173 placed, fill aside
+     - 5.06
+   * - :doc:`r26_clock_mux_rounds`
+     - 2eaf9ad, 6b861da
+     - routed mux balance in a session per round; duty and switch test
+     - 0.000 (latch), +1.53 (registers)
+     - 0.000
+     - +0.039 (shift, fast)
+     - 0
+     - not run
+     - 46,173 placed, fill aside
+     - 5.06
