@@ -168,12 +168,11 @@ Clock tree
 One tree, rooted at the clock mux, serves both functional modes. Insertion is
 measured from the clock port through the mux to every register and macro
 clock pin, through the clock gates, on the extracted routed block (``make
-clock-report``). The table gives release 3.0 (commit bfc4f3d), whose core
-tree reaches 5,247 sinks with the 60 spare flip-flops on core_clk and 101
-clock gates. The last column is the lead of core_clk_out over the mean
-register arrival.
+clock-report``). The table gives release 4.0 (commit d0af6e5), whose core
+tree reaches 5,585 sinks. The last column is the lead of core_clk_out over
+the mean register arrival.
 
-.. list-table:: Core clock tree of release 3.0
+.. list-table:: Core clock tree of release 4.0
    :header-rows: 1
 
    * - Mode, corner
@@ -182,37 +181,35 @@ register arrival.
      - Skew (ns)
      - core_clk_out lead (ns)
    * - func_A from clk_a, slow
-     - 2.473 to 2.682
-     - 2.473 to 2.593
-     - 0.208
-     - 1.253
+     - 2.325 to 2.635
+     - 2.325 to 2.487
+     - 0.310
+     - 1.109
    * - func_A from clk_a, fast
-     - 1.090 to 1.182
-     - 1.090 to 1.167
-     - 0.092
-     - 0.562
+     - 1.020 to 1.166
+     - 1.020 to 1.097
+     - 0.146
+     - 0.512
    * - func_B from clk_b, slow
-     - 2.464 to 2.672
-     - 2.464 to 2.584
-     - 0.208
-     - 1.253
+     - 2.316 to 2.626
+     - 2.316 to 2.479
+     - 0.310
+     - 1.109
    * - func_B from clk_b, fast
-     - 1.086 to 1.179
-     - 1.086 to 1.163
-     - 0.092
-     - 0.562
+     - 1.016 to 1.162
+     - 1.016 to 1.094
+     - 0.146
+     - 0.512
 
 The limits are 3.0 ns of insertion and 0.6 ns of skew in both modes. The AHB
-tree, with its 18 spare flip-flops and its gates, is brought to the same
-insertion (2.401 to 2.494 ns at slow, 1.060 to 1.098 ns at fast), because
-scan_clk drives both trees in shift. Release 2.1's tree was release 2.0's
-(2.239 to 2.439 ns and 0.200 ns of skew at slow in mode A).
+tree is brought to the same insertion (2.342 to 2.413 ns at slow, 1.016 to
+1.055 ns at fast), because scan_clk drives both trees in shift. Both port
+clocks of each tap macro hang on one net and arrive together.
 
-The clock gates of release 3.0 make the tree below the root deeper, so the
-lead is 0.226 ns longer at slow and 0.091 ns at fast than in releases 2.0
-and 2.1 (1.027 and 0.471 ns). A chip that took release 2.1's lead must take
-the figures above. The lead of release 1.1 was 1.059 ns at slow and 0.486 ns
-at fast.
+Release 3.0's tree reached 2.473 to 2.682 ns at slow in mode A, with 0.208 ns
+of skew and a lead of 1.253 ns (0.562 ns at fast), so the lead of release
+4.0 is 0.144 ns shorter at slow. A chip that took release 3.0's lead must
+take the figures above.
 
 Clock switch
 ~~~~~~~~~~~~
@@ -223,9 +220,9 @@ clk_a stopped and 5 AHB resets. On the routed netlist the cell and wire
 delays are annotated from the extracted block at each corner. The phase is
 measured at the mux output (the root of the core tree), and core_clk_out is
 held to its own duty bound of 49.5 to 50.5% (5.823 ns). The table gives
-release 3.0.
+release 4.0 (run records r26 and r27).
 
-.. list-table:: Clock switch test of release 3.0
+.. list-table:: Clock switch test of release 4.0
    :header-rows: 1
 
    * - Netlist, corner
@@ -237,27 +234,27 @@ release 3.0.
      - 5.882
      - 88.5
    * - Routed, slow
-     - 5.880
-     - 5.846
-     - 92.6
+     - 5.881
+     - 5.849
+     - 91.4
    * - Routed, typical
      - 5.881
      - 5.852
-     - 91.1
+     - 90.2
    * - Routed, fast
      - 5.881
-     - 5.871
-     - 89.8
+     - 5.872
+     - 89.6
 
 Every switch completes within 104 ns (four clk_b cycles). Falling minus rising
 delay from clk_a and from clk_b to the mux output is within 2 ps at every
-corner (at most 1.66 ps, ``make clock-duty``). After a core reset the first
+corner (at most 1.64 ps, ``make clock-duty``). After a core reset the first
 core_clk_out pulse comes at most 105.4 ns after the release at slow, and with
 clk_a stopped the A side is disabled 29 to 52 ns after core_rst_n falls (run
 record r12).
 
-The shortest phase at the mux at slow equals the 5.88 ns rule. Static timing
-of the same netlist gives 5.8806 ns, 0.6 ps above it. The simulation's figure
+The shortest phase at the mux at slow is 1 ps above the 5.88 ns rule. Static
+timing of the same netlist gives 5.8810 ns, 1.0 ps above it. The simulation's figure
 is rounded to 1 ps and rests on SDF delays held to 0.1 ps an arc, on the
 flow's extraction of the mux nets and on the Liberty tables, whose error is
 larger than that margin. The rule is therefore met on the models but with
@@ -267,7 +264,7 @@ mux).
 Memory test
 -----------
 
-Release 4.0, in development on main, adds a test of the ten SRAM macros
+Release 4.0 adds a test of the ten SRAM macros
 through their functional ports (DEUTZIA-PCC interface, section Memory test).
 Software runs it as follows:
 

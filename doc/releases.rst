@@ -19,6 +19,12 @@ the detail of that release.
      - Commit
      - Rebuilt by
      - Content
+   * - 4.0
+     - d0af6e5
+     - ``make signoff SIGNOFF_ARGS=--release``, then ``make views``
+     - all-layer revision with a test of every SRAM macro through the bus
+       slave, the function of release 3.0 unchanged while no test is started
+       (run records r24 to r27)
    * - 3.0
      - 29d0132
      - ``make signoff SIGNOFF_ARGS=--release``, then ``make views``
@@ -72,10 +78,12 @@ chains, the coupling report of the reset trees, the full-size frame table
 overflow cases, the step-rounding model run, the proofs of the two surviving
 mutants, the stricter antenna deck on the final GDS, the spare map with its
 reach, kit, output access and slack checks and the same map on a copy with
-one output under a wire, the equivalence of the synthesized netlist with
-release 2.1's RTL and of each gated unit with its release 2.1 version, the
-power window of the workload run, the estimate register test after a
-restart, and the per-mode clock report.
+one output under a wire, the comparison of the synthesized netlist with
+release 3.0's RTL and of each gated or test-selected unit with its release
+2.1 or 3.0 version, the lockstep simulation of the two releases, the power
+window of the workload run, the estimate register test after a restart, the
+SRAM models against the kit's and the bench on the kit's models, the memory
+test's fault sweep and start-edge cases, and the per-mode clock report.
 
 The kit's extra DRC rules and its density rules are left out of the sign-off
 runs (``signoff/decks_release.toml``), because the extra rules take over an
@@ -108,6 +116,151 @@ routed layout and checks their reach, the two bank-bit kits, the access to
 every unconnected output and the slack of the likeliest units. ``make
 spare-image`` draws the clusters, and ``make bin-density`` gives the
 placement density around the crossing and the bus slave.
+
+Release 4.0
+-----------
+
+Release 4.0 is commit d0af6e5. It is an all-layer revision that adds a
+March C- test of the ten SRAM macros through their functional ports, started
+and read through the bus slave (DEUTZIA-PCC interface, section Memory test),
+at the die, core, pins and pin order of release 2.0. While no test is
+started it keeps release 3.0's function at the ports cycle for cycle. ID
+reads 0x5043_0004.
+
+It is rebuilt by ``make signoff SIGNOFF_ARGS=--release``, then ``make
+views``. ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of
+commit 9367b91, and ``make signoff SIGNOFF_ARGS=--release`` from a clean
+checkout of commit d0af6e5, each gave ``SIGNOFF PASS`` (run record r27).
+Every own check passed beside them but ``release-equivalence``, which ended
+with no answer.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+The release 4.0 column comes from the record and release runs of run record
+r27, the release 3.0 column from run record r23.
+
+.. list-table:: Targets of release 4.0 beside release 3.0
+   :header-rows: 1
+   :widths: 24 14 26 20 16
+
+   * - Target
+     - Limit
+     - Release 4.0
+     - Release 3.0
+     - Run
+   * - Power, mode A workload, window 160 to 470 us, typical
+     - 24.045 mW
+     - 23.57 mW
+     - 23.25 mW
+     - sign-off goal
+   * - Function at the ports while no test is started
+     - release 3.0's, cycle for cycle
+     - no proof; equal in a lockstep simulation over eight seeds of
+       1,000,000 core cycles; queue, tap memory, writer and canceller equal
+       to release 3.0 register by register
+     - equal to release 2.1's RTL at every output
+     - ``make release-equivalence``, ``release-lockstep``,
+       ``gate-equivalence``
+   * - Register setup, func_A slow / typical / fast
+     - 0 ns
+     - +1.533 / +3.415 / +3.978 ns
+     - +1.150 / +3.288 / +3.844 ns
+     - sign-off; ``make check-views``
+   * - Register setup, func_B slow
+     - 0 ns
+     - +3.945 ns
+     - +3.970 ns
+     - ``make check-views``
+   * - Hold, worst; func_A and func_B
+     - 0 ns
+     - +0.039 ns (shift, fast); +0.066 ns (fast)
+     - +0.032 ns (shift, fast); +0.081 ns (fast)
+     - sign-off
+   * - core_clk insertion and skew at slow, func_A
+     - 3.0 ns, 0.6 ns
+     - 2.325 to 2.635 ns, 0.310 ns
+     - 2.473 to 2.682 ns, 0.208 ns
+     - ``make clock-report``
+   * - core_clk_out lead on the mean register arrival, slow
+     -
+     - 1.109 ns
+     - 1.253 ns
+     - ``make clock-report``
+   * - Shortest phase at the mux, slow / typical / fast
+     - 5.880 ns at slow
+     - 5.881 / 5.881 / 5.881 ns
+     - 5.880 / 5.881 / 5.881 ns
+     - ``make clock-switch-netlist``
+   * - Falling minus rising delay through the mux
+     - 2 ps
+     - 1.64 ps
+     - 1.66 ps
+     - ``make clock-duty``
+   * - Static IR drop, VDD / VSS
+     - 3%
+     - 0.037% / 0.036%
+     - 0.049% / 0.046%
+     - sign-off
+   * - Cell area; synthesized cells
+     -
+     - 825,813 um\ :sup:`2`; 36,495
+     - 768,745 um\ :sup:`2`; 33,298
+     - sign-off record
+   * - Utilization, start of placement / routed
+     - 56% planned, 70% at most
+     - 57.1% / 57.8%
+     - 56.5% / 57.1%
+     - ``make check-floorplan``; sign-off
+   * - Spare cells
+     - 1 to 2%, within 440 um
+     - 808 in 39 clusters, 1.78%, farthest cell at 440 um
+     - 668 in 32 clusters, 1.59%
+     - ``make spare-map``
+   * - DRC with the kit's extra rules
+     - no violation
+     - 0 markers in 862 rules (3,466 s)
+     - 0 markers in 862 rules (3,596 s)
+     - sign-off's DRC with ``-D decks=full``
+   * - Coverage; mutants caught
+     - 90%; 26 of 30 and 14 of 20
+     - 98.5% of lines, 97.9% of branches; 28 of 30 and 19 of 20
+     - 98.3%, 97.7%; 28 of 30 and 19 of 20
+     - sign-off
+
+The memory test takes 365,569 core cycles with every macro selected, 4.301 ms
+in mode A and 9.520 ms in mode B. With queue macro 0 under test in mode A the
+block draws 28.06 mW at the typical corner, with a static IR drop of 0.04% on
+VDD and 0.05% on VSS (integration notes, section Memory test, and run record
+r25). The fault sweep finds all 21 of its cases with their macro, address and
+bit, and the 13 start-edge cases pass (``make memory-faults``, ``make
+memory-corners``).
+
+Open items and weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The synthesized netlist is not proved equal to release 3.0's RTL at the
+  outputs. The equivalence check ended with no answer in five forms (run
+  record r25), because the new index bit and the idle test registers need an
+  invariant that it does not find. ``make signoff`` therefore reports
+  ``release-equivalence`` as failed. ``make release-lockstep`` simulates both
+  releases with the same inputs and finds no difference, which is evidence
+  and not a proof.
+- The bus slave is not compared register by register, because its address
+  index grew from four bits to five. Its write gate and enable are as in
+  release 3.0. The crossing is left out as before.
+- The two-bit backgrounds cannot detect a short or coupling between two bits
+  of equal parity in one word (review R40-11). Write masks are not tested.
+- A saturation from a sample taken just before C0, and the queue word being
+  written when a core reset cuts a test (review R40-09), have no test.
+- The test power is an estimate for one queue macro. The tap macros' tests,
+  and mode B, were not measured, and neither was the workload's power in mode
+  B on release 4.0.
+- The spare reach passes at exactly 440 um, with no margin.
+- The tap macros' port clock check in the clock report was not seen to fail
+  on a bad layout.
+- The items of release 3.0 below still hold, but for the mux balance, whose
+  rounds now each run in a session of their own (run record r26).
 
 Release 3.0
 -----------

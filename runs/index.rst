@@ -308,3 +308,15 @@ the placed design.
      - not run
      - 46,173 placed, fill aside
      - 5.06
+   * - :doc:`r27_release`
+     - 9367b91, d0af6e5
+     - record and release runs of release 4.0 from clean checkouts, views,
+       the kit's extra DRC rules, CI
+     - 0.000 (latch), +1.53 (registers)
+     - 0.000
+     - +0.039 (shift, fast)
+     - 0
+     - 0 (deck, 590 rules; with the extra rules, 862; stricter antenna deck,
+       31 rules); LVS clean
+     - 46,173 placed, fill aside
+     - 5.06
