@@ -154,6 +154,11 @@ r27, the release 3.0 column from run record r23.
      - 23.57 mW
      - 23.25 mW
      - sign-off goal
+   * - Power, mode B legs of the mode_b run
+     -
+     - 8.37 and 8.43 mW
+     - 8.31 and 8.35 mW
+     - ``make power-mode-b``
    * - Function at the ports while no test is started
      - release 3.0's, cycle for cycle
      - no proof; equal in a lockstep simulation over eight seeds of
@@ -254,8 +259,7 @@ Open items and weaknesses
 - A saturation from a sample taken just before C0, and the queue word being
   written when a core reset cuts a test (review R40-09), have no test.
 - The test power is an estimate for one queue macro. The tap macros' tests,
-  and mode B, were not measured, and neither was the workload's power in mode
-  B on release 4.0.
+  and a test in mode B, were not measured.
 - The spare reach passes at exactly 440 um, with no margin.
 - The tap macros' port clock check in the clock report was not seen to fail
   on a bad layout.

@@ -66,6 +66,18 @@ Views
    view timing: func_B slow setup 0.000 without latches 3.945 hold 0.306
    view timing: shift  fast setup 0.000 without latches 18.468 hold 0.039
 
+Mode B power
+------------
+
+``make power-mode-b`` measured the two clk_b legs of the mode_b run (410 to
+790 us and 900 to 1280 us, still steady at about 368 tap accesses every 10 us
+by ``make power-window POWER_TEST=mode_b``) on the same layout::
+
+   rows add up to 8.3716 mW, sign-off power_mw 8.3716 mW (0.0000 % apart)
+   rows add up to 8.4344 mW, sign-off power_mw 8.4344 mW (0.0000 % apart)
+
+Release 3.0 drew 8.31 and 8.35 mW there (run record r22).
+
 Results
 -------
 
