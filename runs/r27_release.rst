@@ -40,6 +40,18 @@ the machine otherwise quiet. Its final DEF equals the record run's (MD5
 The own checks gave the same results as in the record run: every one passed
 but ``release-equivalence``. The bench's twelve runs took 29.7 s together.
 
+Release 3.0 rebuilt
+-------------------
+
+Commit 29d0132 was cloned into an empty folder and built with ``make signoff
+SIGNOFF_ARGS=--release`` in 51 minutes, after release 4.0's runs::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS deutzia_pcc: 31 passed; not applicable: rebuilt, levels, faults
+
+All 20 own checks of that commit passed beside it, so release 3.0 still
+rebuilds at its commit with the tools installed now.
+
 Extra DRC rules
 ---------------
 
