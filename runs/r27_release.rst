@@ -49,8 +49,8 @@ SIGNOFF_ARGS=--release`` in 51 minutes, after release 4.0's runs::
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS deutzia_pcc: 31 passed; not applicable: rebuilt, levels, faults
 
-All 18 own checks of that commit and its clock report passed beside it, so release 3.0 still
-rebuilds at its commit with the tools installed now.
+All 18 own checks of that commit and its clock report passed beside it, so
+release 3.0 still rebuilds at its commit with the tools installed now.
 
 Extra DRC rules
 ---------------
