@@ -131,6 +131,7 @@ of 14 steps in 37.6 minutes, while the record run shared the machine::
 
    ci: 14 passed, 0 failed
 
-Release 3.0's CI took 33 minutes. The three new steps (the bench on the
-kit's SRAM models, the start-edge cases and the lockstep simulation) add
-about 2.5 minutes.
+On a clean clone of commit ab87643, with an empty HOME and the machine
+otherwise quiet, it passed 14 of 14 steps in 34.8 minutes. Release 3.0's CI
+took 33 minutes. The three new steps (the bench on the kit's SRAM models, the
+start-edge cases and the lockstep simulation) add about 2.5 minutes.
