@@ -183,10 +183,10 @@ module pcc_ahb_slave (
   // data phase writes
   always_comb begin
     delay_written = hwdata[17:0];
-    if (hwdata[17:0] < 18'(DELAY_MIN)) begin
+    if (hwdata < 32'(DELAY_MIN)) begin
       delay_written = 18'(DELAY_MIN);
     end
-    if (hwdata[17:0] > 18'(DELAY_MAX)) begin
+    if (hwdata > 32'(DELAY_MAX)) begin
       delay_written = 18'(DELAY_MAX);
     end
   end

@@ -90,8 +90,9 @@ module pcc_tap_memory
   logic [LANES-1:0]         host_lanes;
   logic [TAP_ADDR_BITS-1:0] host_address;
   logic [TAP_WORD_BITS-1:0] host_data;
-  logic                     host_blocked;
+  logic                     host_idle;
   logic                     host_read_start;
+  logic                     host_read_forward;
   logic                     host_write_start;
 
   always_ff @(posedge core_clk or negedge rst_n) begin
@@ -112,15 +113,22 @@ module pcc_tap_memory
     end
   end
 
-  // port arbitration, filter and update reads first, then host reads
+  // port arbitration, filter and update reads first, then host accesses
+  // A host read takes any cycle in which port A is free. One of a word whose
+  // write-back is still to come returns the word as it was before the update. Where
+  // port B writes the word back in that cycle, the read takes the write-back data and
+  // leaves port A idle, so that the ports never address one word in one cycle. A host
+  // write waits while the update has read its word and not yet written it back.
   logic                     read_request;
   logic [TAP_ADDR_BITS-1:0] read_request_address;
 
   assign read_request = filter_read | update_read;
   assign read_request_address = update_read ? update_address : filter_address;
-  assign host_blocked = ~host_pending | ~taps_cleared | test_select | word_pending(host_address, pending_branch, pending_written, pending_read);
-  assign host_read_start = ~host_blocked & ~host_write & ~read_request;
-  assign host_write_start = ~host_blocked & host_write & ~tap_write & ~(read_request & (read_request_address == host_address));
+  assign host_idle = ~host_pending | ~taps_cleared | test_select;
+  assign host_read_start = ~host_idle & ~host_write & ~read_request;
+  assign host_read_forward = host_read_start & tap_write & (tap_write_address == host_address);
+  assign host_write_start = ~host_idle & host_write & ~word_pending(host_address, pending_branch, pending_written, pending_read)
+    & ~tap_write & ~(read_request & (read_request_address == host_address));
 
   // macro input registers
   // From the memory test's start on, the test drives them: port A reads and port B
@@ -143,7 +151,7 @@ module pcc_tap_memory
     end else if (read_request) begin
       read_enable <= '1;
       read_address <= read_request_address;
-    end else if (host_read_start) begin
+    end else if (host_read_start & ~host_read_forward) begin
       read_enable <= host_lanes;
       read_address <= host_address;
     end else begin
@@ -228,6 +236,24 @@ module pcc_tap_memory
     end
   end
 
+  // a host read's copy of the write-back data
+  logic                     host_forwarded;
+  logic [TAP_WORD_BITS-1:0] host_forward_data;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_forwarded <= 1'b0;
+      host_forward_data <= '0;
+    end else if (host_read_start) begin
+      host_forwarded <= host_read_forward;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (host_read_forward & host_lanes[lane]) begin
+          host_forward_data <= tap_write_data[lane * TAP_WORD_BITS +: TAP_WORD_BITS];
+        end
+      end
+    end
+  end
+
   // host completion, reads two cycles after the macro access
   logic host_read_access;
   logic host_read_capture;
@@ -254,12 +280,15 @@ module pcc_tap_memory
         tap_read_data = read_data[lane * TAP_WORD_BITS +: TAP_WORD_BITS];
       end
     end
+    if (host_forwarded) begin
+      tap_read_data = host_forward_data;
+    end
   end
 
   // port checks
   filter_update_apart : assert property (@(posedge core_clk) disable iff (!rst_n) !(filter_read & update_read));
 
-  read_after_write_back : assert property (@(posedge core_clk) disable iff (!rst_n || test_select) !((|read_enable) & word_pending(read_address, pending_branch, pending_written - COUNT_BITS'($past(write_back)), pending_read - COUNT_BITS'($past(update_read)))));
+  read_after_write_back : assert property (@(posedge core_clk) disable iff (!rst_n || test_select) !((|read_enable) & $past(read_request) & word_pending(read_address, pending_branch, pending_written - COUNT_BITS'($past(write_back)), pending_read - COUNT_BITS'($past(update_read)))));
 
   host_write_outside_update : assert property (@(posedge core_clk) disable iff (!rst_n || test_select) !($past(host_write_start) & word_pending(write_address, pending_branch, pending_written - COUNT_BITS'($past(write_back)), pending_read - COUNT_BITS'($past(update_read)))));
 
