@@ -297,7 +297,8 @@ Registers
      - RO, W1C
      - core
      - 0
-     - [0] OVERRUN, sticky. [1] FRAME_OVERFLOW, sticky. [2] ACTIVE. [3]
+     - [0] OVERRUN, sticky. [1] FRAME_OVERFLOW, sticky. [2] ACTIVE, 1 from
+       the slot of the first active sample until the next restart. [3]
        TAPS_CLEARED. [4] SATURATED, sticky, set by every saturation. A one
        written to bit 0, 1 or 4 clears that bit
    * - 0x020
@@ -443,15 +444,18 @@ Tap access
 ~~~~~~~~~~
 
 A write to TAP_COMMAND sets PENDING and sends a tap request with the index,
-the WRITE bit and TAP_WRITE_DATA. The core performs it in a free cycle of the
-tap macro's port, held while the filter or the updater reads the same word or
-its write-back is pending, so it lands wholly before or wholly after an update
-of that word. Whether it lands before or after the update in progress is free.
-PENDING clears when the result has come back, and a read then has its data in
-TAP_READ_DATA. Requests wait while the taps are being cleared after a core
+the WRITE bit and TAP_WRITE_DATA, as they stand when the write's data phase
+ends, so a later TAP_WRITE_DATA write does not change the request. The core
+performs it in a free cycle of the tap macro's port, held while the filter or
+the updater reads the same word or its write-back is pending, so it lands
+wholly before or wholly after an update of that word. Whether it lands before
+or after the update in progress is free. PENDING clears when the result has
+come back, and a read then has its data in TAP_READ_DATA. Requests wait while the taps are being cleared after a core
 reset. A core reset drops a pending request: PENDING clears and
 TAP_READ_DATA is not changed. An AHB reset clears PENDING and TAP_READ_DATA,
-and a request that the core has already taken is still performed.
+and a request that the core has already taken is still performed, but a
+read's result is not kept: TAP_READ_DATA reads zero until the next read
+completes.
 
 Memory test
 ~~~~~~~~~~~

@@ -239,14 +239,15 @@ in use. At a restart:
 
 - ``p(0) = W - DELAY`` (mod 2\ :sup:`18`), where W is the number of symbols
   accepted since the core reset (mod 2\ :sup:`18`), counted over the rising
-  edges before the edge of the restart;
+  edges up to and including the edge of the restart;
 - ``f(0) = 0``, ``theta(0) = 0``, ``I = 0``, and the estimate history is zero;
 - ``p(1) = p(0)``, ``f(1) = STEP``, ``theta(1) = NCO_FREQ``;
 - the symbol window is reloaded, which takes at most 68 core cycles.
 
 The restart happens at the first rising edge at which no slot is in progress,
-after the bank has arrived. The sample accepted first after the restart is
-sample 0.
+after the bank has arrived. After a slot this is the edge ``SLOT`` edges after
+the one that sampled the slot's sample, and a sample sampled on it is sample 0.
+The sample accepted first after the restart is sample 0.
 
 Sample n is active when all of the following hold, and every later sample is
 active until the next restart:
@@ -254,7 +255,8 @@ active until the next restart:
 - n is at least 3, so the window reload has finished before the slot of
   sample n-1 starts;
 - the tap clear after the core reset has finished before the slot of sample
-  n-1 starts (it ends at most 520 core cycles after the reset's release);
+  n-1 starts (it ends at most 520 core cycles after the reset's release, 1,032
+  with one lane);
 - every symbol ``s[p(n) - 33]`` to ``s[p(n)]`` was written since the core
   reset. This holds once 2\ :sup:`18` symbols have been written since the
   reset, and before that when ``p(n) - 33`` is not below zero, with p counted
@@ -304,9 +306,10 @@ A symbol with ``tx_sof`` set starts a frame. The writer stores the frame's
 start index and MODCOD in the next entry of a 64-entry table. The reader maps
 each symbol with the newest stored entry whose start is at or before it in
 writer order. Entries from the frame of the newest symbol in the window up to
-the newest stored entry are in use. The table covers at most 63 frames beyond
-the one being read, so at the full delay frames must be at least 4,161
-symbols long.
+the newest stored entry are in use. Before the first restart after a core
+reset, and while the window is older than every entry in order, every stored
+entry is in use. The table covers at most 63 frames beyond the one being
+read, so at the full delay frames must be at least 4,161 symbols long.
 
 A start of frame that finds 64 entries in use is an overflow. The new entry is
 not stored, the newest stored entry is marked lost, and the sticky
