@@ -446,16 +446,19 @@ Tap access
 A write to TAP_COMMAND sets PENDING and sends a tap request with the index,
 the WRITE bit and TAP_WRITE_DATA, as they stand when the write's data phase
 ends, so a later TAP_WRITE_DATA write does not change the request. The core
-performs it in a free cycle of the tap macro's port, held while the filter or
-the updater reads the same word or its write-back is pending, so it lands
-wholly before or wholly after an update of that word. Whether it lands before
-or after the update in progress is free. PENDING clears when the result has
-come back, and a read then has its data in TAP_READ_DATA. Requests wait while the taps are being cleared after a core
-reset. A core reset drops a pending request: PENDING clears and
-TAP_READ_DATA is not changed. An AHB reset clears PENDING and TAP_READ_DATA,
-and a request that the core has already taken is still performed, but a
-read's result is not kept: TAP_READ_DATA reads zero until the next read
-completes.
+performs it in a free cycle of the tap macro's port. A write is held while the
+filter or the updater reads the same word or its write-back is pending. A read
+is held only while the filter or the updater holds the read port. It returns
+the word as it was before an update whose write-back is still to come, and the
+write-back data where the write-back falls in the cycle of the read. Either
+access therefore lands wholly before or wholly after an update of the word.
+Whether it lands before or after the update in progress is free. PENDING
+clears when the result has come back, and a read then has its data in
+TAP_READ_DATA. Requests wait while the taps are being cleared after a core
+reset. A core reset drops a pending request: PENDING clears and TAP_READ_DATA
+is not changed. An AHB reset clears PENDING and TAP_READ_DATA, and a request
+that the core has already taken is still performed, but a read's result is not
+kept: TAP_READ_DATA reads zero until the next read completes.
 
 Memory test
 ~~~~~~~~~~~
@@ -679,11 +682,11 @@ reset rises, the first edge on which it accepts traffic.
      - 3 + 2
      - 4 + 3
 
-W is the wait of a tap request for a free cycle of the tap macro's port. It
-is zero while no slot is in progress. While samples come at least one slot
-apart it is at most the slot less two core cycles, because the filter and
-update reads take the first 32 cycles of a 34-cycle slot (64 of 66 with one
-lane). After a core reset it lasts until the tap clear ends (see
+W is the wait of a tap request for a free cycle of the tap macro's port. It is
+zero while no slot is in progress. While samples come at least one slot apart
+it is at most the slot less two core cycles for every word, because the filter
+and update reads take the first 32 cycles of a 34-cycle slot (64 of 66 with
+one lane). After a core reset it lasts until the tap clear ends (see
 :doc:`plan`). Samples closer than one slot restart the filter reads and can
 hold a request for as long as they come.
 
@@ -727,9 +730,13 @@ Requests that meet
      - Outcome
    * - Queue write and read of one bank in one cycle
      - The write is done, the read repeats in the next cycle
-   * - Host tap access and filter or update access to one word
-     - The host access waits, and lands wholly before or after the update;
-       which one is free
+   * - Host tap write and filter or update access to one word
+     - The write waits, and lands wholly before or after the update; which
+       one is free
+   * - Host tap read and filter or update read in one cycle
+     - The host read waits for a free cycle
+   * - Host tap read and update write-back of one word in one cycle
+     - The read takes the write-back data and leaves the read port idle
    * - Host tap write and read of one word by port A and port B
      - Never in one cycle
    * - Configuration write in mid-slot
@@ -797,6 +804,16 @@ ERROR range starts at 0x048, and it reads ID 0x5043_0004. While no test is
 started every output equals release 3.0's, cycle for cycle, except the ID
 read data and the response to the four new offsets. On release 3.0 and
 earlier an access to 0x038 to 0x044 answers ERROR.
+
+Release 4.1 is an all-layer revision of release 4.0 with two repairs, and its
+register map and ID are those of release 4.0. On releases 3.0 and 4.0 a DELAY
+write is clamped on bits 17:0 of its value alone, so a value of 2\ :sup:`18`
+or more stores a clamp of its low bits. A host tap read there also waits while
+its word's write-back is pending, so while samples come one slot apart a
+read of the last word pair of the branch in use does not complete. While no test is started every
+output of release 4.1 equals that of release 3.0 with these two repairs,
+cycle for cycle, except the ID read data and the response to the four new
+offsets.
 
 ID names the revision of the register map, not of the layout: two releases
 with the same register map and behaviour read the same ID. The low half of

@@ -450,7 +450,9 @@ writes. A tap word is I in bits 15:0 and Q in bits 31:16.
      - slot idle, a configuration bank may be applied
 
 Port B is free outside the write-back cycles, and port A in cycles 0 and 33
-(0 and 65). An overrun sample sampled in cycle k of a slot is cancelled with
+(0 and 65). In cycle 0 port B writes back word 14 (30) of the branch that the
+slot before updated, and a host read of that word in cycle 0 takes the
+write-back data in place of a port A read. An overrun sample sampled in cycle k of a slot is cancelled with
 ``est(n)`` for k below 23 (39) and with ``est(n+1)`` from cycle 23 (39) on.
 
 Throughput
@@ -479,8 +481,9 @@ filter reads it in cycle 34 + 1 + j, so the read-modify-write may take at most
 35 + j - (17 + j) - 1 = 17 cycles from read to write (33 with one lane, where
 the update reads in cycle 33 + j and the next filter in cycle 67 + j). The
 write-back comes three cycles after the read, which leaves 14 cycles of
-margin. The tap memory holds an assertion that no port A read addresses a
-word whose write-back is pending, and one that write-backs keep their order.
+margin. The tap memory holds an assertion that no filter or update read
+addresses a word whose write-back is pending, and one that write-backs keep
+their order.
 
 Tracker look-ahead
 ~~~~~~~~~~~~~~~~~~
@@ -496,10 +499,16 @@ Host tap access
 ~~~~~~~~~~~~~~~
 
 Host tap reads use free port A cycles and host tap writes free port B cycles.
-A host access is held while the filter or the updater is reading the same
-word or its write-back is pending, so a host write lands wholly before or
-after an update. The tap memory asserts that ports A and B never address one
-word in the same cycle.
+A host write is held while the filter or the updater is reading the same word
+or its write-back is pending, so it lands wholly before or after an update.
+A host read is held only while port A is busy. A read of a word whose
+write-back is still to come returns the word as it was before the update,
+which is an access wholly before it. Where port B writes the word back in the
+cycle of the read, the read takes the write-back data and leaves port A idle,
+which is an access wholly after the update. At full rate this is word 14 (30
+with one lane) of the branch updated in the slot before, in cycle 0. Every
+word can therefore be read in both free port A cycles of a slot. The tap
+memory asserts that ports A and B never address one word in the same cycle.
 
 After every core reset the updater writes zero to every tap word through port
 B, which takes 512 cycles (1,024 with one lane). Host tap accesses wait until
