@@ -203,16 +203,21 @@ equivalence: $(PLACED_NETLIST)
 # The synthesized netlist against the RTL of release 3.0 (commit 29d0132) at every
 # output, with no access to ID or to the new registers at 0x038 to 0x047, which the
 # wrapper of both sides moves onto an address that both releases refuse.
+# The reference takes the two repairs that release 3.0 lacks, and they are its only
+# changes: the DELAY clamp compares the whole 32-bit write value, and a host tap read
+# is not held for a pending write-back (RELEASE_REPAIRS).
 # release-equivalence-bad lets the reference refuse SATURATIONS at 0x034, next to
 # the hidden range, and must fail.
 RELEASE_RTL_COMMIT = 29d0132
 RELEASE_RTL = $(BUILD)/release_rtl
+RELEASE_REPAIRS = python3 tests/release_repairs/apply.py
 RELEASE_WRAPPER = tests/release_equivalence/no_new_offsets.v
 .PHONY: release-equivalence release-equivalence-bad
 release-equivalence: $(NETLIST)
 	rm -rf $(RELEASE_RTL)
 	mkdir -p $(RELEASE_RTL)
 	git archive $(RELEASE_RTL_COMMIT) rtl | tar -x -C $(RELEASE_RTL)
+	$(RELEASE_REPAIRS) $(RELEASE_RTL)/rtl
 	$(if $(BAD),sed -i 's/(index <= REGISTER_SATURATIONS)/(index < REGISTER_SATURATIONS)/' $(RELEASE_RTL)/rtl/pcc_ahb_slave.sv)
 	$(if $(BAD),grep -q '(index < REGISTER_SATURATIONS)' $(RELEASE_RTL)/rtl/pcc_ahb_slave.sv)
 	SYNTH_SOURCES="$(RELEASE_RTL)/rtl/pcc_pkg.sv $$(ls $(RELEASE_RTL)/rtl/*.sv | grep -v '/pcc_pkg.sv$$')" \
@@ -233,8 +238,9 @@ release-equivalence-bad: $(NETLIST)
 # The canceller, estimator and tracker, which gained clock gates in release 3.0,
 # are held to release 2.1's RTL (commit 648f6a5); the queue and tap memory, which
 # gain the memory test's selects, and the writer and canceller, which gain its
-# stop, to release 3.0's. The memory test's inputs are tied inactive and its compare
-# outputs left open (GATE_TIES_unit).
+# stop, to release 3.0's with its two repairs, as in the release comparison. The
+# memory test's inputs are tied inactive and its compare outputs left open
+# (GATE_TIES_unit).
 # Left out: the configuration crossing, whose link reset is the AND of two reset
 # inputs, which the register-by-register check refuses, and the bus slave, whose
 # index register grew by a bit for the new offsets, so that no one-to-one pairing
@@ -260,6 +266,7 @@ GATE_PLANTED = $(GATE_EQUIVALENCE)/planted
 gate-release-rtl:
 	$(foreach release,2_1 3_0,rm -rf $(call gate_release_rtl,$(release)); mkdir -p $(call gate_release_rtl,$(release)); \
 	  git archive $(GATE_RELEASE_COMMIT_$(release)) rtl | tar -x -C $(call gate_release_rtl,$(release));)
+	$(RELEASE_REPAIRS) $(call gate_release_rtl,3_0)/rtl
 
 # one unit against one release: $(1) module, $(2) release
 define gate_unit
@@ -610,9 +617,9 @@ memory-corners-bad: $(VERIF_RTL)
 	  grep -q "^FAIL $$name " $(MEMORY_CORNERS_BAD)/run.log || { echo "memory-corners-bad: $$name did not fail"; exit 1; }; \
 	done
 
-# release 4.0 and release 3.0's RTL in one simulation, every output compared at every
-# edge, with no access to ID or to 0x038 to 0x047; the bad input lets release 3.0
-# refuse SATURATIONS at 0x034 and must fail
+# the working tree and release 3.0's RTL with its two repairs in one simulation, every
+# output compared at every edge, with no access to ID or to 0x038 to 0x047; the bad
+# input lets release 3.0 refuse SATURATIONS at 0x034 and must fail
 RELEASE_LOCKSTEP_BAD = $(VERIF)/release_lockstep_bad
 .PHONY: release-lockstep release-lockstep-bad
 release-lockstep: $(VERIF_RTL)
@@ -624,7 +631,7 @@ release-lockstep-bad: $(VERIF_RTL)
 	  --out $(RELEASE_LOCKSTEP_BAD) > $(RELEASE_LOCKSTEP_BAD).log 2>&1
 	tail -1 $(RELEASE_LOCKSTEP_BAD).log
 	grep -q '^RESULT release_lockstep FAIL$$' $(RELEASE_LOCKSTEP_BAD).log
-	grep -q 'MISMATCH .* hresp: release 4.0 0, release 3.0 1' $(RELEASE_LOCKSTEP_BAD).log
+	grep -q 'MISMATCH .* hresp: working tree 0, release 3.0 1' $(RELEASE_LOCKSTEP_BAD).log
 
 # the model's step shift, rounded against truncated (design review DR-11)
 lms-rounding:

@@ -35,6 +35,8 @@ ENTRY_SPLIT = """    always_ff @(posedge entry_clock or negedge rst_n) begin
 
 CAPTURE = "      end else if (capture[lane]) begin\n"
 
+FORWARD = "        if (host_read_forward & host_lanes[lane]) begin\n"
+
 
 def replace_once(text, old, new):
     if text.count(old) != 1:
@@ -56,6 +58,8 @@ MUTANTS = {
     # mutant 91 of the sign-off draw and the check's bad input
     "capture0_high": ("pcc_tap_memory", lambda t: replace_once(t, CAPTURE, "      end else if (capture[lane] | (lane == 0)) begin\n")),
     "capture0_low": ("pcc_tap_memory", lambda t: replace_once(t, CAPTURE, "      end else if (capture[lane] & (lane != 0)) begin\n")),
+    # a forwarded host read always takes lane 0's write-back data
+    "forward_lane0": ("pcc_tap_memory", lambda t: replace_once(t, FORWARD, "        if (host_read_forward & (lane == 0)) begin\n")),
 }
 
 

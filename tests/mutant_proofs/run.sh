@@ -31,8 +31,14 @@ for tool in yosys sby yosys-smtbmc yosys-abc yices-smt2 python3 timeout; do
   command -v "$tool" >/dev/null || fail "$tool is not on PATH"
 done
 
-# job: mutant, mutated module, proof files, RTL files
-# --bad swaps in a mutant that does change an output, and every job must then fail
+# job: proof, mutant, mutated module, proof files, RTL files
+# --bad swaps in mutants that do change an output, and every job must then fail
+declare -A proof=(
+  [frame_table]=frame_table
+  [tap_memory]=tap_memory
+  [tap_memory_forward]=tap_memory
+  [readers]=readers
+)
 declare -A mutant=(
   [frame_table]=valid16_no_reset
   [tap_memory]=capture0_high
@@ -41,10 +47,12 @@ declare -A mutant=(
 if [ "$bad" -eq 1 ]; then
   mutant[frame_table]=valid63_reset_high
   mutant[tap_memory]=capture0_low
+  mutant[tap_memory_forward]=forward_lane0
 fi
 declare -A mutated=(
   [frame_table]=pcc_frame_table
   [tap_memory]=pcc_tap_memory
+  [tap_memory_forward]=pcc_tap_memory
   [readers]=
 )
 declare -A proof_files=(
@@ -52,14 +60,16 @@ declare -A proof_files=(
   [tap_memory]="start.v cells.sv sram_tap_model.v tap_memory_proof.sv tap_memory.sby"
   [readers]="start.v cells.sv readers_proof.sv readers.sby"
 )
+proof_files[tap_memory_forward]=${proof_files[tap_memory]}
 declare -A rtl_files=(
   [frame_table]="pcc_pkg pcc_clock_gate pcc_mapper pcc_frame_table pcc_reader"
   [tap_memory]="pcc_pkg pcc_clock_gate pcc_sram_tap pcc_tap_memory"
   [readers]="pcc_pkg pcc_clock_gate pcc_sine_table pcc_mac_lane pcc_tracker pcc_canceller pcc_estimator pcc_updater"
 )
+rtl_files[tap_memory_forward]=${rtl_files[tap_memory]}
 jobs=(frame_table tap_memory readers)
 if [ "$bad" -eq 1 ]; then
-  jobs=(frame_table tap_memory)
+  jobs=(frame_table tap_memory tap_memory_forward)
 fi
 
 mkdir -p "$out"
@@ -91,17 +101,18 @@ for job in "${jobs[@]}"; do
   # base case from reset and induction step, one solver process each
   start=$(date +%s)
   status=0
-  (cd "$work" && timeout "$time_limit" sby -j 2 -f "$job.sby" base step > sby.log 2>&1) || status=$?
+  task=${proof[$job]}
+  (cd "$work" && timeout "$time_limit" sby -j 2 -f "$task.sby" base step > sby.log 2>&1) || status=$?
   seconds=$(( $(date +%s) - start ))
 
   base="unknown"
   step="unknown"
-  grep -q "\[${job}_base\] DONE (PASS, rc=0)" "$work/sby.log" && base="pass"
-  grep -q "\[${job}_base\] DONE (FAIL" "$work/sby.log" && base="fail"
-  if grep -q "\[${job}_step\] summary: engine_0 (smtbmc --induction yices) returned pass for induction" "$work/sby.log" \
-    && ! grep -q "\[${job}_step\].*returned FAIL" "$work/sby.log"; then
+  grep -q "\[${task}_base\] DONE (PASS, rc=0)" "$work/sby.log" && base="pass"
+  grep -q "\[${task}_base\] DONE (FAIL" "$work/sby.log" && base="fail"
+  if grep -q "\[${task}_step\] summary: engine_0 (smtbmc --induction yices) returned pass for induction" "$work/sby.log" \
+    && ! grep -q "\[${task}_step\].*returned FAIL" "$work/sby.log"; then
     step="pass"
-  elif grep -q "\[${job}_step\].*returned FAIL for induction" "$work/sby.log"; then
+  elif grep -q "\[${task}_step\].*returned FAIL for induction" "$work/sby.log"; then
     step="fail"
   fi
   [ "$status" -eq 124 ] && { base="time-out"; step="time-out"; }

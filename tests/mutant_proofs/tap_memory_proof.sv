@@ -109,6 +109,8 @@ module tap_memory_proof
     assert (u_taps_o.write_address == u_taps_m.write_address);
     assert (u_taps_o.write_data == u_taps_m.write_data);
     assert (u_taps_o.capture == u_taps_m.capture);
+    assert (u_taps_o.host_forwarded == u_taps_m.host_forwarded);
+    assert (u_taps_o.host_forward_data == u_taps_m.host_forward_data);
     assert (u_taps_o.host_read_access == u_taps_m.host_read_access);
     assert (u_taps_o.host_read_capture == u_taps_m.host_read_capture);
     assert (u_taps_o.host_write_access == u_taps_m.host_write_access);
@@ -118,14 +120,19 @@ module tap_memory_proof
 
   // lane 0 of the read register
   // After the first capture since the reset both copies hold the macro output
-  // of the last read, and every read is captured in the cycle after it.
+  // of the last read, and every read is captured in the cycle after it. A host
+  // read that takes the write-back data leaves port A idle, and its result comes
+  // from host_forward_data until the next host read starts.
   always_comb begin
     loaded_follows : assert (!lane0_loaded || u_taps_o.capture[0] ||
       (read_data_o[LANE_BITS-1:0] == u_taps_o.u_lane[0].macro_data));
     request_pending : assert ((!request_age[0] || u_taps_o.read_enable[0]) && (!request_age[1] || u_taps_o.capture[0]));
-    host_pending : assert ((!u_taps_o.host_read_access || !u_taps_o.host_lanes[0] || u_taps_o.read_enable[0]) &&
-      (!u_taps_o.host_read_capture || !u_taps_o.host_lanes[0] || u_taps_o.capture[0]) &&
-      (!read_completing || !u_taps_o.host_lanes[0] || lane0_loaded));
+    host_pending : assert ((!u_taps_o.host_read_access || !u_taps_o.host_lanes[0] || u_taps_o.host_forwarded ||
+      u_taps_o.read_enable[0]) &&
+      (!u_taps_o.host_read_capture || !u_taps_o.host_lanes[0] || u_taps_o.host_forwarded || u_taps_o.capture[0]) &&
+      (!read_completing || !u_taps_o.host_lanes[0] || u_taps_o.host_forwarded || lane0_loaded));
+    host_in_flight : assert (!(u_taps_o.host_read_access || u_taps_o.host_read_capture || read_completing) ||
+      !u_taps_o.host_pending);
   end
 
 endmodule

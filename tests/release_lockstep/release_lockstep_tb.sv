@@ -99,7 +99,7 @@ module release_lockstep_tb;
   wire hready;
   logic [7:0] scan_in = '0;
 
-  // outputs of release 4.0 (new) and release 3.0 (old)
+  // outputs of the working tree (new) and release 3.0 (old)
   wire new_core_clk_out;
   wire [11:0] new_cancel_i;
   wire [11:0] new_cancel_q;
@@ -215,6 +215,9 @@ module release_lockstep_tb;
   int saturations_seen = 0;
   bit [31:0] status_seen = 0;
   int active_reads = 0;
+  int large_delays = 0;
+  int pending_reads = 0;
+  int forwarded_reads = 0;
   longint mode_a_cycles = 0;
   realtime core_edge = 0;
 
@@ -247,6 +250,25 @@ module release_lockstep_tb;
     if (armed)
       irq_rises++;
 
+  // host tap reads of the working tree that start while the update holds their word
+  // The signals are sampled mid-cycle, where the start decision for the next edge is
+  // settled. Release 3.0 without its repair holds every such read.
+  function automatic bit word_pending(logic [pcc_pkg::TAP_ADDR_BITS-1:0] address, logic [4:0] branch,
+                                      logic [pcc_pkg::WORD_BITS:0] first, logic [pcc_pkg::WORD_BITS:0] last);
+    logic [pcc_pkg::WORD_BITS:0] word;
+    word = {1'b0, address[pcc_pkg::WORD_BITS-1:0]};
+    return address[pcc_pkg::TAP_ADDR_BITS-1:pcc_pkg::WORD_BITS] == branch && word >= first && word < last;
+  endfunction
+
+  always @(negedge new_core_clk_out)
+    if (armed && u_new.u_taps.host_read_start === 1'b1) begin
+      if (word_pending(u_new.u_taps.host_address, u_new.u_taps.pending_branch, u_new.u_taps.pending_written,
+                       u_new.u_taps.pending_read))
+        pending_reads++;
+      if (u_new.u_taps.host_read_forward === 1'b1)
+        forwarded_reads++;
+    end
+
   // comparison
   wire [68:0] new_outputs = {new_cancel_i, new_cancel_q, new_cancel_valid, new_core_clk_out, new_hrdata,
                              new_hreadyout, new_hresp, new_irq, new_scan_out};
@@ -258,7 +280,7 @@ module release_lockstep_tb;
     if (new_value === old_value)
       return;
     mismatches++;
-    format = $sformatf("MISMATCH %%0.4f ns %%s: release 4.0 %%0%0dh, release 3.0 %%0%0dh", (bits + 3) / 4,
+    format = $sformatf("MISMATCH %%0.4f ns %%s: working tree %%0%0dh, release 3.0 %%0%0dh", (bits + 3) / 4,
                        (bits + 3) / 4);
     $display($sformatf(format, $realtime, name, new_value, old_value));
   endtask
@@ -295,8 +317,9 @@ module release_lockstep_tb;
     $display("SUMMARY seed %0d cycles %0d mode_a_cycles %0d hclk_cycles %0d accesses %0d errors %0d samples %0d cancelled %0d symbols %0d frames %0d core_resets %0d bus_resets %0d switches %0d clk_a_stops %0d tap_commands %0d mismatches %0d",
              seed, core_cycles, mode_a_cycles, hclk_cycles, accesses, error_responses, samples, cancelled, symbols,
              frames, core_resets, bus_resets, switches, clk_a_stops, tap_commands, mismatches);
-    $display("REACHED status_bits %02h active_reads %0d overruns %0d saturations %0d irq_rises %0d unknown %0d end %0.3f ns",
-             status_seen[4:0], active_reads, overruns_seen, saturations_seen, irq_rises, unknown, $realtime);
+    $display("REACHED status_bits %02h active_reads %0d overruns %0d saturations %0d irq_rises %0d unknown %0d large_delays %0d pending_reads %0d forwarded_reads %0d end %0.3f ns",
+             status_seen[4:0], active_reads, overruns_seen, saturations_seen, irq_rises, unknown, large_delays,
+             pending_reads, forwarded_reads, $realtime);
     $display("LOCKSTEP %s", mismatches == 0 ? "PASS" : "FAIL");
     $finish;
   endtask
@@ -621,6 +644,8 @@ module release_lockstep_tb;
             accesses++;
           if (armed && response)
             error_responses++;
+          if (armed && !response && data_phase.write && data_phase.address == DELAY && data_phase.data >= 32'h0004_0000)
+            large_delays++;
           note($sformatf("%s: %s%s", transfer_text(data_phase), response ? "ERROR" : "OKAY",
                          data_phase.write ? "" : $sformatf(" 0x%08h", read_data)));
           completed = data_phase.ticket;
@@ -750,6 +775,19 @@ module release_lockstep_tb;
     return {11'h0, 5'(pick(20, 31)), 3'h0, 5'(pick(16, 31)), 1'b0, 3'(pick(0, 7)), 4'(pick(0, 15))};
   endfunction
 
+  // DELAY values from 2^18 up, most with low 18 bits inside the range, so that a clamp
+  // on the low bits alone stores another value
+  function automatic bit [31:0] large_delay();
+    case (pick(0, 5))
+      0: return 32'h0004_0000 + 32'(pick(0, 400));
+      1: return 32'(1 << pick(18, 31)) | 32'(pick(64, 2000));
+      2: return 32'h8000_0000 | 32'(pick(0, 400));
+      3: return {14'($urandom), 18'(pick(64, 262080))};
+      4: return chance(50) ? 32'hFFFF_FFFF : 32'h7FFF_FFFF;
+      default: return {1'b1, 31'($urandom)};
+    endcase
+  endfunction
+
   task automatic configure();
     bit error;
     int delay;
@@ -825,6 +863,63 @@ module release_lockstep_tb;
     end
   endtask
 
+  // a large DELAY read back, then a working one, which restarts the pipeline twice
+  task automatic delay_session();
+    bit [31:0] data;
+    bit error;
+    write(DELAY, large_delay(), error);
+    read(DELAY, data, error);
+    if (chance(30))
+      bus_idle(pick(10, 400));
+    write(DELAY, 32'(pick(64, 160)), error);
+    read(DELAY, data, error);
+  endtask
+
+  // Reads of the last four words of a branch, with samples one slot apart. Their
+  // write-backs come in cycles 32 to 35 of the slot, so a read of the branch being
+  // updated finds its word pending in the free port A cycles 32, 33 and 0.
+  // STEP 0 from a restart holds the phase, and with it the branch, near 0 for the
+  // session, so that most reads meet their write-back. STEP goes back afterwards.
+  task automatic pending_read_session();
+    bit [31:0] data;
+    bit [31:0] command;
+    bit error;
+    bit hold_branch;
+    int branch;
+    int index;
+    hold_branch = chance(75);
+    rx_pattern = STEADY;
+    if (hold_branch) begin
+      write(STEP, 32'h0, error);
+      if (chance(80))
+        write(CONTROL, chance(50) ? 32'h1 : 32'h3, error);
+      write(DELAY, 32'(pick(64, 160)), error);
+      for (int polls = 0; polls < 100; polls++) begin
+        read(STATUS, data, error);
+        if (!error && data[2])
+          break;
+        bus_idle(pick(20, 60));
+      end
+    end else begin
+      bus_idle(pick(20, 60));
+    end
+    repeat (pick(2, 8)) begin
+      branch = (hold_branch && chance(90)) ? 0 : pick(0, pcc_pkg::BRANCHES - 1);
+      index = pcc_pkg::TAPS * (branch + 1) - (chance(75) ? pick(1, 4) : pick(5, 8));
+      write(TAP_COMMAND, {22'h0, 10'(index)}, error);
+      if (!error)
+        tap_commands++;
+      for (int polls = 0; polls < 30; polls++) begin
+        read(TAP_COMMAND, command, error);
+        if (error || !command[31])
+          break;
+      end
+      read(TAP_READ_DATA, data, error);
+    end
+    if (hold_branch)
+      write(STEP, nominal_step() - pick(0, 30000), error);
+  endtask
+
   task automatic status_session();
     bit [31:0] data;
     bit error;
@@ -864,7 +959,7 @@ module release_lockstep_tb;
   function automatic bit [31:0] random_data(bit [11:0] address);
     case (address)
       CONTROL: return chance(70) ? 32'(pick(0, 7)) : $urandom;
-      DELAY: return chance(70) ? 32'(pick(0, 400)) : $urandom;
+      DELAY: return chance(70) ? 32'(pick(0, 400)) : chance(50) ? large_delay() : $urandom;
       STEP: return nominal_step() - (chance(70) ? pick(0, 100000) : pick(0, 5000000));
       GAINS: return random_gains();
       CLOCK_SELECT: return (chance(70) ? 32'(pick(0, 1)) : $urandom) & (clk_a_held ? ~32'h1 : ~32'h0);
@@ -953,6 +1048,10 @@ module release_lockstep_tb;
         traffic_mood();
       else if (activity < 74)
         clk_a_stop();
+      else if (activity < 76)
+        delay_session();
+      else if (activity < 80)
+        pending_read_session();
       else
         bus_idle(pick(10, 600));
     end

@@ -5,7 +5,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 
 usage() {
-  echo "usage: $0 [--sources FILE] [--replace NAME=FILE]... [--seed N] [--runs N] [--cycles N] [--jobs N] [--out DIR] [--bad]" >&2
+  echo "usage: $0 [--sources FILE] [--replace NAME=FILE]... [--seed N] [--runs N] [--cycles N] [--jobs N] [--out DIR] [--repairs all|delay|taps|none] [--bad]" >&2
   exit 2
 }
 
@@ -22,6 +22,7 @@ runs=8
 cycles=1000000
 jobs=4
 bad=0
+repairs=all
 out="$root/build/verif/release_lockstep"
 while [ $# -gt 0 ]; do
   case "$1" in
@@ -32,11 +33,17 @@ while [ $# -gt 0 ]; do
     --cycles) cycles=$2; shift 2 ;;
     --jobs) jobs=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
+    --repairs) repairs=$2; shift 2 ;;
     --bad) bad=1; shift ;;
     *) usage ;;
   esac
 done
 release_commit=${RELEASE_LOCKSTEP_COMMIT:-29d0132}
+case "$repairs" in
+  all|none) repair_args=() ;;
+  delay|taps) repair_args=(--only "$repairs") ;;
+  *) usage ;;
+esac
 
 # tools and inputs
 [ -n "${SIM:-}" ] || fail "SIM is not set (include tools/sim_rules.mk or export it)"
@@ -46,7 +53,7 @@ for tool in timeout python3 git tar; do
 done
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-for file in "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" "$here/release_lockstep_tb.sv"; do
+for file in "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" "$here/release_lockstep_tb.sv" "$root/tests/release_repairs/apply.py"; do
   [ -f "$file" ] || fail "missing $file"
 done
 models=(RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist)
@@ -54,7 +61,7 @@ for model in "${models[@]}"; do
   [ -f "$root/tb/$model.sv" ] || fail "missing $root/tb/$model.sv"
 done
 
-# release 4.0, with any file swapped for a copy
+# the working tree, with any file swapped for a copy
 mkdir -p "$out"
 out=$(cd "$out" && pwd)
 design=$out/design.list
@@ -77,7 +84,8 @@ while read -r file; do
   [ -f "$file" ] || fail "missing $file"
 done < "$design"
 
-# release 3.0 from git, every module and the package renamed
+# release 3.0 from git with the DELAY clamp and host tap read repairs, every module and
+# the package renamed
 old=$out/release_3_0
 rm -rf "$old"
 mkdir -p "$old"
@@ -85,6 +93,11 @@ git -C "$root" archive "$release_commit" rtl | tar -x -C "$old" || fail "cannot 
 for file in pcc_pkg.sv pcc_ahb_slave.sv deutzia_pcc.sv; do
   [ -f "$old/rtl/$file" ] || fail "missing $file at $release_commit"
 done
+if [ "$repairs" = none ]; then
+  echo "release_lockstep: release 3.0 without its repairs"
+else
+  python3 "$root/tests/release_repairs/apply.py" "${repair_args[@]}" "$old/rtl" || fail "the repairs did not apply to release 3.0"
+fi
 if [ "$bad" = 1 ]; then
   sed -i 's/(index <= REGISTER_SATURATIONS)/(index < REGISTER_SATURATIONS)/' "$old/rtl/pcc_ahb_slave.sv"
   grep -q '(index < REGISTER_SATURATIONS)' "$old/rtl/pcc_ahb_slave.sv" || fail "the planted refusal of SATURATIONS did not take"
@@ -142,7 +155,7 @@ wait || true
 
 # each seed
 figure() {
-  awk -v name="$2" '$1 == "SUMMARY" { for (i = 2; i < NF; i++) if ($i == name) print $(i + 1) }' "$1"
+  awk -v name="$2" -v line="${3:-SUMMARY}" '$1 == line { for (i = 2; i < NF; i++) if ($i == name) print $(i + 1) }' "$1"
 }
 passed=0
 failed=0
@@ -164,10 +177,11 @@ for ((number = seed; number < seed + runs; number++)); do
     grep -m 12 -E '^(MISMATCH|ERROR)' "$log" 2>/dev/null | sed 's/^/     /' || true
     continue
   fi
-  line=$(printf 'seed %s: %s core cycles (%s in mode A), %s accesses (%s ERROR), %s samples, %s symbols, %s core and %s bus resets, %s switches, %s mismatches, %s s' \
+  line=$(printf 'seed %s: %s core cycles (%s in mode A), %s accesses (%s ERROR), %s samples, %s symbols, %s core and %s bus resets, %s switches, %s DELAY writes from 2^18, %s tap reads of pending words (%s forwarded), %s mismatches, %s s' \
     "$number" "${done_cycles:-?}" "$(figure "$log" mode_a_cycles)" "$(figure "$log" accesses)" "$(figure "$log" errors)" \
     "$(figure "$log" samples)" "$(figure "$log" symbols)" "$(figure "$log" core_resets)" "$(figure "$log" bus_resets)" \
-    "$(figure "$log" switches)" "$mismatches" "$seconds")
+    "$(figure "$log" switches)" "$(figure "$log" large_delays REACHED)" "$(figure "$log" pending_reads REACHED)" \
+    "$(figure "$log" forwarded_reads REACHED)" "$mismatches" "$seconds")
   if [ ${#problems[@]} -eq 0 ]; then
     passed=$((passed + 1))
     echo "pass $line"
