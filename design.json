@@ -82,9 +82,9 @@
       "+test=core_reset,memory_fault +memory_fault=tf_up,4,1,33",
       "+test=ahb_reset,sat_hold_resets,memory_bus_reset",
       "+test=mapping,memory_fault +memory_fault=alias,3,5,0,9,0",
-      "+test=delay,memory_fault +memory_fault=sa1,8,300,17",
+      "+test=delay,delay_clamp,memory_fault +memory_fault=sa1,8,300,17",
       "+test=overflow,memory_fault +memory_fault=cfin_up,9,290,30,401,3",
-      "+test=host_taps,memory_full",
+      "+test=host_taps,tap_full_rate,memory_full",
       "+test=registers,sat_hold_registers,memory_fault +memory_fault=tf_down,6,3,63",
       "+test=overrun,sat_hold_overrun,memory_fault +memory_fault=cfid_down,2,7,0,4,1",
       "+test=queue_wrap",

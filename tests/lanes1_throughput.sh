@@ -102,3 +102,14 @@ others=$(grep '^ERROR' "$log" | grep -v -e 'overruns in the workload' -e 'after 
 grep -q 'overruns in the workload' "$log" || fail "no overrun error in $log"
 
 echo "lanes1_throughput: pass, one lane fails the workload with $overruns overruns"
+
+# the DELAY clamp and host tap reads with samples one slot apart, which must pass with one lane
+for test in delay_clamp tap_full_rate; do
+  log=$out/$test.log
+  status=0
+  (cd "$root" && timeout 600 "$out/obj/bench" +test=$test +period_ns=11.764) > "$log" 2>&1 || status=$?
+  [ "$status" -lt 124 ] || fail "$test crashed or timed out (status $status), see $log"
+  last=$(grep -v '^- ' "$log" | tail -n 1)
+  [ "$last" = "BENCH PASS" ] || fail "$test failed with one lane (last line '$last'), see $log"
+  echo "lanes1_throughput: $test passes with one lane"
+done
