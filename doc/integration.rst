@@ -9,7 +9,7 @@ registers are specified in the DEUTZIA-PCC interface. Figures measured on
 the final layout are in the README for the present release and in DEUTZIA-PCC
 releases for every release, each with the run that gave it. Figures below that
 come from a layout are marked with the release they were measured on, since
-releases 2.0 and 3.0 are laid out afresh.
+releases 2.0, 3.0, 4.0 and 4.1 are laid out afresh.
 
 Pins
 ----
@@ -168,11 +168,11 @@ Clock tree
 One tree, rooted at the clock mux, serves both functional modes. Insertion is
 measured from the clock port through the mux to every register and macro
 clock pin, through the clock gates, on the extracted routed block (``make
-clock-report``). The table gives release 4.0 (commit d0af6e5), whose core
-tree reaches 5,585 sinks. The last column is the lead of core_clk_out over
+clock-report``). The table gives release 4.1 (run records r28 and r29), whose
+core tree reaches 5,619 sinks. The last column is the lead of core_clk_out over
 the mean register arrival.
 
-.. list-table:: Core clock tree of release 4.0
+.. list-table:: Core clock tree of release 4.1
    :header-rows: 1
 
    * - Mode, corner
@@ -181,34 +181,34 @@ the mean register arrival.
      - Skew (ns)
      - core_clk_out lead (ns)
    * - func_A from clk_a, slow
-     - 2.325 to 2.635
-     - 2.325 to 2.487
-     - 0.310
-     - 1.109
+     - 2.236 to 2.493
+     - 2.236 to 2.394
+     - 0.257
+     - 1.100
    * - func_A from clk_a, fast
-     - 1.020 to 1.166
-     - 1.020 to 1.097
-     - 0.146
-     - 0.512
+     - 0.982 to 1.123
+     - 0.982 to 1.070
+     - 0.142
+     - 0.503
    * - func_B from clk_b, slow
-     - 2.316 to 2.626
-     - 2.316 to 2.479
-     - 0.310
-     - 1.109
+     - 2.226 to 2.483
+     - 2.226 to 2.384
+     - 0.257
+     - 1.100
    * - func_B from clk_b, fast
-     - 1.016 to 1.162
-     - 1.016 to 1.094
-     - 0.146
-     - 0.512
+     - 0.977 to 1.119
+     - 0.977 to 1.066
+     - 0.142
+     - 0.503
 
 The limits are 3.0 ns of insertion and 0.6 ns of skew in both modes. The AHB
-tree is brought to the same insertion (2.342 to 2.413 ns at slow, 1.016 to
-1.055 ns at fast), because scan_clk drives both trees in shift. Both port
+tree is brought to the same insertion (2.327 to 2.377 ns at slow, 1.026 to
+1.046 ns at fast), because scan_clk drives both trees in shift. Both port
 clocks of each tap macro hang on one net and arrive together.
 
-Release 3.0's tree reached 2.473 to 2.682 ns at slow in mode A, with 0.208 ns
-of skew and a lead of 1.253 ns (0.562 ns at fast), so the lead of release
-4.0 is 0.144 ns shorter at slow. A chip that took release 3.0's lead must
+Release 4.0's tree reached 2.325 to 2.635 ns at slow in mode A, with 0.310 ns
+of skew and a lead of 1.109 ns (0.512 ns at fast), so the lead of release
+4.1 is 0.009 ns shorter at slow. A chip that took release 4.0's lead must
 take the figures above.
 
 Clock switch
@@ -220,9 +220,9 @@ clk_a stopped and 5 AHB resets. On the routed netlist the cell and wire
 delays are annotated from the extracted block at each corner. The phase is
 measured at the mux output (the root of the core tree), and core_clk_out is
 held to its own duty bound of 49.5 to 50.5% (5.823 ns). The table gives
-release 4.0 (run records r26 and r27).
+release 4.1 (run records r28 and r29).
 
-.. list-table:: Clock switch test of release 4.0
+.. list-table:: Clock switch test of release 4.1
    :header-rows: 1
 
    * - Netlist, corner
@@ -235,26 +235,26 @@ release 4.0 (run records r26 and r27).
      - 88.5
    * - Routed, slow
      - 5.881
-     - 5.849
+     - 5.854
      - 91.4
    * - Routed, typical
      - 5.881
-     - 5.852
-     - 90.2
+     - 5.858
+     - 90.6
    * - Routed, fast
      - 5.881
-     - 5.872
+     - 5.873
      - 89.6
 
 Every switch completes within 104 ns (four clk_b cycles). Falling minus rising
 delay from clk_a and from clk_b to the mux output is within 2 ps at every
-corner (at most 1.64 ps, ``make clock-duty``). After a core reset the first
+corner (at most 1.58 ps, ``make clock-duty``). After a core reset the first
 core_clk_out pulse comes at most 105.4 ns after the release at slow, and with
 clk_a stopped the A side is disabled 29 to 52 ns after core_rst_n falls (run
 record r12).
 
 The shortest phase at the mux at slow is 1 ps above the 5.88 ns rule. Static
-timing of the same netlist gives 5.8810 ns, 1.0 ps above it. The simulation's figure
+timing of the same netlist gives 5.8808 ns, 0.8 ps above it. The simulation's figure
 is rounded to 1 ps and rests on SDF delays held to 0.1 ps an arc, on the
 flow's extraction of the mux nets and on the Liberty tables, whose error is
 larger than that margin. The rule is therefore met on the models but with
