@@ -2,19 +2,19 @@ name,figure,value
 deutzia_pcc,bench_cycles_per_sample,34
 deutzia_pcc,bench_latency_cycles,3
 deutzia_pcc,bench_overruns,0
-deutzia_pcc,cell_area_um2,825813
+deutzia_pcc,cell_area_um2,829885
 deutzia_pcc,core_area_um2,8.75547e+06
 deutzia_pcc,die_area_um2,9.018e+06
-deutzia_pcc,excepted_endpoints,13660
+deutzia_pcc,excepted_endpoints,13730
 deutzia_pcc,exceptions,14
-deutzia_pcc,hold_slack_ns,0.039305
+deutzia_pcc,hold_slack_ns,0.049202
 deutzia_pcc,max_delays_ns,102.805
 deutzia_pcc,period_ns,11.764
-deutzia_pcc,power_mw,23.5686
+deutzia_pcc,power_mw,23.9259
 deutzia_pcc,setup_slack_ns,0
-deutzia_pcc,synth_cells,36495
-deutzia_pcc,timed_endpoints,56639
-deutzia_pcc,wire_length_um,3.77396e+06
+deutzia_pcc,synth_cells,37013
+deutzia_pcc,timed_endpoints,56948
+deutzia_pcc,wire_length_um,3.74056e+06
 deutzia_pcc_eco,bench_cycles_per_sample,34
 deutzia_pcc_eco,bench_latency_cycles,3
 deutzia_pcc_eco,bench_overruns,0
