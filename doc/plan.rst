@@ -450,8 +450,9 @@ writes. A tap word is I in bits 15:0 and Q in bits 31:16.
      - slot idle, a configuration bank may be applied
 
 Port B is free outside the write-back cycles, and port A in cycles 0 and 33
-(0 and 65). In cycle 0 port B writes back word 14 (30) of the branch that the
-slot before updated, and a host read of that word in cycle 0 takes the
+(0 and 65). In cycle 33 (65) port B writes back word 13 (29) of the branch
+that the slot updates, and in cycle 0 word 14 (30) of the branch that the
+slot before updated. A host read of that word in that cycle takes the
 write-back data in place of a port A read. An overrun sample sampled in cycle k of a slot is cancelled with
 ``est(n)`` for k below 23 (39) and with ``est(n+1)`` from cycle 23 (39) on.
 
@@ -505,8 +506,8 @@ A host read is held only while port A is busy. A read of a word whose
 write-back is still to come returns the word as it was before the update,
 which is an access wholly before it. Where port B writes the word back in the
 cycle of the read, the read takes the write-back data and leaves port A idle,
-which is an access wholly after the update. At full rate this is word 14 (30
-with one lane) of the branch updated in the slot before, in cycle 0. Every
+which is an access wholly after the update. At full rate this is word 13 (29
+with one lane) in cycle 33 (65) and word 14 (30) in cycle 0. Every
 word can therefore be read in both free port A cycles of a slot. The tap
 memory asserts that ports A and B never address one word in the same cycle.
 
