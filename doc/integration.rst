@@ -282,15 +282,16 @@ plus the start and status crossings. In the fault sweep's simulation DONE
 was first read 4,300.66 us after the start write in mode A, and 280.18 us
 for macro 9 alone in mode B (``make memory-faults``).
 
-One macro is accessed at every core cycle. With queue macro 0 under test in mode A, the
-sign-off power check gives the block 28.06 mW at the typical corner, over a
-460 us window inside that macro's March C- (the bench's memory_power run,
-``signoff/memory_test_power.toml``, run record r25). The macro under test draws
-9.43 mW of it, the other seven queue macros 0.24 mW each in leakage, and the
-logic the rest. The static IR drop over the same window is 0.532 mV on VDD
-(0.04%) and 0.545 mV on VSS (0.05%). Both are estimates, because the macros
-have typical data alone and the activity comes from a simulation without
-cell delays. The tap macros are smaller, so their tests draw less.
+One macro is accessed at every core cycle. With queue macro 0 under test in
+mode A, the sign-off power check gives the block of release 4.1 28.12 mW at
+the typical corner, over a 460 us window inside that macro's March C- (the
+bench's memory_power run, ``signoff/memory_test_power.toml``, run record r29).
+The macro under test draws 9.43 mW of it, the other seven queue macros 0.24 mW
+each in leakage, and the logic the rest. The static IR drop over the same
+window is 0.535 mV on VDD (0.04%) and 0.554 mV on VSS (0.05%). Both are
+estimates, because the macros have typical data alone and the activity comes
+from a simulation without cell delays. The tap macros are smaller, so their
+tests draw less.
 
 Resets and clock select
 -----------------------

@@ -19,6 +19,11 @@ the detail of that release.
      - Commit
      - Rebuilt by
      - Content
+   * - 4.1
+     - 4e0f0bd
+     - ``make signoff SIGNOFF_ARGS=--release``, then ``make views``
+     - all-layer revision of release 4.0 that mends the DELAY clamp and host
+       tap reads of a branch in use at full rate (run records r28 and r29)
    * - 4.0
      - d0af6e5
      - ``make signoff SIGNOFF_ARGS=--release``, then ``make views``
@@ -79,8 +84,9 @@ overflow cases, the step-rounding model run, the proofs of the two surviving
 mutants, the stricter antenna deck on the final GDS, the spare map with its
 reach, kit, output access and slack checks and the same map on a copy with
 one output under a wire, the comparison of the synthesized netlist with
-release 3.0's RTL and of each gated or test-selected unit with its release
-2.1 or 3.0 version, the lockstep simulation of the two releases, the power
+release 3.0's RTL after its two repairs and of each gated or test-selected
+unit with its release 2.1 version or that repaired release 3.0 version, the
+lockstep simulation of the RTL against the repaired release 3.0, the power
 window of the workload run, the estimate register test after a restart, the
 SRAM models against the kit's and the bench on the kit's models, the memory
 test's fault sweep and start-edge cases, and the per-mode clock report.
@@ -116,6 +122,176 @@ routed layout and checks their reach, the two bank-bit kits, the access to
 every unconnected output and the slack of the likeliest units. ``make
 spare-image`` draws the clusters, and ``make bin-density`` gives the
 placement density around the crossing and the bus slave.
+
+Release 4.1
+-----------
+
+Release 4.1 is commit 4e0f0bd. It is an all-layer revision of release 4.0
+with two repairs and no other change of function, at the die, core, pins and
+pin order of release 2.0, and it reads ID 0x5043_0004 like release 4.0
+(DEUTZIA-PCC interface, section Revisions):
+
+- A DELAY write is clamped on its whole 32-bit value, so every value above
+  262,080 stores 262,080 and goes to the core as the bank's DELAY (interface,
+  section Registers).
+- A host tap read waits only for a free cycle of the read port. Where the
+  update writes its word back in that cycle, the read takes the write-back
+  data, so every tap can be read within the bound of section Crossing
+  latencies while samples come one slot apart (interface, section Tap
+  access; specification, section Host tap access).
+
+Releases 3.0 and 4.0 have both faults. The checks that held release 4.0 to
+release 3.0 cycle for cycle now hold release 4.1 to release 3.0's RTL after
+the same two repairs, which are its only changes there
+(``tests/release_repairs``). The testbench's ``delay_clamp`` and
+``tap_full_rate`` tests fail on release 4.0's RTL and pass on release 4.1's,
+with two lanes in the sign-off bench and with one lane in ``make
+lanes1-throughput``.
+
+It is rebuilt by ``make signoff SIGNOFF_ARGS=--release``, then ``make
+views``. ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of
+commit 860bd9f gave ``SIGNOFF PASS`` (run record r29). The release run, ``make
+signoff SIGNOFF_ARGS=--release`` from a clean checkout of commit 4e0f0bd, is
+in progress.
+Every own check passed beside them but ``release-equivalence``, which ended
+with no answer. The ECO scripts of releases 1.2 and 2.1 stand in ``eco/``
+and run at their own commits.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+The release 4.1 column comes from the record and release runs of run record
+r29, on the layout of run record r28, the release 4.0 column from run record
+r27.
+
+.. list-table:: Targets of release 4.1 beside release 4.0
+   :header-rows: 1
+   :widths: 24 14 26 20 16
+
+   * - Target
+     - Limit
+     - Release 4.1
+     - Release 4.0
+     - Run
+   * - DELAY clamp and host tap reads one slot apart
+     - interface, sections Registers and Crossing latencies
+     - met; tap reads within 1,100 ns against 1,291.8 ns (two lanes), 940 ns
+       against 1,025.8 ns (one lane)
+     - missed
+     - testbench ``delay_clamp``, ``tap_full_rate``; ``make
+       lanes1-throughput``
+   * - Power, mode A workload, window 160 to 470 us, typical
+     - 24.045 mW
+     - 23.93 mW
+     - 23.57 mW
+     - sign-off goal
+   * - Power, mode B legs of the mode_b run
+     -
+     - 8.54 and 8.60 mW
+     - 8.37 and 8.43 mW
+     - ``make power-mode-b``
+   * - Function at the ports while no test is started
+     - release 3.0's with the two repairs, cycle for cycle
+     - no proof; equal in a lockstep simulation over eight seeds of
+       1,000,000 core cycles; queue, tap memory, writer and canceller equal
+       register by register
+     - the same, against release 3.0 unrepaired
+     - ``make release-equivalence``, ``release-lockstep``,
+       ``gate-equivalence``
+   * - Register setup, func_A slow / typical / fast
+     - 0 ns
+     - +1.549 / +3.405 / +3.925 ns
+     - +1.533 / +3.415 / +3.978 ns
+     - sign-off; ``make check-views``
+   * - Register setup, func_B slow
+     - 0 ns
+     - +4.277 ns
+     - +3.945 ns
+     - ``make check-views``
+   * - Hold, worst; func_A and func_B
+     - 0 ns
+     - +0.049 ns (shift, fast); +0.078 ns (fast)
+     - +0.039 ns (shift, fast); +0.066 ns (fast)
+     - sign-off
+   * - core_clk insertion and skew at slow, func_A
+     - 3.0 ns, 0.6 ns
+     - 2.236 to 2.493 ns, 0.257 ns
+     - 2.325 to 2.635 ns, 0.310 ns
+     - ``make clock-report``
+   * - core_clk_out lead on the mean register arrival, slow
+     -
+     - 1.100 ns
+     - 1.109 ns
+     - ``make clock-report``
+   * - Shortest phase at the mux, slow / typical / fast
+     - 5.880 ns at slow
+     - 5.881 / 5.881 / 5.881 ns
+     - 5.881 / 5.881 / 5.881 ns
+     - ``make clock-switch-netlist``
+   * - Falling minus rising delay through the mux
+     - 2 ps
+     - 1.58 ps
+     - 1.64 ps
+     - ``make clock-duty``
+   * - Static IR drop, VDD / VSS
+     - 3%
+     - 0.045% / 0.035%
+     - 0.037% / 0.036%
+     - sign-off
+   * - Cell area; synthesized cells
+     -
+     - 829,885 um\ :sup:`2`; 37,013
+     - 825,813 um\ :sup:`2`; 36,495
+     - sign-off record
+   * - Utilization, start of placement / routed
+     - 56% planned, 70% at most
+     - 57.2% / 57.8%
+     - 57.1% / 57.8%
+     - ``make check-floorplan``; sign-off
+   * - Spare cells
+     - 1 to 2%, within 440 um
+     - 828 in 40 clusters, 1.81%, farthest cell at 440 um
+     - 808 in 39 clusters, 1.78%
+     - ``make spare-map``
+   * - DRC with the kit's extra rules
+     - no violation
+     - run in progress
+     - 0 markers in 862 rules (3,466 s)
+     - sign-off's DRC with ``-D decks=full``
+   * - Coverage; mutants caught
+     - 90%; 26 of 30 and 14 of 20
+     - 98.6% of lines, 98.0% of branches; 28 of 30 and 19 of 20
+     - 98.5% of lines, 97.9% of branches; 28 of 30 and 19 of 20
+     - sign-off
+
+The memory test's length is that of release 4.0. With queue macro 0 under
+test in mode A the block draws 28.12 mW at the typical corner, with a static
+IR drop of 0.04% on VDD and 0.05% on VSS (integration notes, section Memory test, and run record r29).
+
+Open items and weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The synthesized netlist is not proved equal to release 3.0's RTL with the
+  two repairs. The equivalence check ends with no answer as in release 4.0,
+  so ``make signoff`` reports ``release-equivalence`` as failed. ``make
+  release-lockstep`` simulates both with the same inputs and finds no
+  difference, which is evidence and not a proof.
+- ``tap_full_rate`` writes taps one slot apart only with zero update steps
+  (MU_SHIFT 15), because a write just before and one just after an update
+  leave values one LSB apart that the model cannot tell apart. Writes while
+  taps change are left to the random accesses of ``host_taps``.
+- ``delay_clamp`` shows that a write of 0x0004_0041 or 0x8000_0040 restarts
+  the core at a delay beyond the symbols written, not that it is exactly
+  262,080, which would take 2\ :sup:`18` symbols.
+- The bench's general bound for host tap accesses still allows a whole slot
+  of port wait. Only ``tap_full_rate`` holds the slot less two cycles.
+- The lockstep's counts of large DELAY writes and of reads of pending words
+  are printed and do not fail a seed that has none, and the lockstep runs
+  with two lanes only.
+- Power rose by 0.36 mW on the new layout and stands 0.12 mW under the goal.
+  The rise was not split by part, since release 4.0's power folder was not
+  kept.
+- The open items and weaknesses of release 4.0 below still hold.
 
 Release 4.0
 -----------

@@ -320,3 +320,26 @@ the placed design.
        31 rules); LVS clean
      - 46,173 placed, fill aside
      - 5.06
+   * - :doc:`r28_repairs_layout`
+     - b39210f
+     - layout of the DELAY clamp and tap read repairs, sign-off layout
+       checks and own checks
+     - 0.000 (latch), +1.55 (registers)
+     - 0.000
+     - +0.049 (shift, fast)
+     - 0
+     - not run
+     - 46,645 placed, fill aside
+     - 5.06
+   * - :doc:`r29_release`
+     - 860bd9f, 4e0f0bd
+     - record and release runs of release 4.1 from clean checkouts, views,
+       the kit's extra DRC rules, CI
+     - 0.000 (latch), +1.55 (registers)
+     - 0.000
+     - +0.049 (shift, fast)
+     - 0
+     - 0 (deck, 590 rules; with the extra rules, 862; stricter antenna deck,
+       31 rules); LVS clean
+     - 46,645 placed, fill aside
+     - 5.06

@@ -12,8 +12,8 @@ one slot apart a read of taps 28 to 31 of that branch never completed.
 Commit b39210f compares the DELAY clamp on the whole 32-bit ``hwdata``. In the
 tap memory a host read now waits only for a free port A cycle. A read of a
 word whose write-back is still to come returns the word as it was before the
-update. Where port B writes the word back in the cycle of the read (word 14,
-or 30 with one lane, in cycle 0), the read takes the write-back data from a
+update. Where port B writes the word back in the cycle of the read (word 13
+in cycle 33 and word 14 in cycle 0, or 29 and 30 with one lane), the read takes the write-back data from a
 32-bit register and port A stays idle, so the ports never address one word in
 one cycle and every word can be read in both free cycles. Host writes still
 wait for the write-back.

@@ -52,11 +52,33 @@ took at most 1,100 ns against 1,291.8 ns with two lanes, and 940 ns against
 1,025.8 ns with one lane in mode A. ``tests/lanes1_throughput.sh`` failed on
 a copy of the tree with release 4.0's RTL at ``delay_clamp``, as it must.
 
-A first version of ``tap_full_rate`` also wrote 32 taps one slot apart. Each
-write that meets an update forks the model's timelines, and they passed the
-bench's bound of 256, after which the model kept the first and every later
-sample differed. It failed so on release 4.0 and on this RTL alike. The
-writes were left to ``host_taps``, where they are random and apart.
+A first version of ``tap_full_rate`` also wrote 32 taps one slot apart with
+the update steps of the reads. A write that lands just before an update and
+one that lands just after leave values about one LSB apart, which no output
+tells apart, so the model's timelines passed the bench's bound of 256, after
+which it kept the first and later samples differed. It failed so on release
+4.0 and on this RTL alike. The committed test (commit 860bd9f, whose message
+names only the reads) writes those taps with MU_SHIFT 15, which rounds every
+update step to zero while the updater still writes each word back, and reads
+each one back. Writes while taps change are left to ``host_taps``. The
+read-back was seen to catch a planted tap memory that no longer holds a
+write for a pending write-back, and the read check a planted inversion of the
+forwarded data.
+
+Power and views
+---------------
+
+On the layout of run record r28, whose DEF equals the record run's, ``make
+power-mode-b`` gave 8.54 and 8.60 mW on the two clk_b legs of the mode_b run
+(release 4.0: 8.37 and 8.43 mW). The memory test power configuration
+(``signoff/memory_test_power.toml``, ``--only power,ir``) gave 28.12 mW with
+queue macro 0 under test in mode A, 9.43 mW of it in that macro, and a static
+IR drop of 0.535 mV on VDD (0.04%) and 0.554 mV on VSS (0.05%). ``make views``
+and ``make check-views`` on that layout read every mode and corner back::
+
+   view timing: func_A slow setup 0.000 without latches 1.549 hold 0.327
+   view timing: func_B slow setup 0.000 without latches 4.277 hold 0.327
+   view timing: shift  fast setup 0.000 without latches 18.479 hold 0.049
 
 CI
 --
