@@ -334,12 +334,12 @@ the placed design.
    * - :doc:`r29_release`
      - 860bd9f, 4e0f0bd
      - record and release runs of release 4.1 from clean checkouts, views,
-       the kit's extra DRC rules, CI
+       CI
      - 0.000 (latch), +1.55 (registers)
      - 0.000
      - +0.049 (shift, fast)
      - 0
-     - 0 (deck, 590 rules; with the extra rules, 862; stricter antenna deck,
-       31 rules); LVS clean
+     - 0 (deck, 590 rules; stricter antenna deck, 31 rules; the extra rules
+       not ended); LVS clean
      - 46,645 placed, fill aside
      - 5.06

@@ -65,6 +65,22 @@ read-back was seen to catch a planted tap memory that no longer holds a
 write for a pending write-back, and the read check a planted inversion of the
 forwarded data.
 
+Release run
+-----------
+
+``make signoff SIGNOFF_ARGS=--release`` ran from a clean checkout of commit
+4e0f0bd with an empty build folder and 8 threads, beside the run of the
+kit's extra rules, and took 110 minutes. It rebuilt the same final DEF
+(65d2ce30) and judged it under the release bars against the record::
+
+   PASS  mutants      2 of 2 items passed, 6112 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS deutzia_pcc: 31 passed; not applicable: rebuilt, levels, faults
+
+Beside it the same 22 own checks and the clock report passed, and
+``release-equivalence`` again ended with no answer. The bench's twelve runs
+took 60 s together, against the sign-off's 40 s guide, on a loaded machine.
+
 Power and views
 ---------------
 
@@ -85,3 +101,11 @@ CI
 
 ``.ci/run`` on a clean checkout of commit 860bd9f with an empty HOME passed
 14 of 14 steps in 74 minutes, while the record run shared the machine.
+
+Not ended
+---------
+
+The sign-off's DRC with the kit's extra rules (``-D decks=full --only drc``)
+was started on the same layout beside the release run and had not ended
+after two hours on the shared machine, so this release has no figure for
+those rules.
