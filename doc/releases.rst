@@ -254,7 +254,7 @@ r27.
      - ``make spare-map``
    * - DRC with the kit's extra rules
      - no violation
-     - open: the run on this layout has not ended
+     - 0 markers in 862 rules (7,544 s)
      - 0 markers in 862 rules (3,466 s)
      - sign-off's DRC with ``-D decks=full``
    * - Coverage; mutants caught
@@ -290,8 +290,6 @@ Open items and weaknesses
 - Power rose by 0.36 mW on the new layout and stands 0.12 mW under the goal.
   The rise was not split by part, since release 4.0's power folder was not
   kept.
-- The kit's extra DRC rules have not ended a run on this layout. The
-  sign-off's own DRC passed in both runs.
 - The open items and weaknesses of release 4.0 below still hold.
 
 Release 4.0

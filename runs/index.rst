@@ -339,7 +339,7 @@ the placed design.
      - 0.000
      - +0.049 (shift, fast)
      - 0
-     - 0 (deck, 590 rules; stricter antenna deck, 31 rules; the extra rules
-       not ended); LVS clean
+     - 0 (deck, 590 rules; with the extra rules, 862; stricter antenna deck,
+       31 rules); LVS clean
      - 46,645 placed, fill aside
      - 5.06

@@ -102,10 +102,14 @@ CI
 ``.ci/run`` on a clean checkout of commit 860bd9f with an empty HOME passed
 14 of 14 steps in 74 minutes, while the record run shared the machine.
 
-Not ended
----------
+Extra DRC rules
+---------------
 
-The sign-off's DRC with the kit's extra rules (``-D decks=full --only drc``)
-was started on the same layout beside the release run and had not ended
-after two hours on the shared machine, so this release has no figure for
-those rules.
+The sign-off's DRC with the kit's extra rules, ``signoff run
+signoff/deutzia_pcc.toml -D decks=full --only drc``, ran on the same layout
+beside the release run in 7,544 s::
+
+   PASS  drc          3 of 3 items passed, 7544 s
+           note: density was not checked
+
+The deck ran 862 rules with no marker.
