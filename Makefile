@@ -435,7 +435,7 @@ bench-signoff:
 
 # continuous integration: sources with coverage and mutants, then the flow through
 # placement and its checks
-CI_STEPS = bench-signoff clock-switch reset-x estimate-gate sram-model bench-kit-sram memory-faults memory-corners release-lockstep lanes1-throughput place check-floorplan equivalence early
+CI_STEPS = bench-signoff clock-switch reset-x estimate-gate loop-floor-bad sram-model bench-kit-sram memory-faults memory-corners release-lockstep lanes1-throughput place check-floorplan equivalence early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -557,6 +557,19 @@ estimate-gate:
 estimate-gate-bad:
 	! tests/estimate_gate/run.sh --bad --out $(VERIF)/estimate_gate_bad
 	grep -q '^RESULT estimate_gate FAIL$$' $(VERIF)/estimate_gate_bad/estimate_gate.log
+
+# the testbench's loop_floor test alone, and the same on a copy of the tracker whose
+# integrator keeps its old value instead of taking its floor, which must fail
+.PHONY: loop-floor loop-floor-bad
+loop-floor:
+	tests/loop_floor/run.sh --out $(VERIF)/loop_floor
+
+loop-floor-bad:
+	mkdir -p $(VERIF)
+	! tests/loop_floor/run.sh --bad --out $(VERIF)/loop_floor_bad > $(VERIF)/loop_floor_bad.log 2>&1
+	tail -1 $(VERIF)/loop_floor_bad.log
+	grep -q '^RESULT loop_floor FAIL$$' $(VERIF)/loop_floor_bad.log
+	grep -q ' sample mismatches$$' $(VERIF)/loop_floor_bad.log
 
 # the project's SRAM models in lockstep with the kit's, and on a copy whose
 # 2048x64 write-through returns the old word, which must fail
@@ -716,7 +729,7 @@ power-breakdown-bad:
 # any miss fails the target (SIGNOFF_ARGS=--record or --release pass through)
 OWN_CHECKS = clock-switch reset-x lanes1-throughput check-floorplan scan-shift clock-switch-netlist clock-duty \
   coupling-report overflow-long lms-rounding mutant-proofs antenna-strict spare-map spare-map-bad \
-  release-equivalence gate-equivalence power-window estimate-gate sram-model bench-kit-sram memory-faults \
+  release-equivalence gate-equivalence power-window estimate-gate loop-floor-bad sram-model bench-kit-sram memory-faults \
   memory-corners release-lockstep
 SIGNOFF_LOG = $(BUILD)/signoff.log
 own-%:

@@ -85,7 +85,7 @@
       "+test=delay,delay_clamp,memory_fault +memory_fault=sa1,8,300,17",
       "+test=overflow,memory_fault +memory_fault=cfin_up,9,290,30,401,3",
       "+test=host_taps,tap_full_rate,memory_full",
-      "+test=registers,sat_hold_registers,memory_fault +memory_fault=tf_down,6,3,63",
+      "+test=registers,sat_hold_registers,loop_floor,memory_fault +memory_fault=tf_down,6,3,63",
       "+test=overrun,sat_hold_overrun,memory_fault +memory_fault=cfid_down,2,7,0,4,1",
       "+test=queue_wrap",
       "+test=handshakes,sat_hold_bank,memory_fault +memory_fault=sa0,5,12,45"
