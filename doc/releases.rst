@@ -68,8 +68,9 @@ Release runs
 
 ``make ci`` runs the sign-off command on the sources (lock, design
 description, testbench, coverage and mutants), the clock switch test, the
-four-state reset simulation, the estimate register test and the one-lane
-throughput test, then synthesis, floorplan, scan insertion, power grid and
+four-state reset simulation, the estimate register test, the loop floor test
+on a copy of the tracker without the integrator's floor, which must fail, and
+the one-lane throughput test, then synthesis, floorplan, scan insertion, power grid and
 placement, the floorplan and scan target check, the equivalence check of the
 placed netlist against the RTL, and the early sign-off of the placed design.
 
@@ -88,6 +89,7 @@ release 3.0's RTL after its two repairs and of each gated or test-selected
 unit with its release 2.1 version or that repaired release 3.0 version, the
 lockstep simulation of the RTL against the repaired release 3.0, the power
 window of the workload run, the estimate register test after a restart, the
+loop floor test on a copy of the tracker without the integrator's floor, the
 SRAM models against the kit's and the bench on the kit's models, the memory
 test's fault sweep and start-edge cases, and the per-mode clock report.
 
@@ -122,6 +124,25 @@ routed layout and checks their reach, the two bank-bit kits, the access to
 every unconnected output and the slack of the likeliest units. ``make
 spare-image`` draws the clusters, and ``make bin-density`` gives the
 placement density around the crossing and the bus slave.
+
+After release 4.1
+-----------------
+
+Main after release 4.1 changes the testbench and its checks only. The RTL,
+the layout and the figures of release 4.1 stay as they are.
+
+- The testbench's ``loop_floor`` test, in the run with ``registers``, drives
+  the tracker's loop integrator onto its floor of -2\ :sup:`31`, holds it
+  there for 100 samples and drives it back to -2\ :sup:`30`, three times,
+  with every cancelled sample checked against the model. Before it, a
+  tracker whose integrator kept its old value instead of taking the floor
+  passed every test. ``make loop-floor-bad`` runs the test on such a copy,
+  which fails with 1,389 sample mismatches, in ``make ci`` and beside ``make
+  signoff``. Loop floor, the note beside the test, gives the stimulus, and
+  run record r30 the runs.
+- No test drives the integrator to its ceiling of 2\ :sup:`31` - 1. A copy
+  of the tracker whose integrator keeps its value there passes every run of
+  the testbench.
 
 Release 4.1
 -----------

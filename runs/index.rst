@@ -343,3 +343,14 @@ the placed design.
        31 rules); LVS clean
      - 46,645 placed, fill aside
      - 5.06
+   * - :doc:`r30_loop_floor`
+     - 4fca721
+     - testbench ``loop_floor``; sign-off from a clean checkout on the
+       final DEF of r28, CI
+     - as r29 (same final DEF)
+     - as r29
+     - as r29
+     - 0
+     - pass (deck, 590 rules); LVS clean
+     - 46,645 placed, fill aside
+     - 5.06
